@@ -1,0 +1,433 @@
+Uvularia-SLP specification
+==========================
+
+Uvularia-SLP is the symbol-level precoder of one 16-beam co-channel cluster of a
+multibeam satellite gateway modulator. For every vector of 16 symbol indices it
+runs eight iterations of projected gradient and sends out 16 precoded feed
+samples, so that each beam's received signal lies inside the
+constructive-interference region of its symbol. The block is built in ASAP7 at
+1.0625 GHz as one top, ``slp_top``, and eight copies of one hardened partition,
+``slp_part`` (``u_part0`` to ``u_part7``). Partition k owns beams 2k and 2k+1
+and feeds 2k and 2k+1.
+
+This document fixes the arithmetic bit for bit, the schedule cycle by cycle, the
+memories, clocks, resets, test and floorplan. The ports and registers are in the
+interface specification, and the reference model in ``model/`` implements the
+arithmetic below exactly.
+
+Algorithm
+---------
+
+The channel matrix H has 16 rows (beams b) and 16 columns (feeds f). For each
+symbol vector we start from x = 0 and run eight iterations::
+
+    for i in 0 .. 7:
+        r[b] = sat14(rnd(sum over f of H[b,f] * op(x[f]), 9))          forward (F)
+        e[b] = proj(r[b], symbol[b])
+        g[f] = sum over b of conj(H[b,f]) * op(e[b])                     update (U)
+        x[f] = sat14(x[f] + rnd(g[f], 9 + s))
+    y[f] = sat16(rnd(x[f] * gain[f], 8))
+
+Every complex quantity is a pair of two's-complement integers (I, Q), and every
+operation below acts on I and Q alike unless it says otherwise.
+
+- ``rnd(v, n)`` is ``(v + 2^(n-1)) >>> n``, an arithmetic shift, so ties round
+  toward plus infinity.
+- ``satN(v)`` clamps v to the N-bit two's-complement range.
+- ``op(v)`` is the 12-bit multiplier operand taken from a 14-bit value:
+  ``sat12((v + 2) >>> 2)``.
+- A complex product of the channel element (hr, hi) and an operand (or, oi) is
+  ``(hr*or - hi*oi, hr*oi + hi*or)`` in F, and with the conjugate element
+  ``(hr*or + hi*oi, hr*oi - hi*or)`` in U.
+- Sums are exact. Each of r and g sums 16 products in a 29-bit accumulator,
+  which cannot overflow.
+- s is the step size register (0 to 7). In iteration 0, x is 0, so r is 0.
+
+Number formats
+~~~~~~~~~~~~~~
+
+======================  =====  ============  ==================================
+quantity                bits   scale         range of the value
+======================  =====  ============  ==================================
+H[b,f]                  12     2^-11         [-1, 1)
+x, e, r, t              14     2^-11         [-4, 4)
+operand op(x), op(e)    12     2^-9          [-4, 4)
+accumulator             29     2^-20
+phasor u                12     2^-11         unit magnitude
+ring radius R           12     2^-11         [0, 2), unsigned
+gain                    12     2^-10         [0, 4), unsigned
+output sample y         16     2^-13         [-4, 4)
+======================  =====  ============  ==================================
+
+Constellation
+~~~~~~~~~~~~~
+
+The constellation is 64APSK with rings of 4, 12, 20 and 28 points. Symbol index
+n selects ring q and point k as follows.
+
+=========  ======  ========  =========
+index n    ring q  points N  point k
+=========  ======  ========  =========
+0 to 3     0       4         n
+4 to 15    1       12        n - 4
+16 to 35   2       20        n - 16
+36 to 63   3       28        n - 36
+=========  ======  ========  =========
+
+Point k of a ring of N points lies at angle θ = (2k + 1)·π/N, and its phasor is
+``u = (round(2048·cos θ), round(2048·sin θ))``, rounded to the nearest integer.
+Every point is half a step off the axes, so the largest component (2035) fits in
+12 bits. The target point of a beam is ``t = rnd(R[q] * u, 11)`` on I and Q,
+from the ring radius register R[q] that the vector's context copied at its start.
+The reset values of the radii follow the ratios 1 : 2.4 : 4.3 : 7.0 with the
+outer ring at 0.75 (219, 526, 943 and 1536).
+
+Projection
+~~~~~~~~~~
+
+Inner rings (q = 0, 1, 2) are held to the nominal point. Outer-ring points may
+move outward inside a cone whose apex is the nominal point, whose axis is u, and
+whose half-width is 7/64 of the distance along the axis. tan(π/28) is 0.1127, so
+the cone stays inside the point's angular sector of ±π/28. The projection works
+on the residual e = p - r directly::
+
+    d = r - t                                     15 bits, exact
+    if q < 3:  e = sat14(-d)
+    else:
+        a = rnd(d.I*u.I + d.Q*u.Q, 11)            along the axis, 16 bits
+        b = rnd(d.Q*u.I - d.I*u.Q, 11)            across the axis, 16 bits
+        if a < 0:  e = sat14(-d)
+        else:
+            lim = (a >>> 3) - (a >>> 6)
+            w = lim - b      if b > lim
+                -lim - b     if b < -lim
+                0            otherwise
+            e = (sat14(rnd(-w*u.Q, 11)), sat14(rnd(w*u.I, 11)))
+
+A received point beyond the nominal one and inside the cone gives e = 0. Behind
+the nominal point the whole difference is corrected. Outside the cone only the
+part across the axis is corrected, which is the clamp of the across-axis
+coordinate to the cone's width, turned back by u. This is not the Euclidean
+projection onto the cone, but it maps every point into the region and leaves the
+region's points alone, which is what the gradient step needs.
+
+Output
+~~~~~~
+
+Feed f's sample is ``y[f] = sat16(rnd(x[f] * gain[f], 8))``, with the gain that
+the output scaler copied when it took the vector. A vector leaves as eight 64-bit
+beats. Beat j carries feed 2j in bits 31:0 and feed 2j+1 in bits 63:32, each as
+Q in the upper 16 bits and I in the lower 16.
+
+Schedule
+--------
+
+Each partition has four complex multiply-accumulate lanes (``MAC_COUNT`` = 4).
+Each iteration is two phases of 32 complex products in a partition, or 8 cycles
+on four lanes. Time is cut into 8-cycle slots. Context 0 owns the even slots and
+context 1 the odd ones. A context runs the 16 phases of its vector (F0, U0, F1,
+... U7) in 16 consecutive slots of its own, that is, in every other slot, so a
+vector's phases span 248 cycles, a context takes a new vector every 256 cycles,
+and the two contexts together take one every 128.
+
+Cycle numbers in this section count from cycle 0 of the slot in which the phase
+runs, inside the partition. Numbers beyond 7 lie in the following slots.
+
+Product order
+~~~~~~~~~~~~~
+
+In cycle c (0 to 7) of a phase, lane l (0 to 3) forms one product, and the
+products are ordered so that results are needed in the order in which they
+finish.
+
+=====  ===========================================  ==========================================
+phase  output element                               input element of lane l
+=====  ===========================================  ==========================================
+F      beam b = 2k + (c >> 2)                       feed f = 2·(4·(c & 1) + l) + ((c >> 1) & 1)
+U      feed f = 2k + ((c >> 1) & 1)                 beam b = 2·(4·(c & 1) + l) + (c >> 2)
+=====  ===========================================  ==========================================
+
+In F, cycles 0 and 1 take beam 2k with the even feeds, 2 and 3 with the odd
+feeds, and 4 to 7 do the same for beam 2k+1. In U, cycles 0 and 1 take feed 2k
+with the even beams, 2 and 3 feed 2k+1 with the even beams, 4 and 5 feed 2k with
+the odd beams, and 6 and 7 feed 2k+1 with the odd beams.
+
+Pipeline
+~~~~~~~~
+
+For the product whose channel read is in cycle c:
+
+=============  ==============================================================
+cycle          step
+=============  ==============================================================
+c              channel read address at both macros
+c + 1          read data into the lane's channel register; operand register
+               loaded from the context register (0 in F0)
+c + 2, c + 3   complex multiply, two stages
+c + 4          four-lane sum and accumulate
+=============  ==============================================================
+
+F results are complete at the end of cycle 7 (beam 2k) and 11 (beam 2k+1), and
+U results at the end of cycle 9 (feed 2k) and 11 (feed 2k+1). The sender's
+output register, the spine register in the top and the receiver's context
+register then follow at fixed cycles.
+
+===========================  =====================  =====================
+step (end of cycle)          F: beam 2k, 2k+1       U: feed 2k, 2k+1
+===========================  =====================  =====================
+accumulator complete         7, 11                  9, 11
+sender's output register     14, 18                 14, 16
+spine register (top)         15, 19                 15, 17
+receiver's context register  16, 20                 16, 18
+receiver's operand register  17, 21                 17, 19
+===========================  =====================  =====================
+
+The projection therefore has seven cycles from the accumulator to the output
+register, and the iterate update five. The hop from the sender's output register
+to the operand register is three cycles for every element, against the four that
+the requirements allow, and an assertion in the partition checks it. The
+receiver's context register is loaded in the consuming slot: even elements in
+its cycle 0, odd elements in its cycle 4 (e) or 2 (x).
+
+Turnaround, channel read to channel read:
+
+======================================  =========  =========
+step                                    F to U     U to F
+======================================  =========  =========
+budget (16 - 3 and 16 - 5)              13         11
+complex multiply                        2          2
+lane sum and accumulate                 1          1
+projection or update, to output reg.    7          5
+spine hop, to the operand register      3          3
+spare                                   0          0
+======================================  =========  =========
+
+The channel register on the producer's side and the one on the consumer's side
+cancel, so they do not appear. The plan gave the projection five cycles and two
+spare; we spend the spare on the projection, whose two multiplications by the
+phasor need two cycles each. The update needs fewer than five, and its result
+waits in the partition, so that the hop stays three cycles for x too.
+
+Latency
+~~~~~~~
+
+===========================================================  ======
+step                                                         cycles
+===========================================================  ======
+last input beat to the symbols written in the queues         8
+queue read and wait for a slot of a free context             17
+16 phases                                                    248
+last update, spine, output scaling and FIFO                  12
+eight output beats                                           8
+total, against 320                                           293
+===========================================================  ======
+
+The bench measures the port-to-port figure.
+
+Sequencer
+---------
+
+The sequencer in the top runs a free slot counter from reset. At each slot
+boundary it may start a vector in the slot's context when all of these hold: the
+context is idle, the queues hold a whole vector, and one of three output credits
+is free. Starting takes a credit, copies the step size and ring radii into the
+context's copy, latches the active channel bank for the context, and issues the
+two queue reads of the vector. The credit returns when the vector's last output
+beat leaves, so no vector stops once started. A vector holds its credit for at
+least 264 cycles, and three credits keep the interval at 128 cycles.
+
+A partition learns the slot from ``seq_start``: the port is high in the cycle
+before cycle 0, and ``seq_ctx``, ``seq_run``, ``seq_phase``, ``seq_iter``,
+``seq_bank`` and ``seq_step`` hold the slot's values from that cycle until the
+next ``seq_start``. The two queue reads of a vector that starts in a slot are at
+the partition's port in cycles -1 and 0 of that slot, with ``sym_addr[0]`` giving
+the beam, ``sym_ctx`` the context and ``seq_radius`` the context's radii. The
+partition then computes t for the context and beam before cycle 8.
+
+Memories
+--------
+
+All 24 macros sit behind wrappers (``slp_ram_queue``, ``slp_ram_chan``), and the
+BIST collar muxes sit in front of them.
+
+Channel store
+~~~~~~~~~~~~~
+
+Each partition holds its two rows and two columns of H, 64 elements, in two
+``fakeregfile_64x64`` two-port macros, ``u_chan0`` and ``u_chan1``. A word holds
+two elements. Macro m gives lanes 2m and 2m+1, so one read of each macro gives
+the four lanes' elements.
+
+==========  ===========================================================
+bits        content
+==========  ===========================================================
+5           bank (active or shadow)
+4           0 (the upper half of each bank is unused)
+3           0 for the rows (F), 1 for the columns (U)
+2:0         cycle c of the phase
+==========  ===========================================================
+
+In the word at cycle c, bits 23:0 hold lane 2m's element and bits 47:24 lane
+2m+1's, each with I in the lower 12 bits and Q in the upper 12. Bits 63:48 are
+0. Inverting the product order, element H[b,f] is stored twice:
+
+- in partition b >> 1, rows half, at cycle c = 4·(b & 1) + 2·(f & 1) + (f >> 3),
+  lane l = (f >> 1) & 3;
+- in partition f >> 1, columns half, at cycle c = 4·(b & 1) + 2·(f & 1) + (b >> 3),
+  lane l = (b >> 1) & 3.
+
+A register-port write of H[b,f] therefore becomes one or two macro writes, with
+a write mask of the element's 24 bits, always into the shadow bank.
+
+Banks
+~~~~~
+
+The register port writes the shadow bank. A swap makes it active for the next
+vector started, and each context latches its bank when its vector starts, so
+vectors in flight finish on the bank that they began with. A channel write to a
+bank that a running vector still uses waits, with ``cfg_ack`` held low, until no
+context uses it (at most 256 cycles after the swap).
+
+Settings follow the same rule. Each context copies the step size and the radii
+when its vector starts, and the output scaler copies the 16 gains when it takes
+a vector. Every output vector is computed entirely with the old settings or
+entirely with the new ones, a vector never uses older settings than the one
+before it, and vectors whose last input beat is accepted after the write's
+acknowledge use the new ones.
+
+Symbol queue
+~~~~~~~~~~~~
+
+Each partition's ``fakeram7_256x32`` (``u_queue``) holds its two beams' mapped
+symbols for 128 vectors, at address {vector slot (7 bits), beam (1 bit)}. A
+word holds I of the phasor in bits 11:0, Q in bits 23:12 and the ring in bits
+25:24, and bits 31:26 are 0. The mapper writes all eight queues together, beam
+2k in one cycle and beam 2k+1 in the next, and the sequencer gives the queue
+reads priority over these writes. The queues advance together, so the top keeps
+one occupancy count, which drives ``s_axis_tready``.
+
+Top units
+---------
+
+- Mapper, at the west end: gathers three beats, checks the framing, looks up
+  ring and phasor for the 16 indices, and writes the queues.
+- Spine: for each partition a 112-bit register in the band at its own column
+  (the x and e slices), driven east and west to all partitions.
+- Sequencer: slot counter, contexts, queue pointers and occupancy, credits.
+- Output scaler and a FIFO of three vectors at the east end. The scaler takes
+  the 448-bit x of a finished vector from the spine registers, and forms two
+  feeds a cycle.
+- Register port with its crossing, and the configuration registers in the core
+  domain.
+- TAP and the memory BIST controller.
+
+Clocks, resets and modes
+------------------------
+
+============  ====================  ==========  ================================
+clock         func, capture, mbist  shift       tree
+============  ====================  ==========  ================================
+``clk``       0.941176 ns           10 ns       core, partitions, SRAMs
+``cfg_clk``   8 ns                  10 ns       register port, cfg side
+``tck``       20 ns                 10 ns       TAP and BIST control registers
+============  ====================  ==========  ================================
+
+The three clocks are asynchronous to each other in func, capture and mbist. In
+shift they are one synchronous family with the same waveform and no clock
+groups, so that every crossing of a scan chain between trees through a lockup
+latch is timed. Setup uncertainty is 30 ps and hold 8 ps in every mode.
+
+=========  =======  =========  ==============================================
+mode       scan_en  test_mode  what runs
+=========  =======  =========  ==============================================
+func       0        0          the function
+shift      1        1          scan chains, all trees at 100 MHz
+capture    0        1          one capture cycle, clocks at functional rates
+mbist      0        0          the BIST controller drives the macros at clk
+=========  =======  =========  ==============================================
+
+Clock gates (``slp_clock_gate``, the kit's ICG) take ``scan_en`` as their test
+enable. They are open in shift and follow their functional enables in capture,
+so scan tests the enables too.
+
+Resets:
+
+- ``rst_n`` asserts asynchronously and releases through a two-flop synchronizer
+  on ``clk``. Inside the top and the partitions every other flop has a
+  synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+  partitions get it as ``rst_sync``, registered in the top. In test_mode the
+  synchronizer is bypassed, so that the reset is controlled from its port.
+- ``cfg_rst_n`` does the same on ``cfg_clk`` for the register port's
+  ``cfg_clk`` half.
+- ``trst_n`` resets the TAP controller, the instruction register and the BIST
+  control register directly, in assertion and release, so the TAP answers the
+  first ``tck`` edge after it. Its release is timed by recovery and removal
+  checks against ``tck``.
+
+What each reset does alone, and what the ports do meanwhile, is in the
+interface specification. The crossings are the register-port handshake (request
+and acknowledge synchronized, address and data held), the TAP's BIST control
+and status, and the three reset releases.
+
+Test
+----
+
+Scan
+~~~~
+
+Flops are swapped to scan flops after the floorplan and stitched in placement
+order after global placement. The top has 128 chains (``scan_in[127:0]``,
+``scan_out[127:0]``), and each partition 16. Each top chain runs through a
+segment of the top's flops and then one chain of one partition, so every chain
+has the same number of partition flops and lengths differ only by the top
+segments, which are balanced to within one flop. A chain is at most 300 flops. A
+lockup latch goes wherever a chain crosses clock trees or enters or leaves a
+partition, and no chain ends on a synchronizer's first stage. In the RTL the
+scan outputs are tied low.
+
+Memory BIST
+~~~~~~~~~~~
+
+The controller in the top runs March C- at the core clock::
+
+    ⇕(w0); ⇑(r0, w1); ⇑(r1, w0); ⇓(r0, w1); ⇓(r1, w0); ⇕(r0)
+
+with words of all zeros and all ones, one operation a cycle. All eight queues run
+together (10 × 256 operations), then all sixteen channel macros (10 × 64,
+writes on the write port and reads on the read port), 3,200 operations and a
+short drain, against 20,000 allowed. Commands reach the partitions over
+registered ``bist_`` ports; each partition's collar compares the read data and
+keeps a sticky fail bit for each macro, and the 24 fail bits come back to the
+TAP's status register. A run destroys the memories' contents, so the core must
+be reset after BIST before functional use.
+
+Floorplan
+---------
+
+- Top: a 2:1 rectangle. ``u_part0`` to ``u_part3`` form the north row, west to
+  east, in R0 with their pin edge facing south. ``u_part4`` to ``u_part7`` form
+  the south row in MX, pin edge facing north. Channels between partitions are at
+  most 12 um and carry only routes and their repeaters.
+- Spine: a band between the rows holding all top logic, the mapper and symbol
+  pins at the west end, output scaling, FIFO and output pins at the east end.
+  Register port and TAP pins are on the south edge at the mouth of the channel
+  between ``u_part5`` and ``u_part6``.
+- Partition: a rectangle at 54% starting utilization, all pins on the spine
+  edge on M3 and M5. The context registers lie along the pin edge, and the lanes
+  and projection behind them. Macros are placed only in R0, R180, MX or MY,
+  because the kit's FinFET rows allow no rotation by 90 degrees. Their pin sides
+  face the lanes.
+- M6: each partition keeps the third of its height next to its pin edge free of
+  its own M6 wires and straps, and the top runs the spine there. Partitions route
+  M1 to M6, the top to M7, and M8 and M9 carry power.
+
+Power grid and drop
+-------------------
+
+Partitions have M1 and M2 rails, M5 straps and M6 straps outside the reserved
+band, with pins on M6. The top has M7, M8 and M9 straps, fed by bumps on a 50 um
+grid over the whole die, VDD and VSS alternating. The 3% static drop at 1.25
+times full load is shared: 0.6% in a partition and 1.8% at the top, so that their
+sum stays under 3% with margin. Macro power is counted as 1.2 mW for each
+256x32 and 1.14 mW for each 64x64 two-port (0.5 mW for a 64x28, scaled by word
+width); both are estimates.
