@@ -1,0 +1,96 @@
+# LIBRARIES AND DESIGN
+define_corners ss ff
+foreach lib $::env(LIBS_SS) { read_liberty -corner ss $lib }
+foreach lib $::env(LIBS_FF) { read_liberty -corner ff $lib }
+read_db $::env(DB_IN)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(THREADS)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The platform estimates clock wires at 51 ohm/um, where M5 (19 ohm/um) carries the
+# trunks, so a tree balanced on the stock value comes out late and too deep.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# Left on the clock net, the macros get a tree of their own that runs well ahead of
+# the registers. They are taken off here and joined to the register tree below.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} { continue }
+    if {![get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_clock]} { continue }
+    lappend macro_clocks [list $iterm $net]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins set aside: [llength $macro_clocks]"
+
+# TREE
+repair_clock_inverters
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
+  -max_skew $::env(CLOCK_MAX_SKEW) -repair_clock_nets
+
+# Each macro pin goes onto the leaf net of the nearest register that hangs from the
+# same source net, through tree buffers only.
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} { continue }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match "BUF*" [$master getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![$master isBlock]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+foreach entry $macro_clocks {
+  lassign $entry iterm net
+  lassign [$iterm getAvgXY] found x y
+  set best $net
+  set best_distance inf
+  foreach sink [tree_sinks $net] {
+    lassign [$sink getAvgXY] ok sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [$sink getNet]
+    }
+  }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] -> [$best getName]"
+}
+
+# TIMING REPAIR
+# Port delays follow the mean arrival of the built tree, so the constraints are read
+# again before any repair.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew
+report_wns
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $::env(DB_OUT)
