@@ -1,0 +1,31 @@
+# One corner per session: with several corners loaded, every timing model takes the
+# slow clock-to-output, which hides hold misses at the top.
+set corner $::env(VIEW_CORNER)
+set design $::env(DESIGN_NAME)
+
+# LIBRARIES AND DESIGN
+foreach lib $::env(LIBS) { read_liberty $lib }
+read_db $::env(DB_IN)
+
+# The SDC used here has no set_driving_cell. The model would otherwise count the
+# driver of the clock port into every arc, some 25 ps that the top's own tree
+# already pays for.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# PARASITICS
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(VIEWS)/${design}_$corner.spef
+read_spef $::env(VIEWS)/${design}_$corner.spef
+
+# TIMING VIEW
+report_wns
+report_worst_slack -min
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEWS)/${design}_$corner.lib
+
+# ABSTRACT
+if {$::env(WRITE_LEF)} {
+  write_abstract_lef $::env(VIEWS)/$design.lef
+}
