@@ -1,0 +1,58 @@
+# LIBRARIES AND DESIGN
+# The partitions' timing views carry their clock insertion delay, which the tree
+# builder balances the top's own registers against.
+define_corners ss ff
+foreach lib $::env(LIBS_SS) { read_liberty -corner ss $lib }
+foreach lib $::env(LIBS_FF) { read_liberty -corner ff $lib }
+read_db $::env(DB_IN)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(THREADS)
+set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -clock -layer M5
+
+# TREE
+repair_clock_inverters
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
+  -max_skew $::env(CLOCK_MAX_SKEW)
+
+# SMALL CLOCKS
+# A clock of ten registers or fewer can be left without any tree cell, and its port
+# then drives the registers straight. Such a clock gets one root buffer here.
+set block [ord::get_db_block]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [$block findNet [get_full_name $source]]
+    if {$net eq "NULL"} { continue }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[string match "BUF*" [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+    }
+    if {!$buffered} {
+      set name [$net getName]
+      insert_buffer -net $name -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
+        -buffer_name clkroot_$name -net_name clkroot_$name
+      puts "Clock $name had no tree: root buffer inserted"
+    }
+  }
+}
+
+# TIMING REPAIR
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew
+report_wns
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $::env(DB_OUT)

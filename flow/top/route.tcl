@@ -1,0 +1,59 @@
+# LIBRARIES AND DESIGN
+define_corners ss ff
+foreach lib $::env(LIBS_SS) { read_liberty -corner ss $lib }
+foreach lib $::env(LIBS_FF) { read_liberty -corner ff $lib }
+read_db $::env(DB_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(THREADS)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# LAYERS
+# The spine runs on M6 and M7 over the partitions' reserved thirds. M2 loses most to
+# pin access in the band's dense logic.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-M7 0.25
+
+# GLOBAL ROUTE
+# An overflow stops the stage here, before any repair is spent on a route that
+# cannot be built.
+global_route -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_clock_skew
+report_wns
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $::env(DB_GLOBAL)
+
+# Detailed routing takes most of the run, so it starts only on a route whose setup
+# is close enough for the gain that detailed wires usually bring.
+set worst [sta::worst_slack -max]
+if {$worst < -$::env(ROUTE_WNS_LIMIT)} {
+  puts "Setup slack $worst after global route is beyond -$::env(ROUTE_WNS_LIMIT): no detailed route"
+  exit 1
+}
+
+# ANTENNAS ON GLOBAL ROUTES
+repair_antennas -ratio_margin 20
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
+write_db $::env(DB_OUT)
