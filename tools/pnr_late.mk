@@ -1,0 +1,163 @@
+LAYPNR        ?= laypnr
+OPENROAD      ?= openroad
+PYTHON_EXE    ?= python3
+SIGNOFF       ?= signoff
+THREADS       ?= 4
+
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+LATE_LIB_DIR   = $(PLATFORM_DIR)/lib/NLDM
+LATE_VTS      ?= L SL
+
+# LIBRARIES BY CORNER
+late_cells = $(foreach vt,$(LATE_VTS),\
+  $(LATE_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LATE_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LATE_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LATE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LATE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+LATE_MACRO_LIBS ?= $(LATE_LIB_DIR)/fakeram7_256x32.lib $(LATE_LIB_DIR)/fakeregfile_64x64.lib
+LATE_LEFS      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(LATE_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+LATE_CELL_GDS  = $(foreach vt,$(LATE_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LATE_FILL      = $(foreach vt,$(firstword $(LATE_VTS)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+LATE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+LATE_CLOCK_VT  = $(firstword $(LATE_VTS))
+
+# FOLDERS
+PART_PLACED   ?= build/slp_part/pnr/3_place.odb
+TOP_PLACED    ?= build/slp_top/pnr/3_place.odb
+PART_SDC      ?= constraints/slp_part.sdc
+TOP_SDC       ?= constraints/slp_top.sdc
+PART_VIEW_SDC ?= constraints/slp_part_views.sdc
+PART_MODES    ?= func shift capture mbist
+TOP_MODES     ?= func shift capture mbist
+ROUTE_PART    ?= build/route/slp_part
+ROUTE_TOP     ?= build/route/slp_top
+HANDOFF       ?= build/handoff
+PART_STAGE    ?= final
+TOP_STAGE     ?= final
+
+# SETTINGS BY LEVEL
+LATE_COMMON = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  DONT_USE_CELLS="$(LATE_DONT_USE)" FILL_CELLS="$(LATE_FILL)" \
+  CLOCK_BUFFERS=BUFx12_ASAP7_75t_$(LATE_CLOCK_VT) CLOCK_ROOT_BUFFER=BUFx16f_ASAP7_75t_$(LATE_CLOCK_VT)
+PART_ENV = $(LATE_COMMON) SDC_FILE=$(PART_SDC) \
+  LIBS_SS="$(call late_cells,SS) $(LATE_MACRO_LIBS)" LIBS_FF="$(call late_cells,FF) $(LATE_MACRO_LIBS)" \
+  CLOCK_MAX_SKEW=30 SETUP_MARGIN=5 HOLD_MARGIN=6 ROUTE_WNS_LIMIT=30
+TOP_ENV = $(LATE_COMMON) SDC_FILE=$(TOP_SDC) \
+  LIBS_SS="$(call late_cells,SS) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_ss.lib" \
+  LIBS_FF="$(call late_cells,FF) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_ff.lib" \
+  CLOCK_MAX_SKEW=30 SETUP_MARGIN=5 HOLD_MARGIN=4 ROUTE_WNS_LIMIT=30
+
+.PHONY: cts-part route-part gds-part views-part eco-part cts-top route-top gds-top eco-top \
+  handoff signoff-part signoff-top signoff-part-only signoff-top-only
+
+# PARTITION
+cts-part: $(ROUTE_PART)/4_cts.odb
+route-part: $(ROUTE_PART)/final.def
+gds-part: $(ROUTE_PART)/slp_part.gds $(ROUTE_PART)/slp_part.png
+views-part: $(ROUTE_PART)/views/slp_part.lef
+
+$(ROUTE_PART)/4_cts.odb: $(PART_PLACED) flow/part/cts.tcl
+	mkdir -p $(@D)/logs $(@D)/reports
+	env $(PART_ENV) DB_IN=$< DB_OUT=$@ $(LAYPNR) -exit flow/part/cts.tcl > $(@D)/logs/4_cts.log 2>&1
+
+$(ROUTE_PART)/5_route.odb: $(ROUTE_PART)/4_cts.odb flow/part/route.tcl
+	env $(PART_ENV) DB_IN=$< DB_GLOBAL=$(@D)/5_1_grt.odb DB_OUT=$@ REPORTS=$(@D)/reports \
+	  $(LAYPNR) -exit flow/part/route.tcl > $(@D)/logs/5_route.log 2>&1
+
+$(ROUTE_PART)/final.def: $(ROUTE_PART)/5_route.odb flow/part/finish.tcl
+	env $(PART_ENV) DB_IN=$< RESULTS=$(@D) REPORTS=$(@D)/reports \
+	  $(LAYPNR) -exit flow/part/finish.tcl > $(@D)/logs/6_finish.log 2>&1
+
+$(ROUTE_PART)/slp_part.gds: $(ROUTE_PART)/$(PART_STAGE).def flow/common/stream_gds.py
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $< --top slp_part --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(LATE_LEFS)) $(addprefix --gds ,$(LATE_CELL_GDS)) --empty 'fake(ram|regfile).*' -o $@
+
+$(ROUTE_PART)/slp_part.png: $(ROUTE_PART)/$(PART_STAGE).def flow/common/picture.tcl
+	env QT_QPA_PLATFORM=offscreen LEFS="$(LATE_LEFS)" DEF_FILE=$< PICTURE=$@ PICTURE_RESOLUTION=0.1 \
+	  $(OPENROAD) -exit flow/common/picture.tcl > $(ROUTE_PART)/logs/picture.log 2>&1
+
+# One session for each corner, and the abstract from the typical one.
+$(ROUTE_PART)/views/slp_part.lef: $(ROUTE_PART)/$(PART_STAGE).odb flow/common/views.tcl $(PART_VIEW_SDC)
+	mkdir -p $(@D)
+	for corner in SS TT FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  libs="$(call late_cells,$$corner) $(LATE_MACRO_LIBS)"; \
+	  env $(PART_ENV) VIEW_CORNER=$$lower DESIGN_NAME=slp_part LIBS="$$libs" DB_IN=$< VIEW_SDC=$(PART_VIEW_SDC) \
+	    VIEWS=$(@D) WRITE_LEF=$$([ $$corner = TT ] && echo 1 || echo 0) \
+	    $(LAYPNR) -exit flow/common/views.tcl > $(ROUTE_PART)/logs/views_$$lower.log 2>&1 || exit 1; \
+	done
+
+eco-part: $(ROUTE_PART)/final.odb flow/common/eco.tcl
+	env $(PART_ENV) DB_IN=$< RESULTS=$(ROUTE_PART) REPORTS=$(ROUTE_PART)/reports DESIGN_NAME=slp_part \
+	  SPEF_SS=build/signoff/slp_part/parasitics/SS.spef SPEF_FF=build/signoff/slp_part/parasitics/FF.spef \
+	  $(LAYPNR) -exit flow/common/eco.tcl > $(ROUTE_PART)/logs/7_eco.log 2>&1
+
+# TOP
+cts-top: $(ROUTE_TOP)/4_cts.odb
+route-top: $(ROUTE_TOP)/final.def
+gds-top: $(ROUTE_TOP)/slp_top.gds $(ROUTE_TOP)/slp_top.png
+
+$(ROUTE_TOP)/4_cts.odb: $(TOP_PLACED) flow/top/cts.tcl $(HANDOFF)/slp_part_ss.lib $(HANDOFF)/slp_part_ff.lib
+	mkdir -p $(@D)/logs $(@D)/reports
+	env $(TOP_ENV) DB_IN=$< DB_OUT=$@ $(LAYPNR) -exit flow/top/cts.tcl > $(@D)/logs/4_cts.log 2>&1
+
+$(ROUTE_TOP)/5_route.odb: $(ROUTE_TOP)/4_cts.odb flow/top/route.tcl
+	env $(TOP_ENV) DB_IN=$< DB_GLOBAL=$(@D)/5_1_grt.odb DB_OUT=$@ REPORTS=$(@D)/reports \
+	  $(LAYPNR) -exit flow/top/route.tcl > $(@D)/logs/5_route.log 2>&1
+
+$(ROUTE_TOP)/final.def: $(ROUTE_TOP)/5_route.odb flow/top/finish.tcl
+	env $(TOP_ENV) DB_IN=$< RESULTS=$(@D) REPORTS=$(@D)/reports \
+	  $(LAYPNR) -exit flow/top/finish.tcl > $(@D)/logs/6_finish.log 2>&1
+
+$(ROUTE_TOP)/slp_top.gds: $(ROUTE_TOP)/$(TOP_STAGE).def flow/common/stream_gds.py $(HANDOFF)/slp_part.gds
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $< --top slp_top --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(LATE_LEFS) $(HANDOFF)/slp_part.lef) $(addprefix --gds ,$(LATE_CELL_GDS)) \
+	  --block slp_part=$(HANDOFF)/slp_part.gds --empty 'fake(ram|regfile).*' -o $@
+
+$(ROUTE_TOP)/slp_top.png: $(ROUTE_TOP)/$(TOP_STAGE).def flow/common/picture.tcl
+	env QT_QPA_PLATFORM=offscreen LEFS="$(LATE_LEFS) $(HANDOFF)/slp_part.lef" DEF_FILE=$< PICTURE=$@ \
+	  PICTURE_RESOLUTION=0.3 $(OPENROAD) -exit flow/common/picture.tcl > $(ROUTE_TOP)/logs/picture.log 2>&1
+
+eco-top: $(ROUTE_TOP)/final.odb flow/common/eco.tcl
+	env $(TOP_ENV) DB_IN=$< RESULTS=$(ROUTE_TOP) REPORTS=$(ROUTE_TOP)/reports DESIGN_NAME=slp_top \
+	  SPEF_SS=build/signoff/slp_top/parasitics/SS.spef SPEF_FF=build/signoff/slp_top/parasitics/FF.spef \
+	  $(LAYPNR) -exit flow/common/eco.tcl > $(ROUTE_TOP)/logs/7_eco.log 2>&1
+
+# HAND-OFF
+# The partition's views are taken by the top's stages, and every level's GDS,
+# netlist, parasitics and constraints are kept together for integration.
+handoff: views-part gds-part
+	mkdir -p $(HANDOFF)
+	cp $(ROUTE_PART)/slp_part.gds $(ROUTE_PART)/views/slp_part.lef $(HANDOFF)/
+	for corner in ss tt ff; do \
+	  cp $(ROUTE_PART)/views/slp_part_$$corner.lib $(ROUTE_PART)/views/slp_part_$$corner.spef $(HANDOFF)/; \
+	done
+	cp $(ROUTE_PART)/$(PART_STAGE).v $(HANDOFF)/slp_part.v
+	for mode in $(PART_MODES); do cp constraints/slp_part_$$mode.sdc $(HANDOFF)/slp_part_$$mode.sdc; done
+	if [ -f $(ROUTE_TOP)/slp_top.gds ]; then \
+	  cp $(ROUTE_TOP)/slp_top.gds $(HANDOFF)/ && cp $(ROUTE_TOP)/$(TOP_STAGE).v $(HANDOFF)/slp_top.v && \
+	  for mode in $(TOP_MODES); do cp constraints/slp_top_$$mode.sdc $(HANDOFF)/slp_top_$$mode.sdc; done; \
+	fi
+
+$(HANDOFF)/slp_part_ss.lib $(HANDOFF)/slp_part_ff.lib $(HANDOFF)/slp_part.gds $(HANDOFF)/slp_part.lef:
+	$(MAKE) handoff
+
+# SIGN-OFF
+# A whole run at a time: each takes much of the machine's memory. Runs with ONLY go
+# to a folder of their own, so that the last whole run stays where the top's level
+# check looks for it.
+ONLY ?= timing
+signoff-part:
+	$(SIGNOFF) run signoff/slp_part.toml -j $(THREADS)
+
+signoff-top:
+	$(SIGNOFF) run signoff/slp_top.toml -j $(THREADS)
+
+signoff-part-only:
+	$(SIGNOFF) run signoff/slp_part.toml -j $(THREADS) --only $(ONLY) --out build/route/signoff/slp_part
+
+signoff-top-only:
+	$(SIGNOFF) run signoff/slp_top.toml -j $(THREADS) --only $(ONLY) --out build/route/signoff/slp_top
