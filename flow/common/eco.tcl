@@ -8,7 +8,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # SIGN-OFF PARASITICS
 read_spef -corner ss $::env(SPEF_SS)
@@ -38,8 +38,8 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 6
 
 # Only new and resized cells may move: the rest are locked while they are legalized.
 set changed {}
@@ -110,7 +110,8 @@ if {[catch {detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1} m
 }
 
 # FILL
-filler_placement $::env(FILL_CELLS)
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fillers
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -120,7 +121,7 @@ drt::check_drc -output_file $::env(REPORTS)/eco_final_drc.rpt
 # OUTPUTS
 write_db $::env(RESULTS)/eco.odb
 write_def $::env(RESULTS)/eco.def
-write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS)/eco.v
+write_verilog -remove_cells $fillers $::env(RESULTS)/eco.v
 
 # TIMING AFTER THE ECO
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

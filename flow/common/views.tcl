@@ -26,6 +26,10 @@ report_worst_slack -min
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEWS)/${design}_$corner.lib
 
 # ABSTRACT
+# Obstructions only keep the block's own router out, such as the partition's M6
+# band. Written into the abstract they would close that band to the top's spine, so
+# they are dropped in this session before the abstract is written.
 if {$::env(WRITE_LEF)} {
+  foreach obstruction [[ord::get_db_block] getObstructions] { odb::dbObstruction_destroy $obstruction }
   write_abstract_lef $::env(VIEWS)/$design.lef
 }

@@ -6,7 +6,7 @@ read_db $::env(DB_IN)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # The platform estimates clock wires at 51 ohm/um, where M5 (19 ohm/um) carries the
 # trunks, so a tree balanced on the stock value comes out late and too deep.
@@ -31,8 +31,7 @@ puts "SRAM clock pins set aside: [llength $macro_clocks]"
 
 # TREE
 repair_clock_inverters
-clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
-  -max_skew $::env(CLOCK_MAX_SKEW) -repair_clock_nets
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
 
 # Each macro pin goes onto the leaf net of the nearest register that hangs from the
 # same source net, through tree buffers only.
@@ -81,8 +80,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Hold inside the block reads 4 to 6 ps worse in flat timing than alone, so the
+# block keeps 6 ps in hand.
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 6
 detailed_placement
 check_placement -verbose
 

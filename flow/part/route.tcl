@@ -8,7 +8,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # LAYERS
 # M2 loses most to pin access on the cells and M6 is held back over the pin-edge
@@ -30,8 +30,8 @@ report_worst_slack -min
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 6
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
 check_placement -verbose
@@ -47,8 +47,8 @@ write_db $::env(DB_GLOBAL)
 # Detailed routing takes most of the run, so it starts only on a route whose setup
 # is close enough for the gain that detailed wires usually bring.
 set worst [sta::worst_slack -max]
-if {$worst < -$::env(ROUTE_WNS_LIMIT)} {
-  puts "Setup slack $worst after global route is beyond -$::env(ROUTE_WNS_LIMIT): no detailed route"
+if {$worst < -30} {
+  puts "Setup slack $worst ps after global route: no detailed route"
   exit 1
 }
 

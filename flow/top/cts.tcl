@@ -8,13 +8,12 @@ read_db $::env(DB_IN)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_wire_rc -clock -layer M5
 
 # TREE
 repair_clock_inverters
-clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
-  -max_skew $::env(CLOCK_MAX_SKEW)
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
 
 # SMALL CLOCKS
 # A clock of ten registers or fewer can be left without any tree cell, and its port
@@ -30,7 +29,7 @@ foreach clock [all_clocks] {
     }
     if {!$buffered} {
       set name [$net getName]
-      insert_buffer -net $name -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
+      insert_buffer -net $name -buffer_cell BUFx16f_ASAP7_75t_L \
         -buffer_name clkroot_$name -net_name clkroot_$name
       puts "Clock $name had no tree: root buffer inserted"
     }
@@ -43,8 +42,8 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 4
 detailed_placement
 check_placement -verbose
 

@@ -12,7 +12,8 @@ set_thread_count $::env(THREADS)
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to the wires
 # already on M1.
-filler_placement $::env(FILL_CELLS)
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fillers
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -37,7 +38,7 @@ report_design_area
 # layout is written before it.
 write_db $::env(RESULTS)/final.odb
 write_def $::env(RESULTS)/final.def
-write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS)/final.v
+write_verilog -remove_cells $fillers $::env(RESULTS)/final.v
 
 # FINAL TIMING
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
