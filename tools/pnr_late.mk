@@ -20,9 +20,6 @@ LATE_LEFS      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(LATE_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 LATE_CELL_GDS  = $(foreach vt,$(LATE_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-LATE_FILL      = $(foreach vt,$(firstword $(LATE_VTS)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-LATE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-LATE_CLOCK_VT  = $(firstword $(LATE_VTS))
 
 # FOLDERS
 PART_PLACED   ?= build/slp_part/pnr/3_place.odb
@@ -38,17 +35,12 @@ HANDOFF       ?= build/handoff
 PART_STAGE    ?= final
 TOP_STAGE     ?= final
 
-# SETTINGS BY LEVEL
-LATE_COMMON = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-  DONT_USE_CELLS="$(LATE_DONT_USE)" FILL_CELLS="$(LATE_FILL)" \
-  CLOCK_BUFFERS=BUFx12_ASAP7_75t_$(LATE_CLOCK_VT) CLOCK_ROOT_BUFFER=BUFx16f_ASAP7_75t_$(LATE_CLOCK_VT)
-PART_ENV = $(LATE_COMMON) SDC_FILE=$(PART_SDC) \
-  LIBS_SS="$(call late_cells,SS) $(LATE_MACRO_LIBS)" LIBS_FF="$(call late_cells,FF) $(LATE_MACRO_LIBS)" \
-  CLOCK_MAX_SKEW=30 SETUP_MARGIN=5 HOLD_MARGIN=6 ROUTE_WNS_LIMIT=30
-TOP_ENV = $(LATE_COMMON) SDC_FILE=$(TOP_SDC) \
+# INPUTS BY LEVEL
+PART_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC_FILE=$(PART_SDC) \
+  LIBS_SS="$(call late_cells,SS) $(LATE_MACRO_LIBS)" LIBS_FF="$(call late_cells,FF) $(LATE_MACRO_LIBS)"
+TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC_FILE=$(TOP_SDC) \
   LIBS_SS="$(call late_cells,SS) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_ss.lib" \
-  LIBS_FF="$(call late_cells,FF) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_ff.lib" \
-  CLOCK_MAX_SKEW=30 SETUP_MARGIN=5 HOLD_MARGIN=4 ROUTE_WNS_LIMIT=30
+  LIBS_FF="$(call late_cells,FF) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_ff.lib"
 
 .PHONY: cts-part route-part gds-part views-part eco-part cts-top route-top gds-top eco-top \
   handoff signoff-part signoff-top signoff-part-only signoff-top-only
@@ -76,7 +68,7 @@ $(ROUTE_PART)/slp_part.gds: $(ROUTE_PART)/$(PART_STAGE).def flow/common/stream_g
 	  $(addprefix --lef ,$(LATE_LEFS)) $(addprefix --gds ,$(LATE_CELL_GDS)) --empty 'fake(ram|regfile).*' -o $@
 
 $(ROUTE_PART)/slp_part.png: $(ROUTE_PART)/$(PART_STAGE).def flow/common/picture.tcl
-	env QT_QPA_PLATFORM=offscreen LEFS="$(LATE_LEFS)" DEF_FILE=$< PICTURE=$@ PICTURE_RESOLUTION=0.1 \
+	env QT_QPA_PLATFORM=offscreen LEFS="$(LATE_LEFS)" DEF_FILE=$< PICTURE=$@ \
 	  $(OPENROAD) -exit flow/common/picture.tcl > $(ROUTE_PART)/logs/picture.log 2>&1
 
 # One session for each corner, and the abstract from the typical one.
@@ -119,7 +111,7 @@ $(ROUTE_TOP)/slp_top.gds: $(ROUTE_TOP)/$(TOP_STAGE).def flow/common/stream_gds.p
 
 $(ROUTE_TOP)/slp_top.png: $(ROUTE_TOP)/$(TOP_STAGE).def flow/common/picture.tcl
 	env QT_QPA_PLATFORM=offscreen LEFS="$(LATE_LEFS) $(HANDOFF)/slp_part.lef" DEF_FILE=$< PICTURE=$@ \
-	  PICTURE_RESOLUTION=0.3 $(OPENROAD) -exit flow/common/picture.tcl > $(ROUTE_TOP)/logs/picture.log 2>&1
+	  $(OPENROAD) -exit flow/common/picture.tcl > $(ROUTE_TOP)/logs/picture.log 2>&1
 
 eco-top: $(ROUTE_TOP)/final.odb flow/common/eco.tcl
 	env $(TOP_ENV) DB_IN=$< RESULTS=$(ROUTE_TOP) REPORTS=$(ROUTE_TOP)/reports DESIGN_NAME=slp_top \
