@@ -83,8 +83,8 @@ Notes on the arithmetic
 
 - No phasor component of the double-precision table lies within 0.088 of a
   rounding tie, so the rounding rule of the Constellation section cannot
-  change the table. The largest
-  component is 2035, as the specification states.
+  change the table. The largest component is 2035, as the specification
+  states.
 - The accumulators are not bounded in the model. With 12-bit operands the
   largest sum of 16 products is 2^27 in magnitude, inside the 29-bit
   accumulator.
