@@ -287,6 +287,8 @@ class Connectivity:
         for cell, name, pins in module.instances:
             places = {}
             for pin, bits in pins.items():
+                if not bits:
+                    continue
                 direction = library.direction(cell, pin)
                 span = library.span(cell, pin)
                 if span is None and len(bits) == 1:
