@@ -1,0 +1,205 @@
+Own checks
+==========
+
+Uvularia-SLP is signed off level by level: the partition ``slp_part`` once, and
+the top ``slp_top`` with its eight copies as hardened blocks. The sign-off
+command judges each level alone, so it never sees a scan chain end to end, the
+top timed flat with the partitions inside it, or the targets of the
+specification that carry no limit of its own. We close those gaps with short
+checks of our own, which read the final netlists, layouts and reports of both
+levels and change nothing.
+
+Every check is a Python script in ``checks/`` and ends with one verdict line,
+``CHECK NAME PASS`` or ``CHECK NAME FAIL: reason``. It exits with 0 on a pass, 1
+on a failure and 2 when it could not run. A missing file, an unparsed line, a
+simulation or timing run that stops early, and a time-out all count as "could
+not run", which is a failure and never a pass or a skip.
+
+Running them
+------------
+
+``checks/run_all.py`` runs the nine checks on the final design and then every
+check on its own cases (see below), and ends with ``N passed, N failed``. It
+exits with 1 if anything failed. ``--only NAME ...`` runs some checks alone and
+``--no-cases`` leaves the cases out. Each check's output is kept in
+``build/checks/NAME.log`` and its work files under ``build/checks/``.
+
+The checks take the files that the last whole sign-off run of each level wrote
+(``build/signoff/LEVEL/``), so the sign-off runs of both levels must come first.
+``checks/inputs.toml`` names each input once:
+
+================  ================================================  ======================================
+input             file                                              read by
+================  ================================================  ======================================
+final netlist     ``build/signoff/LEVEL/layout/final.v``            scan, reset, March, timing, SLVT, hop
+final layout      ``build/signoff/LEVEL/layout/final.def``          channels
+parasitics        ``build/signoff/LEVEL/parasitics/{SS,FF}.spef``   timing
+sign-off report   ``build/signoff/LEVEL/report.json``               drop
+floorplan         ``build/slp_part/pnr/2_floorplan.def``            utilization
+partition LEF     ``build/handoff/slp_part.lef``                    channels
+================  ================================================  ======================================
+
+The simulations run in the four-state simulator and the timing in the static
+timer of the layout tools, each through a launcher in ``tools/``. Cell models
+for simulation are made from the kit's Liberty (SS, all three flavours) by
+Yosys, because the platform's Verilog models cover RVT only. Liberty gives the
+clock gates only a state table, which the reader leaves empty, so the checks
+add their own model of each ICG: a latch open while ``CLK`` is low on
+``ENA | SE``, and ``GCLK = CLK & latch``. The macros use the project's models in
+``models/``.
+
+Scan shift
+----------
+
+``checks/scan_shift.py`` traces every chain from ``scan_in`` to ``scan_out`` in
+the partition's netlist, and in the top's netlist with the partition netlist
+under each ``u_partN``. The trace follows buffers and inverters, enters a scan
+flop at ``SI`` and leaves it at ``QN`` (one inversion), passes lockup latches
+at ``D`` (no cycle), and crosses into and out of the partitions. It counts the
+flops, latches and inversions of each chain. A net that reaches no scan input,
+or more than one, breaks the chain.
+
+It then simulates shift mode from an unknown state: ``scan_en`` and
+``test_mode`` at 1, ``clk``, ``cfg_clk`` and ``tck`` as one 100 MHz clock,
+``rst_n``, ``cfg_rst_n`` and ``trst_n`` high and every other input at 0. A random
+pattern enters all chains for the longest chain plus 48 cycles, and
+``scan_out`` is sampled 1 ns before each rising edge.
+
+=====================  ==========================================================
+limit                  each chain's output in every cycle from its length on equals
+                       its input that many cycles earlier, inverted by its
+                       parity, and is never X
+chains                 16 in ``slp_part``, 128 in ``slp_top``; every ``scan_out``
+                       bit is reached by exactly one chain
+reported               flops, lockup latches and inversions of every chain
+=====================  ==========================================================
+
+Chain length limits and balance belong to the floorplan check
+(``scripts/check_floorplan.py``) and are not repeated here.
+
+Reset
+-----
+
+``checks/reset_unknowns.py`` simulates the top's final netlist, with the
+partitions, in four states from X. ``rst_n``, ``cfg_rst_n`` and ``trst_n`` are
+low for 400 ns with all three clocks running (``clk`` 0.94 ns, ``cfg_clk`` 8 ns,
+``tck`` 20 ns), ``tms`` is 1 and the other inputs are 0. The control outputs
+``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``cfg_ack`` and ``tdo``
+are sampled every 470 ps from 200 ns, once the resets have had 200 core cycles
+and ten ``tck`` cycles to act, until 2 us after the release. Any sample with X or
+Z fails.
+
+Memory BIST
+-----------
+
+``checks/mbist_march.py`` drives the TAP of the top's final netlist, with the
+partitions, as the interface specification describes. After the resets it
+reads IDCODE (``0x15350001``) and the instruction capture (``0101``). A
+mismatch means that the access itself fails, and the check cannot run. It then
+writes 1 into MBIST_CTRL, selects MBIST_STAT, and polls ``done`` every five
+``tck`` cycles. Once ``done`` is seen, the whole 26-bit status is shifted out.
+Inputs change at the falling edge of ``tck`` and ``tdo`` is read 1 ns before
+it, since the design launches ``tdo`` on the rising edge.
+
+Two runs are made:
+
+- The clean run uses the project's macro models. ``done`` must come within
+  20,000 ``clk`` cycles of Update-DR, with every fail bit 0.
+- The stuck run uses ``checks/models/faulty_macros.v``, in which read data bit 17
+  of ``u_part3/u_chan0`` is stuck at 1. ``done`` must come in time, with the
+  any-fail bit and fail bit 10 (status bit 12, partition 3, macro 1) set and no
+  other.
+
+The cycle count has the resolution of one poll, about 106 ``clk`` cycles.
+
+Flat timing
+-----------
+
+``checks/flat_timing.py`` reads the kit's Liberty and the macros' views of one
+corner, both final netlists, links ``slp_top`` with the partition netlist under
+each copy, reads ``constraints/slp_top_MODE.sdc`` as after the clock tree, and
+reads the top's parasitics and the partition's under each ``u_partN``
+(``read_spef -path``). It runs every mode (func, shift, capture, mbist) at SS
+and FF, one session each and two at a time, and reports worst setup and hold
+slack and both TNS in ps. A loaded net without parasitics fails, and so does
+negative slack of either kind. Drivers of nets with no load are listed by the
+reader but left out. A path that ends at a lockup latch borrows time and shows
+a slack of exactly 0, so the setup column reads 0.000 wherever such a path is
+the worst one.
+
+Targets without a sign-off limit
+--------------------------------
+
+=============  ==========================================  ===========================================
+check          input                                       limit
+=============  ==========================================  ===========================================
+slvt_share     final netlist of each level                 SLVT cells at most 32% of the kit's cells
+utilization    partition DEF after the floorplan           (cells + macros) / core is 54%, within one
+                                                           point; taps and tie cells left out, the
+                                                           core taken from the rows' extent
+channels       top's final DEF, partition LEF              gap between neighbours in each row of four
+                                                           between 0 and 12 um
+spine_hop      final netlists of both levels               register stages from the sender's output
+                                                           register to the receiver's operand
+                                                           register at most 4 cycles
+ir_combined    ``report.json`` of both levels              1.25 x (partition drop + top drop) at most
+                                                           3%, for each supply net
+=============  ==========================================  ===========================================
+
+The spine hop is counted from the netlists. In the partition, every spine
+output bit must be driven by a register through buffers alone. From each spine
+input bit, the fewest register loads up to and including an operand register
+(``operand_i`` or ``operand_q`` in the instance name, ``--operand`` changes
+this) are counted, and the largest such count over the bits is the
+receiver's share (2 by the schedule: context register, operand register). In
+the top, the fewest register loads from each partition's spine output to a
+partition's spine input give the top's share (1, the spine register). The hop
+is the sum, 3 by the schedule.
+
+The combined drop scales each level's static drop at the workload by 1.25,
+since drop is linear in current, and adds the two levels net by net. The
+sign-off shares (0.6% and 1.8%) are at the workload, so their sum at 1.25 times
+the load is 3.0%.
+
+Cases
+-----
+
+Each check is run on good and bad inputs by ``tests/cases/checks/run_cases.py``,
+which ``run_all.py`` calls. A good case must pass, and a bad one must exit with
+1 and name the expected fault in its verdict line, so a crash never counts as a
+caught fault. The parasitics and layouts of the cases are written at run time
+by ``make_spef.py`` and ``make_cases.py`` from the committed netlists.
+
+==============  =========================================  =========================================
+check           bad input                                  seen to fail with
+==============  =========================================  =========================================
+scan_shift      clock gate with its test enable tied low   chain 0: 27 of 49 bits wrong from cycle 4
+scan_shift      a scan input tied low                      scan_out[0] is reached by no chain
+reset_unknowns  ``m_axis_tlast`` from a register with no   m_axis_tlast unknown at 4680 samples
+                reset
+mbist_march     the stuck bit in the clean run             fail bits [1, 12]
+flat_timing     a 20 ps clock                              setup slack -168.442 ps at SS
+flat_timing     one net left out of the parasitics         2 loaded nets without parasitics
+slvt_share      a partition of SLVT cells                  SLVT is 100.00% of the cells
+utilization     a floorplan at 60%                         starting utilization 60.00%
+channels        one 15 um channel in each row              channel between u_part1 and u_part2 is 15
+spine_hop       a spine slice three registers deep         the spine hop takes 5 cycles
+ir_combined     partition drop of 0.75%                    VDD: combined drop 3.0625 %
+==============  =========================================  =========================================
+
+The good cases are small hand-made netlists: a partition with two chains
+(lockup latches at both ends, a gated flop and an inverter) and a top with four
+chains through two copies of it. The March case puts a stand-in BIST, which
+writes and reads every macro through the project's wrappers, behind the
+project's TAP RTL, so that the bench's TAP access and fail bit mapping are
+tried before the final netlist exists. The figures in the table are from the
+run of ``checks/run_all.py`` on these cases.
+
+Status
+------
+
+No level has a final netlist, layout or sign-off report yet, so every check on
+the design fails as unable to run, each naming its missing input. The
+floorplan's DEF path in ``checks/inputs.toml`` follows the floorplan stage's
+``write_def`` next to its database, and must be set once its make target
+lands.
