@@ -204,7 +204,9 @@ module slp_mapper
     );
 
     always_ff @(posedge clk)
-      sym_wdata[32*k +: 32] <= {6'b0, ring, u_q, u_i};
+      sym_wdata[32*k +: 26] <= {ring, u_q, u_i};
+
+    assign sym_wdata[32*k + 26 +: 6] = '0;
   end
 
   always_ff @(posedge clk) begin
