@@ -29,6 +29,8 @@ module mbist_tb;
   integer clk_cycles = 0;
   integer start_cycles;
   integer polls;
+  integer not_done = 0;
+  integer done_at = 0;
   reg sample;
   reg [63:0] data;
 
@@ -91,7 +93,10 @@ module mbist_tb;
       step(0, 0, sample);
       step(0, 0, sample);
       polls = polls + 1;
-      if (!sample) begin
+      if (sample)
+        done_at = clk_cycles - start_cycles;
+      else begin
+        not_done = clk_cycles - start_cycles;
         step(1, 0, data[0]);
         step(1, 0, data[0]);
         step(0, 0, data[0]);
@@ -108,7 +113,7 @@ module mbist_tb;
       end
       step(1, 0, sample);
       step(0, 0, sample);
-      $display("DONE %0d %b", clk_cycles - start_cycles, data[{STAT_BITS - 1}:0]);
+      $display("DONE %0d %b %0d", done_at, data[{STAT_BITS - 1}:0], not_done);
     end
     $display("MBIST END");
     $finish;
@@ -146,11 +151,11 @@ def one_run(name, files, top, fault, result):
     if timeout:
         result.fail(f"{name}: not done {timeout[0][0]} clk cycles after the start")
         return None
-    cycles, status = bench.lines_tagged(log, "DONE")[0]
+    cycles, status, not_done = bench.lines_tagged(log, "DONE")[0]
     cycles = int(cycles)
     set_bits = [index for index, bit in enumerate(reversed(status)) if bit == "1"]
     unknown = [index for index, bit in enumerate(reversed(status)) if bit not in "01"]
-    result.say(f"{name}: done seen {cycles} clk cycles after Update-DR (polled every 5 tck), "
+    result.say(f"{name}: done first read {cycles} clk cycles after Update-DR, still 0 at {not_done}; "
                f"MBIST_STAT bits set: {set_bits or 'none'}")
     result.require(cycles <= LIMIT_CYCLES, f"{name}: done after {cycles} clk cycles, over {LIMIT_CYCLES}")
     result.require(not unknown, f"{name}: MBIST_STAT bits {unknown} unknown")

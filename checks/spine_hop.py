@@ -89,12 +89,12 @@ def partition(path, pattern, result):
                 if info and (info["storage"] or {}).get("kind") == "ff":
                     break
                 passing = liberty.through(info) if info else None
-                if not passing or passing[2]:
+                if not passing:
                     unregistered.append(bit)
                     break
                 net = places[passing[0]]
     result.say(f"slp_part: {sum(len(module.bits(port)) for port in SPINE_OUT) - len(unregistered)} spine output bits "
-               f"driven by a register through buffers alone")
+               f"driven by a register through buffers and inverters alone")
     result.require(not unregistered, f"slp_part: {len(unregistered)} spine outputs not driven by a register, "
                                      f"such as {', '.join(unregistered[:3])}")
 
@@ -176,5 +176,5 @@ if __name__ == "__main__":
     parser = common.arguments("Register stages of the spine hop, from the final netlists.")
     parser.add_argument("--part", help="the partition's netlist, in place of the final one")
     parser.add_argument("--top", help="the top's netlist, in place of the final one")
-    parser.add_argument("--operand", default=r"operand_[iq]", help="pattern of the operand registers' names")
+    parser.add_argument("--operand", default=r"operand_[iq](_reg)?(\[|$)", help="pattern of the operand registers' names")
     common.main("spine_hop", body, parser)

@@ -96,7 +96,7 @@ Memory BIST
 partitions, as the interface specification describes. After the resets it
 reads IDCODE (``0x15350001``) and the instruction capture (``0101``). A
 mismatch means that the access itself fails, and the check cannot run. It then
-writes 1 into MBIST_CTRL, selects MBIST_STAT, and polls ``done`` every five
+writes 1 into MBIST_CTRL, selects MBIST_STAT, and polls ``done`` every six
 ``tck`` cycles. Once ``done`` is seen, the whole 26-bit status is shifted out.
 Inputs change at the falling edge of ``tck`` and ``tdo`` is read 1 ns before
 it, since the design launches ``tdo`` on the rising edge.
@@ -110,7 +110,9 @@ Two runs are made:
   any-fail bit and fail bit 10 (status bit 12, partition 3, macro 1) set and no
   other.
 
-The cycle count has the resolution of one poll, about 106 ``clk`` cycles.
+The check reports the ``clk`` cycle of the first poll that reads ``done`` and
+of the last that did not, about 128 cycles apart, both counted from the end of
+the Update-DR step.
 
 Flat timing
 -----------
@@ -154,7 +156,9 @@ this) are counted, and the largest such count over the bits is the
 receiver's share (2 by the schedule: context register, operand register). In
 the top, the fewest register loads from each partition's spine output to a
 partition's spine input give the top's share (1, the spine register). The hop
-is the sum, 3 by the schedule.
+is the sum, 3 by the schedule. Spine input bits that reach no operand register
+are listed and not failed. The least significant bit of each 14-bit value is
+one of them, because the operand drops it.
 
 The combined drop scales each level's static drop at the workload by 1.25,
 since drop is linear in current, and adds the two levels net by net. The
@@ -194,6 +198,28 @@ writes and reads every macro through the project's wrappers, behind the
 project's TAP RTL, so that the bench's TAP access and fail bit mapping are
 tried before the final netlist exists. The figures in the table are from the
 run of ``checks/run_all.py`` on these cases.
+
+Trial before layout
+-------------------
+
+``tools/synth_checks.sh`` synthesizes both levels from ``rtl/`` by flags into
+``build/checks/synth/`` (no scan, SS, LVT and SLVT), with the partition a black
+box in the top. On those netlists, from RTL that was still being written, four
+checks ran with ``--top`` and ``--part`` pointing at them:
+
+==============  ==========================================================================
+check           result
+==============  ==========================================================================
+reset_unknowns  pass, every control output known from 200 ns on
+mbist_march     pass, ``done`` first read 3,340 cycles after Update-DR (0 at 3,213), status
+                bits [0] clean and [0, 1, 12] with the stuck bit
+spine_hop       pass, 1 stage in the top and 2 in the receiver, 3 cycles; 832 spine input
+                bits at depth 2, 64 reaching no operand register
+slvt_share      pass, 0.15% in ``slp_part`` (15,878 cells), 0.07% in ``slp_top`` (13,385)
+==============  ==========================================================================
+
+The scan check can't run on them, since the chains are stitched in layout, and
+flat timing needs parasitics.
 
 Status
 ------
