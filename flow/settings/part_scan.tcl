@@ -1,0 +1,5 @@
+set chain_count 16
+set chain_limit 300
+set lockup_cell DLLx1_ASAP7_75t_L
+set lockup_cell_high DHLx1_ASAP7_75t_L
+set scan_stripe 5.4                    ;# height of the bands that chains snake through
