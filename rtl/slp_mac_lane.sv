@@ -22,18 +22,21 @@ module slp_mac_lane
   endfunction
 
   // CHANNEL AND OPERAND REGISTERS
+  // The channel register holds the conjugate in U, so that the product stages
+  // do not depend on the phase. Q needs one more bit because -2048 can occur.
   logic signed [H_W-1:0]  chan_i;
-  logic signed [H_W-1:0]  chan_q;
+  logic signed [H_W:0]    chan_q;
+  logic signed [H_W-1:0]  element_q;
   logic signed [OP_W-1:0] operand_i;
   logic signed [OP_W-1:0] operand_q;
-  logic                   conjugate_1;
+
+  assign element_q = chan_element[2*H_W-1:H_W];
 
   always_ff @(posedge clk) begin
-    chan_i      <= chan_element[H_W-1:0];
-    chan_q      <= chan_element[2*H_W-1:H_W];
-    operand_i   <= operand_zero ? '0 : to_operand(operand_element[X_W-1:0]);
-    operand_q   <= operand_zero ? '0 : to_operand(operand_element[ELEM_W-1:X_W]);
-    conjugate_1 <= conjugate;
+    chan_i    <= chan_element[H_W-1:0];
+    chan_q    <= conjugate ? -(H_W + 1)'(element_q) : (H_W + 1)'(element_q);
+    operand_i <= operand_zero ? '0 : to_operand(operand_element[X_W-1:0]);
+    operand_q <= operand_zero ? '0 : to_operand(operand_element[ELEM_W-1:X_W]);
   end
 
   // PRODUCTS
@@ -41,25 +44,18 @@ module slp_mac_lane
   logic signed [2*H_W-1:0] product_qq;
   logic signed [2*H_W-1:0] product_iq;
   logic signed [2*H_W-1:0] product_qi;
-  logic                    conjugate_2;
 
   always_ff @(posedge clk) begin
-    product_ii  <= chan_i * operand_i;
-    product_qq  <= chan_q * operand_q;
-    product_iq  <= chan_i * operand_q;
-    product_qi  <= chan_q * operand_i;
-    conjugate_2 <= conjugate_1;
+    product_ii <= chan_i * operand_i;
+    product_qq <= chan_q * operand_q;
+    product_iq <= chan_i * operand_q;
+    product_qi <= chan_q * operand_i;
   end
 
   // COMPLEX SUM
   always_ff @(posedge clk) begin
-    if (conjugate_2) begin
-      product_i <= product_ii + product_qq;
-      product_q <= product_iq - product_qi;
-    end else begin
-      product_i <= product_ii - product_qq;
-      product_q <= product_iq + product_qi;
-    end
+    product_i <= product_ii - product_qq;
+    product_q <= product_iq + product_qi;
   end
 
 endmodule
