@@ -21,8 +21,15 @@ class Failed(Exception):
     pass
 
 
-def work_folder(*names):
+def cache_folder():
     folder = ROOT / "build" / "checks"
+    folder.mkdir(parents=True, exist_ok=True)
+    return folder
+
+
+def work_folder(*names):
+    """Folder of one check's files; the cases run in a folder of their own, so a run on the design is kept."""
+    folder = pathlib.Path(os.environ.get("CHECKS_WORK", ROOT / "build" / "checks"))
     for name in names:
         folder = folder / name
     folder.mkdir(parents=True, exist_ok=True)

@@ -4,7 +4,7 @@ import json
 import os
 import re
 
-from checks.common import CannotRun, PLATFORM, ROOT, work_folder
+from checks.common import CannotRun, PLATFORM, ROOT, cache_folder
 
 NLDM = f"{PLATFORM}/lib/NLDM"
 GROUPS = (("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
@@ -94,7 +94,7 @@ def cells(corner="SS"):
     """All cells of the corner's libraries, cached under the work folder."""
     files = library_files(corner)
     stamp = [[name, os.path.getmtime(name)] for name in files]
-    cache = work_folder() / f"cells_{corner}.json"
+    cache = cache_folder() / f"cells_{corner}.json"
     if cache.exists():
         saved = json.loads(cache.read_text())
         if saved["stamp"] == stamp:
@@ -137,7 +137,7 @@ def through(cell):
 
 def models(corner="SS"):
     """Verilog models of the kit's cells made from Liberty, with own models of the clock gates."""
-    folder = work_folder() / "models"
+    folder = cache_folder() / "models"
     folder.mkdir(exist_ok=True)
     target = folder / f"cells_{corner}.v"
     files = [name for name in library_files(corner) if "fake" not in name]

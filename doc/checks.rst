@@ -22,7 +22,9 @@ Running them
 check on its own cases (see below), and ends with ``N passed, N failed``. It
 exits with 1 if anything failed. ``--only NAME ...`` runs some checks alone and
 ``--no-cases`` leaves the cases out. Each check's output is kept in
-``build/checks/NAME.log`` and its work files under ``build/checks/``.
+``build/checks/NAME.log`` and its work files under ``build/checks/``, and the
+cases work under ``build/checks/cases/`` so that they leave a run on the design
+in place.
 
 The checks take the files that the last whole sign-off run of each level wrote
 (``build/signoff/LEVEL/``), so the sign-off runs of both levels must come first.

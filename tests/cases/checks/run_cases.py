@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Runs every check on its own cases: each good case must pass, and each bad input must fail for its reason."""
+import os
 import pathlib
 import subprocess
 import sys
@@ -72,7 +73,8 @@ def prepare():
 
 def verdict(command, expected, words, timeout=1800):
     try:
-        done = subprocess.run([sys.executable, *command], cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+        done = subprocess.run([sys.executable, *command], cwd=ROOT, capture_output=True, text=True, timeout=timeout,
+                              env=os.environ | {"CHECKS_WORK": str(WORK / "runs")})
     except subprocess.TimeoutExpired:
         return False, "time-out"
     last = next((line for line in reversed(done.stdout.splitlines()) if line.startswith("CHECK ")), "no verdict line")
