@@ -183,9 +183,13 @@ receiver's operand register  17, 21                 17, 19
 ===========================  =====================  =====================
 
 The projection therefore has seven cycles from the accumulator to the output
-register, and the iterate update five. The hop from the sender's output register
-to the operand register is three cycles for every element, against the four that
-the requirements allow, and an assertion in the partition checks it. The
+register, and the iterate update five. The table gives the operand register of
+the lane that uses an element first. Elements of partitions 4 to 7 are first
+used one cycle later (lane l in cycle 1 rather than 0, by the product order), so
+the hop from the sender's output register to the operand register is three
+cycles for the elements of partitions 0 to 3 and four for those of partitions 4
+to 7, within the four that the requirements allow. Assertions in the partition
+and the spine check it. The
 receiver's context register is loaded in the consuming slot: even elements in
 its cycle 0, odd elements in its cycle 4 (e) or 2 (x).
 
@@ -203,7 +207,9 @@ spare                                   0          0
 ======================================  =========  =========
 
 The channel register on the producer's side and the one on the consumer's side
-cancel, so they do not appear. The plan gave the projection five cycles and two
+cancel, so they do not appear. The turnaround counts the first product that uses
+a result; a product one cycle later has one cycle more, which is why the hop of
+partitions 4 to 7 can be four. The plan gave the projection five cycles and two
 spare; we spend the spare on the projection, whose two multiplications by the
 phasor need two cycles each. The update needs fewer than five, and its result
 waits in the partition, so that the hop stays three cycles for x too.
