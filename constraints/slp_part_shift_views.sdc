@@ -1,0 +1,3 @@
+set sdc_mode shift
+set sdc_drivers 0
+source constraints/slp_part.sdc

@@ -1,0 +1,152 @@
+Timing constraints
+==================
+
+Uvularia-SLP is timed in four modes at both levels. Each level has one body of
+constraints (``constraints/slp_top.sdc`` and ``constraints/slp_part.sdc``) and a
+short file for each mode that names the mode and reads the body. Read alone, the
+body is the layout flow's set: functional clocks, with ``scan_en`` and
+``test_mode`` left free and timed as slow core inputs, so that repair also sees
+the shift paths. All times are in ps and loads in fF.
+
+Clocks and modes
+----------------
+
+=======  ===========  ===========  ===========  =======  =========
+mode     ``clk``      ``cfg_clk``  ``tck``      scan_en  test_mode
+=======  ===========  ===========  ===========  =======  =========
+func     941.176      8000         20000        0        0
+shift    10000        10000        10000        1        1
+capture  941.176      8000         20000        0        1
+mbist    941.176      8000         20000        0        0
+=======  ===========  ===========  ===========  =======  =========
+
+Every clock has 30 ps of setup and 8 ps of hold uncertainty in every mode. We
+derate cells and nets by 5% early and late. The two macro kinds have a typical
+view only, so the partition derates ``fakeram7_256x32`` and
+``fakeregfile_64x64`` by 10%.
+
+In func, capture and mbist the three clocks are asynchronous. We do not use
+clock groups there, because a group removes every check between the clocks and
+leaves a crossing with no bound. In shift all three clocks share one 10 ns
+waveform and form one synchronous family with no groups, so that a scan chain
+that passes from the ``tck`` or ``cfg_clk`` tree to the ``clk`` tree through a
+lockup latch is timed for setup and hold.
+
+Top ports
+---------
+
+Every budget counts from the mean clock arrival at the registers
+(``at_mean_arrival``), so it follows the built clock tree. Inputs are driven by
+``BUFx2_ASAP7_75t_R``. Minimum delays are 0.
+
+==================================  =======  =============  =============  ====
+ports                               clock    input          output         load
+==================================  =======  =============  =============  ====
+``s_axis_*``                        clk      380            380            5
+``m_axis_*``                        clk      420            420            10
+``cfg_*`` but ``cfg_rst_n``         cfg_clk  4000           4000           5
+``tms``, ``tdi``, ``trst_n``        tck      10000 (5000)                  5
+``tdo``                             tck                     10000 (5000)   5
+``scan_in``, ``scan_out``           clk      5000 (200)     5000 (200)     5
+==================================  =======  =============  =============  ====
+
+The figure in parentheses is for shift on the TAP ports, and for the other modes
+on the scan ports. The TAP's budget of 10 ns does not fit the 10 ns shift
+period, so in shift the TAP ports get half of it, like the scan ports. Outside shift the scan ports carry
+no test data, and we give them a small fixed budget to keep them timed.
+
+``trst_n`` resets the TAP without a synchronizer. We give it an input delay on
+``tck``, so that its release is checked by recovery and removal at the TAP's
+flops. ``rst_n`` and ``cfg_rst_n`` assert at any time and release through
+two-flop synchronizers. They get no clocked budget and are bounded from the pin
+by ``set_max_delay`` to one period of their own clock (941 ps and 8000 ps, 10000
+ps in shift). In capture and shift ``test_mode`` bypasses the synchronizers, and
+the same bound then covers the path from the pin to the synchronous resets.
+
+Crossings
+---------
+
+Outside shift every path between ``clk`` and ``cfg_clk`` or ``tck``, in either
+direction, is bounded by ``set_max_delay -ignore_clock_latency`` to one core
+period, and its hold check is cut. The crossings are:
+
+- the register port's request into the core and the acknowledge back, each
+  through a two-flop synchronizer;
+- the held address, write data and read data, which the other side reads only
+  under the synchronized request or acknowledge;
+- the TAP's BIST run bit into the core and the done bit back, each synchronized;
+- the 24 BIST fail bits, which stand still while done is high.
+
+One core period keeps every bit of a held word settled before the synchronized
+qualifier can reach its first stage, whatever the phase of the two clocks. There
+is no path between ``cfg_clk`` and ``tck``.
+
+Partition budgets
+-----------------
+
+The partition's ports are all registered at its edge, and its outputs come from
+registers, so a budget at the partition pin splits one core period (941 ps less
+30 ps of uncertainty, 911 ps) between the top's wiring and the partition's own.
+We derive the split from the top's floorplan.
+
+- The top is about 404 by 202 um, with the partitions (about 94 by 86 um) in two
+  rows of four and channels of at most 12 um, so the columns are about 106 um
+  apart.
+- The spine register of partition k sits in the band at its own column and
+  drives all eight partitions. The farthest receiver is three columns away,
+  about 320 um of wire, plus about 12 um into the pin on the band's edge.
+- The sequencer, the register port's core side and the BIST controller sit in
+  the band, and the mapper at its west end. Their ``seq_``, ``sym_``, ``chan_``,
+  ``bist_`` and ``rst_sync`` outputs reach the farthest partition over at most
+  about 400 um.
+- With the platform's M6 figures (11.9 ohm and 0.176 fF per um) a repeated wire
+  with a buffer every 100 um costs about 35 ps per 100 um at SS. This is an
+  estimate from the wire figures, not a timed result.
+
+For an input of the partition, the top spends the launching register's
+clock-to-output (about 50 ps), up to 400 um of repeated wire (about 140 ps),
+the fanout to eight partitions and the skew between the top's registers and the
+partitions' (50 ps allowed). That is about 300 ps, and we give the top 600. The
+partition keeps 311 ps for its port buffer and a short wire to a register along
+its pin edge, which needs about 60 ps.
+
+For an output, the partition spends the register's clock-to-output, up to 86 um
+of wire from a register behind the context registers, and its port buffer,
+about 130 ps. The top spends at most 50 um of wire to the spine register at the
+partition's own column, its setup and the same skew, about 130 ps. We give the
+top 400 and the partition 511, because the partition's output registers may
+lie anywhere behind its pin edge.
+
+==============================================  =====  ======
+partition ports                                 input  output
+==============================================  =====  ======
+``spine_*``, ``bist_*``                         600    400
+``seq_*``, ``sym_*``, ``chan_*``, ``rst_sync``  600
+``scan_in``, ``scan_out`` in shift              5000   5000
+``scan_in``, ``scan_out`` in the other modes    200    200
+==============================================  =====  ======
+
+The partition's configuration states the same figures as port limits, so that
+sign-off holds its constraints to them.
+
+Exceptions
+----------
+
+Every exception has a comment right above it in the constraints.
+
+- Case analysis on ``scan_en`` and ``test_mode`` in each mode, as in the table
+  of modes.
+- ``set_max_delay`` with ``set_false_path -hold`` on the four crossings above,
+  outside shift.
+- ``set_max_delay`` from ``rst_n`` and ``cfg_rst_n``.
+
+There is no multicycle path and no false path inside one clock.
+
+Timing views
+------------
+
+A timing view of the partition that is written from constraints with a driving
+cell on ``clk`` counts that cell (about 25 ps) into every arc. The views are
+therefore written from ``constraints/slp_part_views.sdc`` and the
+``slp_part_MODE_views.sdc`` files, which read the same body without
+``set_driving_cell``.
