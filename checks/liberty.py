@@ -159,6 +159,10 @@ def models(corner="SS"):
     for name in gates:
         text = re.sub(rf"module {name}\(.*?endmodule\n", "", text, flags=re.S)
         text += clock_gate_model(name)
+    # Taps, fillers and decaps have no Liberty cell, and a netlist written from a layout may still hold them.
+    from checks import layout
+    for name in sorted(set(layout.lef_sizes(*layout.KIT_LEFS)) - set(cells(corner))):
+        text += f"\nmodule {name};\nendmodule\n"
     target.write_text(text)
     return target
 

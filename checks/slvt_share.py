@@ -15,16 +15,22 @@ def share(name, path, result):
     modules = netlist.read(path)
     if name not in modules:
         raise CannotRun(f"no module {name} in {common.show(path)}")
+    logic = liberty.cells()
     counts = collections.Counter()
+    physical = 0
     for cell, _, _ in modules[name].instances:
         flavour = liberty.flavour(cell)
-        if flavour is not None:
-            counts[flavour] += 1
+        if flavour is None:
+            continue
+        if cell not in logic:
+            physical += 1
+            continue
+        counts[flavour] += 1
     total = sum(counts.values())
     if total == 0:
         raise CannotRun(f"{name}: no cell of the kit in {common.show(path)}")
     percent = 100.0 * counts["SL"] / total
-    result.say(f"{name}: {total} cells, " + ", ".join(f"{flavour}VT {counts[flavour]}" for flavour in ("L", "R", "SL", "SRAM")
+    result.say(f"{name}: {total} cells ({physical} taps and fillers left out), " + ", ".join(f"{flavour}VT {counts[flavour]}" for flavour in ("L", "R", "SL", "SRAM")
                                                        if counts[flavour]) + f"; SLVT {percent:.2f}% (at most {LIMIT_PCT:g}%)")
     result.require(percent <= LIMIT_PCT, f"{name}: SLVT is {percent:.2f}% of the cells, over {LIMIT_PCT:g}%")
 

@@ -9,7 +9,7 @@ from checks.common import CannotRun  # noqa: E402
 
 TARGET_PCT = 54.0
 TOLERANCE_PCT = 1.0
-PHYSICAL = ("TAPCELL", "FILLER", "DECAP", "TIEHI", "TIELO")
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
 def body(args, result):
@@ -46,7 +46,7 @@ def body(args, result):
     percent = 100.0 * (cells + macros) / core
     result.say(f"core {right - left:.3f} x {top - bottom:.3f} um = {core:.1f} um2 (from the rows of {common.show(path)})")
     result.say(f"{counts['cells']} cells {cells:.1f} um2, {counts['macros']} macros {macros:.1f} um2, "
-               f"left out {counts['physical']} taps and tie cells {physical:.1f} um2")
+               f"left out {counts['physical']} taps {physical:.1f} um2")
     result.say(f"starting utilization ({cells:.1f} + {macros:.1f}) / {core:.1f} = {percent:.2f}% "
                f"(target {TARGET_PCT:g}% within {TOLERANCE_PCT:g} point)")
     result.require(abs(percent - TARGET_PCT) <= TOLERANCE_PCT,

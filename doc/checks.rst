@@ -139,7 +139,7 @@ check          input                                       limit
 =============  ==========================================  ===========================================
 slvt_share     final netlist of each level                 SLVT cells at most 32% of the kit's cells
 utilization    partition DEF after the floorplan           (cells + macros) / core is 54%, within one
-                                                           point; taps and tie cells left out, the
+                                                           point; taps left out, the
                                                            core taken from the rows' extent
 channels       top's final DEF, partition LEF              gap between neighbours in each row of four
                                                            between 0 and 12 um
@@ -221,13 +221,25 @@ slvt_share      pass, 0.15% in ``slp_part`` (15,878 cells), 0.07% in ``slp_top``
 ==============  ==========================================================================
 
 The scan check can't run on them, since the chains are stitched in layout, and
-flat timing needs parasitics.
+flat timing needs parasitics. The partition's placed layout
+(``build/slp_part/pnr/3_place.odb``, chains stitched) was written out as a
+netlist by the layout tool and read by three checks, and its floorplan DEF by a
+fourth:
+
+==============  ==========================================================================
+check           result
+==============  ==========================================================================
+scan_shift      pass, 16 chains of 244 or 245 flops (3,906 in all), one lockup latch at the
+                end of each, 293 shift cycles
+slvt_share      pass, 18.72% of 17,802 cells (1,088 taps left out)
+spine_hop       pass, 2 stages in the receiver, as on the synthesized netlist
+utilization     pass, (2,687.5 + 819.3) / 6,482.3 um2 = 54.10%
+==============  ==========================================================================
 
 Status
 ------
 
 No level has a final netlist, layout or sign-off report yet, so every check on
-the design fails as unable to run, each naming its missing input. The
-floorplan's DEF path in ``checks/inputs.toml`` follows the floorplan stage's
-``write_def`` next to its database, and must be set once its make target
-lands.
+the design but utilization fails as unable to run, each naming its missing
+input. The top has no mode constraints (``constraints/slp_top_MODE.sdc``) yet,
+which flat timing also needs.
