@@ -223,7 +223,7 @@ slvt_share      pass, 0.15% in ``slp_part`` (15,878 cells), 0.07% in ``slp_top``
 The scan check can't run on them, since the chains are stitched in layout, and
 flat timing needs parasitics. The partition's placed layout
 (``build/slp_part/pnr/3_place.odb``, chains stitched) was written out as a
-netlist by the layout tool and read by three checks, and its floorplan DEF by a
+netlist by ``tools/odb_netlist.sh`` and read by three checks, and its floorplan DEF by a
 fourth:
 
 ==============  ==========================================================================
