@@ -236,6 +236,10 @@ spine_hop       pass, 2 stages in the receiver, as on the synthesized netlist
 utilization     pass, (2,687.5 + 819.3) / 6,482.3 um2 = 54.10%
 ==============  ==========================================================================
 
+On the top's floorplan DEF (``build/slp_top/pnr/1_1_floorplan.def``) with the
+partition's LEF from its views, the channels check passed with channels of
+7.992, 8.424 and 7.992 um in each row.
+
 Status
 ------
 
