@@ -1,7 +1,7 @@
 import re
 
 from checks import liberty
-from checks.common import CannotRun, ROOT, run, tool
+from checks.common import CannotRun, run, tool
 
 CLOCKS = ("clk", "cfg_clk", "tck")
 RESETS_LOW = ("rst_n", "cfg_rst_n", "trst_n")

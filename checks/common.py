@@ -17,10 +17,6 @@ class CannotRun(Exception):
     pass
 
 
-class Failed(Exception):
-    pass
-
-
 def cache_folder():
     folder = ROOT / "build" / "checks"
     folder.mkdir(parents=True, exist_ok=True)

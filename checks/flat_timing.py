@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import concurrent.futures
-import os
 import pathlib
 import re
 import sys

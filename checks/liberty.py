@@ -1,10 +1,9 @@
-import glob
 import gzip
 import json
 import os
 import re
 
-from checks.common import CannotRun, PLATFORM, ROOT, cache_folder
+from checks.common import CannotRun, PLATFORM, ROOT, cache_folder, run
 
 NLDM = f"{PLATFORM}/lib/NLDM"
 GROUPS = (("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
@@ -151,7 +150,6 @@ def models(corner="SS"):
         plain.append(str(copy))
     script = "; ".join(f"read_liberty -ignore_miss_func {name}" for name in plain)
     script += f"; write_verilog -noattr {folder}/liberty_{corner}.v"
-    from checks.common import run
     run(["yosys", "-q", "-p", script], folder / f"models_{corner}.log", timeout=600)
     gates = [name for name, cell in cells(corner).items() if (cell["storage"] or {}).get("kind") == "clock_gate"]
     text = (folder / f"liberty_{corner}.v").read_text()
