@@ -1,0 +1,167 @@
+source [file join [file dirname [info script]] .. settings top_floorplan.tcl]
+
+# LIBRARIES AND DESIGN
+foreach lef $::env(LEFS) { read_lef $lef }
+foreach lib $::env(LIBS) { read_liberty $lib }
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC_FILE)
+set_thread_count $::env(THREADS)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc dbu {microns} { return [expr {round($microns * $::dbu)}] }
+
+# DIE
+# Two rows of four partitions with the spine band between them, in a 2:1 rectangle.
+# The height follows from the partitions and the band; what the width leaves over
+# the four partitions goes to the three channels of each row.
+set part [$db findMaster $part_master]
+set part_width [expr {[$part getWidth] / double($dbu)}]
+set part_height [expr {[$part getHeight] / double($dbu)}]
+set site [[$db findMaster $tap_cell] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+set height [expr {2 * $part_height + $band_height + 2 * $edge_margin}]
+set rows [expr {round(($height - 2 * $core_margin) / $row_height)}]
+set height [expr {$rows * $row_height + 2 * $core_margin}]
+set sites [expr {round((2 * $height - 2 * $core_margin) / $site_width)}]
+initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site [$site getName]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+align_tracks
+set_routing_layers -signal $min_layer-$max_layer
+
+set die [$block getDieArea]
+set width [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+set channel [expr {($width - 2 * $edge_margin - 4 * $part_width) / 3.0}]
+if {$channel < 2 * $macro_halo || $channel > $channel_limit} {
+  error [format "Channels of %.2f um, against %.1f um at most" $channel $channel_limit]
+}
+puts [format "Floorplan: die %.2f x %.2f um, partitions %.2f x %.2f um, channels %.2f um" \
+  $width $height $part_width $part_height $channel]
+
+# PARTITIONS
+# u_part0 to u_part3 run west to east along the north edge in R0, u_part4 to u_part7
+# along the south edge in MX, both with their pin edges on the band. Each origin
+# lies on a common multiple of the M3 and M5 pitches and the site, so that the
+# partitions' pins sit on the top's tracks.
+set grid 0.432
+set parts {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $part} { lappend parts $inst }
+}
+set parts [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $parts]
+if {[llength $parts] != 8} { error "Expected eight partitions, found [llength $parts]" }
+
+set columns {}
+foreach inst $parts {
+  if {![regexp {([0-9]+)$} [$inst getName] -> index]} { error "Partition [$inst getName] has no index" }
+  set column [expr {$index % 4}]
+  set x [expr {$grid * round(($edge_margin + $column * ($part_width + $channel)) / $grid)}]
+  if {$index < 4} {
+    set y [expr {$row_height * floor(($height - $edge_margin - $part_height) / $row_height)}]
+    set orient R0
+  } else {
+    set y [expr {$row_height * ceil($edge_margin / $row_height)}]
+    set orient MX
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  dict set columns $index [list $x [expr {$x + $part_width}] $y [expr {$y + $part_height}]]
+  puts "Partition [$inst getName] at [$inst getLocation] [$inst getOrient]"
+}
+
+set band_bottom [lindex [dict get $columns 4] 3]
+set band_top [lindex [dict get $columns 0] 2]
+set band_middle [expr {($band_bottom + $band_top) / 2.0}]
+puts [format "Spine band from y = %.2f to %.2f um" $band_bottom $band_top]
+
+# CHANNELS AND EDGES
+# Only routes and their repeaters belong in the channels and in the strips along the
+# north and south edges, so soft blockages keep the global placer's logic out of
+# them and in the band.
+proc soft_blockage {x0 y0 x1 y1} {
+  set blockage [odb::dbBlockage_create $::block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  $blockage setSoft
+}
+for {set column 0} {$column < 3} {incr column} {
+  foreach {row bottom top} [list 0 $band_top $height 4 0 $band_bottom] {
+    set left [lindex [dict get $columns [expr {$row + $column}]] 1]
+    set right [lindex [dict get $columns [expr {$row + $column + 1}]] 0]
+    soft_blockage $left $bottom $right $top
+  }
+}
+soft_blockage 0 $band_top $edge_margin $height
+soft_blockage [expr {$width - $edge_margin}] $band_top $width $height
+soft_blockage 0 0 $edge_margin $band_bottom
+soft_blockage [expr {$width - $edge_margin}] 0 $width $band_bottom
+
+# SPINE REGISTERS
+# The register of partition k sits in the band at its own column, on the half next
+# to the partition whose slices it takes.
+set regions {}
+foreach index [dict keys $columns] {
+  lassign [dict get $columns $index] left right
+  if {$index < 4} {
+    set bottom $band_middle
+    set top $band_top
+  } else {
+    set bottom $band_bottom
+    set top $band_middle
+  }
+  set region [odb::dbRegion_create $block spine_$index]
+  odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+  dict set regions $index $region
+}
+set spine_count 0
+foreach inst [$block getInsts] {
+  if {[regexp $spine_pattern [$inst getName] -> index]} {
+    [dict get $regions $index] addInst $inst
+    incr spine_count
+  }
+}
+if {$spine_count == 0} { error "No spine register matches $spine_pattern" }
+puts "Spine registers held at their columns: $spine_count cells"
+
+# PINS
+# The symbol stream, clocks and test controls enter at the west end of the band, the
+# output stream leaves at the east end, and the register port and TAP sit on the
+# south edge at the mouth of the channel between u_part5 and u_part6. Each
+# partition's scan pins are on the die edge above or below it.
+proc ports_matching {patterns} {
+  set pins {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] { lappend pins [get_full_name $port] }
+  }
+  return $pins
+}
+set band_range [format "%.3f-%.3f" [expr {$band_bottom + 1.0}] [expr {$band_top - 1.0}]]
+set_io_pin_constraint -pin_names [ports_matching {s_axis_* clk rst_n scan_en test_mode}] \
+  -region left:$band_range
+set_io_pin_constraint -pin_names [ports_matching {m_axis_*}] -region right:$band_range
+set mouth_left [lindex [dict get $columns 5] 1]
+set mouth_right [lindex [dict get $columns 6] 0]
+set_io_pin_constraint -pin_names [ports_matching {cfg_* tck trst_n tms tdi tdo}] \
+  -region [format "bottom:%.3f-%.3f" $mouth_left $mouth_right]
+foreach index [dict keys $columns] {
+  lassign [dict get $columns $index] left right
+  set first [expr {16 * $index}]
+  set pins {}
+  for {set chain $first} {$chain < $first + 16} {incr chain} {
+    lappend pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set edge [expr {$index < 4 ? "top" : "bottom"}]
+  set_io_pin_constraint -pin_names $pins -region [format "%s:%.3f-%.3f" $edge $left $right]
+}
+place_pins -hor_layers $side_layers -ver_layers $edge_layers
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+report_design_area
+write_db $::env(DB_OUT)
+write_def [file rootname $::env(DB_OUT)].def
