@@ -146,8 +146,8 @@ def check_settings(level, settings, design, lef, options):
         if abs(float(settings["reserved_share"]) - RESERVED_SHARE) > 1e-6:
             raise Failure(f"reserved M6 share {settings['reserved_share']}")
     else:
-        if float(settings["channel"]) > CHANNEL_LIMIT:
-            raise Failure(f"channel setting {settings['channel']} um over {CHANNEL_LIMIT}")
+        if float(settings["channel_limit"]) > CHANNEL_LIMIT:
+            raise Failure(f"channel limit {settings['channel_limit']} um over {CHANNEL_LIMIT}")
     if settings["max_layer"] != TOP_LAYER[level]:
         raise Failure(f"top routing layer {settings['max_layer']}, not {TOP_LAYER[level]}")
     if int(settings["chain_count"]) != CHAINS[level] or int(settings["chain_limit"]) > CHAIN_LIMIT:

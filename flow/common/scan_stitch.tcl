@@ -15,10 +15,6 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc is_flop {inst} {
-  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
-}
-
 # Follows a net back through buffers, inverters and clock gates to the port or net
 # that starts it, and tells whether an odd number of inverters lies on the way.
 proc clock_root {net} {
@@ -45,19 +41,6 @@ proc clock_root {net} {
   return [list [$net getName] $inverted]
 }
 
-# The flop whose output reaches this net through buffers and inverters only.
-proc driving_flop {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return NULL }
-    set inst [$driver getInst]
-    if {[is_flop $inst]} { return $inst }
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { return NULL }
-    set net [[$inst findITerm A] getNet]
-  }
-  return NULL
-}
-
 # SCAN FLOPS
 # Each flop's tree is its clock port and edge. A chain that changes tree gets a
 # lockup latch, open while the launching clock is low.
@@ -71,28 +54,21 @@ foreach inst [$block getInsts] {
 }
 
 # SYNCHRONIZERS
-# A flop that takes its data from another tree is a synchronizer's first stage. It
-# is chained straight into its own second stage, so that its output reaches no new
-# load and no chain ends on it.
+# A synchronizer's first stage is chained straight into its own second stage, so
+# that its output reaches no new load and no chain ends on it. The stages are known
+# by name, because the synchronous reset puts a gate in front of the first one.
 set followers {}
 set second_stages {}
 foreach inst $flops {
-  set source [driving_flop [[$inst findITerm D] getNet]]
-  if {$source eq "NULL" || ![dict exists $tree $source]} { continue }
-  if {[dict get $tree $source] eq [dict get $tree $inst]} { continue }
-  set candidates {}
-  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
-    set load [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "D" && [dict exists $tree $load] \
-        && [dict get $tree $load] eq [dict get $tree $inst]} {
-      lappend candidates $load
-    }
+  set name [$inst getName]
+  if {![regexp $sync_first_stage $name]} { continue }
+  regsub $sync_first_stage $name $sync_second_stage second_name
+  set second [$block findInst $second_name]
+  if {$second eq "NULL" || $second ni $flops} {
+    error "Synchronizer first stage $name has no scan flop $second_name behind it"
   }
-  if {[llength $candidates] != 1} {
-    error "Synchronizer first stage [$inst getName] has [llength $candidates] second stages"
-  }
-  dict set followers $inst [lindex $candidates 0]
-  lappend second_stages [lindex $candidates 0]
+  dict set followers $inst $second
+  lappend second_stages $second
 }
 
 set units {}

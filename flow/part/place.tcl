@@ -24,7 +24,7 @@ report_design_area
 report_wns
 report_tns
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} \
   -format full_clock_expanded > $reports/3_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/3_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_limits.rpt
