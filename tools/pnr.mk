@@ -38,7 +38,9 @@ PART_VIEWS     = $(PART_PNR)/views
 # untimed, or the checks at its end fail. Pulse widths and slews of the clocks wait
 # for the clock tree, so the placement stages leave those checks out. ORD-2056 is
 # the RVT buffer library, which has no LEF here and is meant to stay unused.
-PNR_GUARD     ?= --no-guess --allow ORD-2056
+# STA-3793 is the top tying the symbol word's unused bits at the partitions' pins,
+# which the specification sets to 0.
+PNR_GUARD     ?= --no-guess --allow ORD-2056,STA-3793
 PNR_RUN        = $(LAYPNR) $(PNR_GUARD) -exit tools/pnr_stage.tcl
 
 # Content sums: a stage's inputs are these files, rewritten only when the content
