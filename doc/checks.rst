@@ -221,24 +221,30 @@ slvt_share      pass, 0.15% in ``slp_part`` (15,878 cells), 0.07% in ``slp_top``
 ==============  ==========================================================================
 
 The scan check can't run on them, since the chains are stitched in layout, and
-flat timing needs parasitics. The partition's placed layout
-(``build/slp_part/pnr/3_place.odb``, chains stitched) was written out as a
-netlist by ``tools/odb_netlist.sh`` and read by three checks, and its floorplan DEF by a
-fourth:
+flat timing needs parasitics.
+
+The placed layouts of both levels (``build/slp_part/pnr/3_place.odb`` and
+``build/slp_top/pnr/3_place.odb``, chains stitched) were written out as
+netlists by ``tools/odb_netlist.sh`` and read by five checks, and the
+floorplan DEFs by two:
 
 ==============  ==========================================================================
 check           result
 ==============  ==========================================================================
-scan_shift      pass, 16 chains of 244 or 245 flops (3,906 in all), one lockup latch at the
-                end of each, 293 shift cycles
-slvt_share      pass, 18.72% of 17,802 cells (1,088 taps left out)
-spine_hop       pass, 2 stages in the receiver, as on the synthesized netlist
-utilization     pass, (2,687.5 + 819.3) / 6,482.3 um2 = 54.10%
+scan_shift      pass; ``slp_part`` 16 chains of 244 or 245 flops (3,906 in all), one lockup
+                latch at the end of each; ``slp_top`` 128 chains of 281 or 282 flops
+                (36,020 in all) through the eight partitions, two lockup latches each,
+                330 shift cycles in 29 s
+reset_unknowns  pass, every control output known from 200 ns on
+mbist_march     pass, the same cycles and status bits as on the synthesized netlists
+slvt_share      pass, 18.72% of 17,802 cells in ``slp_part`` and 8.30% of 25,560 in
+                ``slp_top`` (1,088 and 6,741 taps left out)
+spine_hop       pass, 1 stage in the top and 2 in the receiver, 3 cycles
+utilization     pass, (2,687.5 + 819.3) / 6,482.3 um2 = 54.10% on the partition's
+                floorplan
+channels        pass, 7.992, 8.424 and 7.992 um in each row of the top's floorplan, with
+                the partition's LEF from its views
 ==============  ==========================================================================
-
-On the top's floorplan DEF (``build/slp_top/pnr/1_1_floorplan.def``) with the
-partition's LEF from its views, the channels check passed with channels of
-7.992, 8.424 and 7.992 um in each row.
 
 Status
 ------
