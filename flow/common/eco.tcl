@@ -8,7 +8,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 
 # SIGN-OFF PARASITICS
 read_spef -corner ss $::env(SPEF_SS)
@@ -110,7 +110,7 @@ if {[catch {detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1} m
 }
 
 # FILL
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fillers
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

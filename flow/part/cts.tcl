@@ -6,7 +6,7 @@ read_db $::env(DB_IN)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 
 # The platform estimates clock wires at 51 ohm/um, where M5 (19 ohm/um) carries the
 # trunks, so a tree balanced on the stock value comes out late and too deep.
@@ -81,9 +81,11 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # Hold inside the block reads 4 to 6 ps worse in flat timing than alone, so the
-# block keeps 6 ps in hand.
+# block keeps 6 ps in hand. The spine and sequencer inputs arrive at the mean clock
+# with no delay of their own at the fast corner, so some 1,700 input registers need
+# hold cells, above the repair's default cap of a fifth of the cells.
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 6 -max_buffer_percent 35
 detailed_placement
 check_placement -verbose
 

@@ -10,9 +10,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
 
 # FILL
-# Plain fillers only: decap cells placed after routing can break spacing to the wires
-# already on M1.
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, since decap cells placed after routing can break spacing to the
+# wires already on M1. Each gap takes the threshold flavour of its neighbours.
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fillers
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
