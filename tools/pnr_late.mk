@@ -9,12 +9,14 @@ LATE_LIB_DIR   = $(PLATFORM_DIR)/lib/NLDM
 LATE_VTS      ?= L SL
 
 # LIBRARIES BY CORNER
+# The RVT buffers are read for the SDC's driving cell alone and are never used.
 late_cells = $(foreach vt,$(LATE_VTS),\
   $(LATE_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(LATE_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
   $(LATE_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(LATE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
-  $(LATE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+  $(LATE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) \
+  $(LATE_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
 LATE_MACRO_LIBS ?= $(LATE_LIB_DIR)/fakeram7_256x32.lib $(LATE_LIB_DIR)/fakeregfile_64x64.lib
 LATE_LEFS      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(LATE_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -36,11 +38,11 @@ PART_STAGE    ?= final
 TOP_STAGE     ?= final
 
 # INPUTS BY LEVEL
-PART_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC_FILE=$(PART_SDC) \
+LATE_PART_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC_FILE=$(PART_SDC) \
   LIBS_SS="$(call late_cells,SS) $(LATE_MACRO_LIBS)" LIBS_FF="$(call late_cells,FF) $(LATE_MACRO_LIBS)"
-TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC_FILE=$(TOP_SDC) \
-  LIBS_SS="$(call late_cells,SS) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_ss.lib" \
-  LIBS_FF="$(call late_cells,FF) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_ff.lib"
+LATE_TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC_FILE=$(TOP_SDC) \
+  LIBS_SS="$(call late_cells,SS) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_SS.lib" \
+  LIBS_FF="$(call late_cells,FF) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_FF.lib"
 
 .PHONY: cts-part route-part gds-part views-part eco-part cts-top route-top gds-top eco-top \
   handoff signoff-part signoff-top signoff-part-only signoff-top-only
@@ -53,14 +55,14 @@ views-part: $(ROUTE_PART)/views/slp_part.lef
 
 $(ROUTE_PART)/4_cts.odb: $(PART_PLACED) flow/part/cts.tcl
 	mkdir -p $(@D)/logs $(@D)/reports
-	env $(PART_ENV) DB_IN=$< DB_OUT=$@ $(LAYPNR) -exit flow/part/cts.tcl > $(@D)/logs/4_cts.log 2>&1
+	env $(LATE_PART_ENV) DB_IN=$< DB_OUT=$@ $(LAYPNR) -exit flow/part/cts.tcl > $(@D)/logs/4_cts.log 2>&1
 
 $(ROUTE_PART)/5_route.odb: $(ROUTE_PART)/4_cts.odb flow/part/route.tcl
-	env $(PART_ENV) DB_IN=$< DB_GLOBAL=$(@D)/5_1_grt.odb DB_OUT=$@ REPORTS=$(@D)/reports \
+	env $(LATE_PART_ENV) DB_IN=$< DB_GLOBAL=$(@D)/5_1_grt.odb DB_OUT=$@ REPORTS=$(@D)/reports \
 	  $(LAYPNR) -exit flow/part/route.tcl > $(@D)/logs/5_route.log 2>&1
 
 $(ROUTE_PART)/final.def: $(ROUTE_PART)/5_route.odb flow/part/finish.tcl
-	env $(PART_ENV) DB_IN=$< RESULTS=$(@D) REPORTS=$(@D)/reports \
+	env $(LATE_PART_ENV) DB_IN=$< RESULTS=$(@D) REPORTS=$(@D)/reports \
 	  $(LAYPNR) -exit flow/part/finish.tcl > $(@D)/logs/6_finish.log 2>&1
 
 $(ROUTE_PART)/slp_part.gds: $(ROUTE_PART)/$(PART_STAGE).def flow/common/stream_gds.py
@@ -74,16 +76,13 @@ $(ROUTE_PART)/slp_part.png: $(ROUTE_PART)/$(PART_STAGE).def flow/common/picture.
 # One session for each corner, and the abstract from the typical one.
 $(ROUTE_PART)/views/slp_part.lef: $(ROUTE_PART)/$(PART_STAGE).odb flow/common/views.tcl $(PART_VIEW_SDC)
 	mkdir -p $(@D)
-	for corner in SS TT FF; do \
-	  lower=$$(echo $$corner | tr A-Z a-z); \
-	  libs="$(call late_cells,$$corner) $(LATE_MACRO_LIBS)"; \
-	  env $(PART_ENV) VIEW_CORNER=$$lower DESIGN_NAME=slp_part LIBS="$$libs" DB_IN=$< VIEW_SDC=$(PART_VIEW_SDC) \
-	    VIEWS=$(@D) WRITE_LEF=$$([ $$corner = TT ] && echo 1 || echo 0) \
-	    $(LAYPNR) -exit flow/common/views.tcl > $(ROUTE_PART)/logs/views_$$lower.log 2>&1 || exit 1; \
-	done
+	$(foreach corner,SS TT FF,env $(LATE_PART_ENV) VIEW_CORNER=$(corner) DESIGN_NAME=slp_part \
+	  LIBS="$(call late_cells,$(corner)) $(LATE_MACRO_LIBS)" DB_IN=$< VIEW_SDC=$(PART_VIEW_SDC) VIEWS=$(@D) \
+	  WRITE_LEF=$(if $(filter TT,$(corner)),1,0) \
+	  $(LAYPNR) -exit flow/common/views.tcl > $(ROUTE_PART)/logs/views_$(corner).log 2>&1 || exit 1;)
 
 eco-part: $(ROUTE_PART)/final.odb flow/common/eco.tcl
-	env $(PART_ENV) DB_IN=$< RESULTS=$(ROUTE_PART) REPORTS=$(ROUTE_PART)/reports DESIGN_NAME=slp_part \
+	env $(LATE_PART_ENV) DB_IN=$< RESULTS=$(ROUTE_PART) REPORTS=$(ROUTE_PART)/reports DESIGN_NAME=slp_part \
 	  SPEF_SS=build/signoff/slp_part/parasitics/SS.spef SPEF_FF=build/signoff/slp_part/parasitics/FF.spef \
 	  $(LAYPNR) -exit flow/common/eco.tcl > $(ROUTE_PART)/logs/7_eco.log 2>&1
 
@@ -92,16 +91,16 @@ cts-top: $(ROUTE_TOP)/4_cts.odb
 route-top: $(ROUTE_TOP)/final.def
 gds-top: $(ROUTE_TOP)/slp_top.gds $(ROUTE_TOP)/slp_top.png
 
-$(ROUTE_TOP)/4_cts.odb: $(TOP_PLACED) flow/top/cts.tcl $(HANDOFF)/slp_part_ss.lib $(HANDOFF)/slp_part_ff.lib
+$(ROUTE_TOP)/4_cts.odb: $(TOP_PLACED) flow/top/cts.tcl $(HANDOFF)/slp_part_SS.lib $(HANDOFF)/slp_part_FF.lib
 	mkdir -p $(@D)/logs $(@D)/reports
-	env $(TOP_ENV) DB_IN=$< DB_OUT=$@ $(LAYPNR) -exit flow/top/cts.tcl > $(@D)/logs/4_cts.log 2>&1
+	env $(LATE_TOP_ENV) DB_IN=$< DB_OUT=$@ $(LAYPNR) -exit flow/top/cts.tcl > $(@D)/logs/4_cts.log 2>&1
 
 $(ROUTE_TOP)/5_route.odb: $(ROUTE_TOP)/4_cts.odb flow/top/route.tcl
-	env $(TOP_ENV) DB_IN=$< DB_GLOBAL=$(@D)/5_1_grt.odb DB_OUT=$@ REPORTS=$(@D)/reports \
+	env $(LATE_TOP_ENV) DB_IN=$< DB_GLOBAL=$(@D)/5_1_grt.odb DB_OUT=$@ REPORTS=$(@D)/reports \
 	  $(LAYPNR) -exit flow/top/route.tcl > $(@D)/logs/5_route.log 2>&1
 
 $(ROUTE_TOP)/final.def: $(ROUTE_TOP)/5_route.odb flow/top/finish.tcl
-	env $(TOP_ENV) DB_IN=$< RESULTS=$(@D) REPORTS=$(@D)/reports \
+	env $(LATE_TOP_ENV) DB_IN=$< RESULTS=$(@D) REPORTS=$(@D)/reports \
 	  $(LAYPNR) -exit flow/top/finish.tcl > $(@D)/logs/6_finish.log 2>&1
 
 $(ROUTE_TOP)/slp_top.gds: $(ROUTE_TOP)/$(TOP_STAGE).def flow/common/stream_gds.py $(HANDOFF)/slp_part.gds
@@ -114,7 +113,7 @@ $(ROUTE_TOP)/slp_top.png: $(ROUTE_TOP)/$(TOP_STAGE).def flow/common/picture.tcl
 	  $(OPENROAD) -exit flow/common/picture.tcl > $(ROUTE_TOP)/logs/picture.log 2>&1
 
 eco-top: $(ROUTE_TOP)/final.odb flow/common/eco.tcl
-	env $(TOP_ENV) DB_IN=$< RESULTS=$(ROUTE_TOP) REPORTS=$(ROUTE_TOP)/reports DESIGN_NAME=slp_top \
+	env $(LATE_TOP_ENV) DB_IN=$< RESULTS=$(ROUTE_TOP) REPORTS=$(ROUTE_TOP)/reports DESIGN_NAME=slp_top \
 	  SPEF_SS=build/signoff/slp_top/parasitics/SS.spef SPEF_FF=build/signoff/slp_top/parasitics/FF.spef \
 	  $(LAYPNR) -exit flow/common/eco.tcl > $(ROUTE_TOP)/logs/7_eco.log 2>&1
 
@@ -124,7 +123,7 @@ eco-top: $(ROUTE_TOP)/final.odb flow/common/eco.tcl
 handoff: views-part gds-part
 	mkdir -p $(HANDOFF)
 	cp $(ROUTE_PART)/slp_part.gds $(ROUTE_PART)/views/slp_part.lef $(HANDOFF)/
-	for corner in ss tt ff; do \
+	for corner in SS TT FF; do \
 	  cp $(ROUTE_PART)/views/slp_part_$$corner.lib $(ROUTE_PART)/views/slp_part_$$corner.spef $(HANDOFF)/; \
 	done
 	cp $(ROUTE_PART)/$(PART_STAGE).v $(HANDOFF)/slp_part.v
@@ -134,7 +133,7 @@ handoff: views-part gds-part
 	  for mode in $(TOP_MODES); do cp constraints/slp_top_$$mode.sdc $(HANDOFF)/slp_top_$$mode.sdc; done; \
 	fi
 
-$(HANDOFF)/slp_part_ss.lib $(HANDOFF)/slp_part_ff.lib $(HANDOFF)/slp_part.gds $(HANDOFF)/slp_part.lef:
+$(HANDOFF)/slp_part_SS.lib $(HANDOFF)/slp_part_FF.lib $(HANDOFF)/slp_part.gds $(HANDOFF)/slp_part.lef:
 	$(MAKE) handoff
 
 # SIGN-OFF
