@@ -127,10 +127,11 @@ if {$spine_count == 0} { error "No spine register matches $spine_pattern" }
 puts "Spine registers held at their columns: $spine_count cells"
 
 # PINS
-# The symbol stream, clocks and test controls enter at the west end of the band, the
-# output stream leaves at the east end, and the register port and TAP sit on the
-# south edge at the mouth of the channel between u_part5 and u_part6. Each
-# partition's scan pins are on the die edge above or below it.
+# The symbol stream, clock and reset enter at the west end of the band, the output
+# stream leaves at the east end, and the register port, TAP and test controls sit
+# on the south edge at the mouth of the channel between u_part5 and u_part6, which
+# halves scan_en's way to the farthest partition. Each partition's scan pins are
+# on the die edge above or below it.
 proc ports_matching {patterns} {
   set pins {}
   foreach pattern $patterns {
@@ -139,12 +140,12 @@ proc ports_matching {patterns} {
   return $pins
 }
 set band_range [format "%.3f-%.3f" [expr {$band_bottom + 1.0}] [expr {$band_top - 1.0}]]
-set_io_pin_constraint -pin_names [ports_matching {s_axis_* clk rst_n scan_en test_mode}] \
+set_io_pin_constraint -pin_names [ports_matching {s_axis_* clk rst_n}] \
   -region left:$band_range
 set_io_pin_constraint -pin_names [ports_matching {m_axis_*}] -region right:$band_range
 set mouth_left [lindex [dict get $columns 5] 1]
 set mouth_right [lindex [dict get $columns 6] 0]
-set_io_pin_constraint -pin_names [ports_matching {cfg_* tck trst_n tms tdi tdo}] \
+set_io_pin_constraint -pin_names [ports_matching {cfg_* tck trst_n tms tdi tdo scan_en test_mode}] \
   -region [format "bottom:%.3f-%.3f" $mouth_left $mouth_right]
 foreach index [dict keys $columns] {
   lassign [dict get $columns $index] left right

@@ -1,0 +1,279 @@
+Uvularia-SLP floorplan
+======================
+
+Both levels are laid out from their synthesized netlists by Tcl stages in
+``flow/``, with the settings of each stage in ``flow/settings/``. The make
+include in ``tools/`` runs them and names the router. Each stage saves a
+database, so a change to one script or setting reruns only that stage and
+those after it. Sizes below are those of runs ``part_place_1`` and
+``top_place_1`` (see ``runs/``).
+
+Partition
+---------
+
+Size
+~~~~
+
+The die is sized from the synthesized netlist at the start of the floorplan.
+The cells and the three macros are summed and divided by the starting
+utilization of 54%, and the core is cut into whole rows (0.27 um) and sites
+(0.054 um) at a height-to-width ratio of 86 to 94, the planned shape. A margin
+of two rows is left all round.
+
+=====================================  ==============
+quantity                               part_place_1
+=====================================  ==============
+cells                                  17,012
+flops                                  3,902
+cell and macro area                    3,488 um2
+core                                   84.02 x 76.95 um
+die                                    85.10 x 78.03 um
+starting utilization                   53.9%
+=====================================  ==============
+
+The plan assumed about 25,000 cells and a die of 94 x 86 um. The netlist came
+out at 17,012 cells, so the die is smaller by the same rule, and the top with
+it.
+
+Macros
+~~~~~~
+
+All three macros stand against the north edge, the one away from the spine,
+and all are upright. The kit's FinFET rows allow no rotation by 90 degrees, and
+the macros' signal pins are all on one side edge on M4, so the orientation sets
+the side on which the pins face the logic.
+
+- ``u_queue/u_macro`` (fakeram7_256x32, 8.36 x 42 um) holds the north-west
+  corner in MY, pins facing east.
+- ``u_chan0/u_macro`` and ``u_chan1/u_macro`` (fakeregfile_64x64,
+  8.36 x 28 um) stand back to back in the middle of the north edge, u_chan0 in
+  R0 with its pins towards lanes 0 and 1 in the west half, u_chan1 in MY with
+  its pins towards lanes 2 and 3 in the east half.
+
+The macros are flush with the core edges, so that no short row is left
+between a macro and the die edge, where taps would not fit. Rows are cut 2 um
+around each macro, which keeps cells off the pins and leaves room behind the
+halo for the hold buffers that the macros' inputs need.
+
+Pins
+~~~~
+
+Every signal pin is on the south edge, which faces the spine, on M3 and M5.
+The edge is cut into stretches in proportion to their pin counts, west to
+east:
+
+======================================  =====  ===========================
+group                                   pins   ports
+======================================  =====  ===========================
+sequencer and queue                     102    ``seq_*``, ``sym_*``
+lane 0 operands                         224    elements 0, 1, 8, 9
+lane 1 operands                         224    elements 2, 3, 10, 11
+outputs                                 112    ``spine_x_out``, ``spine_e_out``
+lane 2 operands                         224    elements 4, 5, 12, 13
+lane 3 operands                         224    elements 6, 7, 14, 15
+channel, BIST, scan and control         87     ``chan_*``, ``bist_*``,
+                                               ``scan_*``, ``clk``,
+                                               ``rst_sync``, ``test_mode``
+======================================  =====  ===========================
+
+Lane l multiplies elements 2l, 2l+1, 2l+8 and 2l+9 in both phases, so each
+element's x and e slices (56 pins) sit in front of the lane that reads them.
+The context registers are placed by the timing-driven placer along this edge,
+with the lanes and the projection behind them.
+
+M6 keep-out
+~~~~~~~~~~~
+
+A routing blockage on M6 covers the third of the die height next to the pin
+edge (26.01 um of 78.03). The partition's own M6 wires and straps stay out of
+it, and the top runs the spine there. The abstract is written with this
+blockage removed in its session, so that the top sees M6 open over the band.
+
+Power grid
+~~~~~~~~~~
+
+=====  ==========  ==========  =========================================
+layer  width (um)  pitch (um)  use
+=====  ==========  ==========  =========================================
+M1     0.018       0.54        rails
+M2     0.018       0.54        rails
+M5     0.12        5.4         straps over cells and macros
+M6     0.288       5.4         straps above the reserved band, supply pins
+=====  ==========  ==========  =========================================
+
+The macros' supply straps on M4 are joined to the M5 straps above them. Taps
+are placed every 25 um along each row, so every cell lies within the 30 um that
+the kit allows.
+
+Top
+---
+
+Size
+~~~~
+
+The top is a 2:1 rectangle. Its height is two partitions, the spine band of
+25 um and a margin of 2 um at the north and south edges. The width is twice
+the height, and what it leaves over four partitions and the east and west
+margins goes to the three channels of each row.
+
+=====================================  ==============
+quantity                               top_place_1
+=====================================  ==============
+die                                    369.90 x 184.95 um
+spine band                             y = 80.19 to 104.76 um
+channels                               8.49 um (8.64 um measured)
+=====================================  ==============
+
+``u_part0`` to ``u_part3`` run west to east along the north edge in R0, and
+``u_part4`` to ``u_part7`` along the south edge in MX, so that both rows face
+the band with their pin edges. Partition origins lie on a 0.432 um grid, a
+common multiple of the site and the M3 and M5 pitches, so that their pins sit
+on the top's tracks. The channels carry only routes and repeaters: soft
+blockages keep the global placer's logic out of them and out of the strips
+along the north and south edges, so that all top logic lands in the band.
+
+Spine and pins
+~~~~~~~~~~~~~~
+
+The spine register of partition k (``g_column[k].u_spine``) is held by a
+region to its partition's column, in the half of the band next to that
+partition. The pins are placed by interface:
+
+==================================================  ==============================
+ports                                               place
+==================================================  ==============================
+``s_axis_*``, ``clk``, ``rst_n``                    west edge, within the band
+``m_axis_*``                                        east edge, within the band
+``cfg_*``, ``tck``, ``trst_n``, ``tms``, ``tdi``,   south edge, at the mouth of the
+``tdo``, ``scan_en``, ``test_mode``                 channel between u_part5 and
+                                                    u_part6
+``scan_in``, ``scan_out`` [16k+15:16k]              north or south edge over
+                                                    partition k
+==================================================  ==============================
+
+Top signals route up to M7. M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+=====  ==========  ==========  =========================================
+layer  width (um)  pitch (um)  use
+=====  ==========  ==========  =========================================
+M1     0.018       0.54        rails in the band and channels
+M2     0.018       0.54        rails
+M5     0.12        5.4         straps, stopped at the partitions
+M7     0.544       10.8        straps over the whole die
+M8     1.6         20          straps
+M9     1.6         50          one VDD and one VSS strap beside each
+                               column of bumps
+=====  ==========  ==========  =========================================
+
+The M7 straps land on the partitions' M6 supply pins. The vias between M6 and
+M7 and between M5 and M7 get a cut pitch of 0.34 by 0.08 um, and those between
+M8 and M9 0.114 um, because the default via arrays break the deck's spacing.
+Bumps stand on a 50 um grid, VDD and VSS alternating, and each feeds the
+nearest M9 strap of its net. The power grid stage writes these feed points to
+``reports/power_sources.toml`` in the top's build folder, in the form that
+sign-off takes for ``power.sources``.
+
+Scan
+----
+
+After the floorplan every flop is swapped for the scan flop of the same drive
+and threshold (SDFHx* for DFFHQNx*). The kit's scan flops have only QN, so
+chains invert. Flops with an asynchronous reset have no scan twin and stay out
+of the chains: the two reset synchronizers and the TAP controller, instruction
+register and BIST run bit (14 flops at the top, none in the partition). The
+scan flops' SE pins are tied to ``scan_en``.
+
+After global placement the flops are stitched by location. They are taken in
+stripes across the core, each stripe run the other way from the one before,
+and the string is cut into chains, so that each chain covers one patch of the
+die.
+
+- The partition has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each
+  ending in a lockup latch (DLLx1) before its output port.
+- The top has 128 chains. The band's flops are split by column and by half of
+  the band between the eight partitions, and chain 16k+i runs through a
+  segment of them, a lockup latch, and chain i of ``u_part<k>``. The segment
+  lengths are set against the partition chains' lengths, so that the totals
+  are level.
+- A lockup latch is put wherever a chain changes clock tree (``clk``,
+  ``cfg_clk``, ``tck``), clocked by the launching flop's clock.
+- A synchronizer's first stage is chained straight into its own second stage,
+  so no chain ends on it and its output gains no load.
+
+==================  ============  ============
+figure              part_place_1  top_place_1
+==================  ============  ============
+chains              16            128
+flops per chain     243 to 244    281 to 282
+lockup latches      16            178
+synchronizer pairs  0             4
+==================  ============  ============
+
+Placement
+---------
+
+The stages of each level are:
+
+==================  =====================================================
+stage               work
+==================  =====================================================
+1_1_floorplan       die, macros or partitions, pins, keep-outs, taps
+1_2_scan            scan flop swap
+2_pdn               power grid
+3_1_global          timing-driven global placement
+3_2_scan            scan stitch, and a check that every endpoint is timed
+3_place             repair of slew, load and fanout, legalization, reports,
+                    and a trial route for congestion
+==================  =====================================================
+
+Global placement targets a density of 0.66 in the partition and 0.70 at the
+top, with one site of padding on each side of every cell. The runs stop at an
+SDC line that matches nothing, at an untimed endpoint, at a supply that is not
+whole and at an illegal placement.
+
+Placed timing is read at the slow corner with the constraint set's derates and
+uncertainty, on ideal clocks.
+
+================================  ============  ============
+figure                            part_place_1  top_place_1
+================================  ============  ============
+setup WNS                         +10.3 ps      -85.2 ps
+setup WNS, scan outputs aside     +10.3 ps      -2.3 ps
+hold WNS (ideal clocks)           -7.4 ps       +20.3 ps
+area with partitions and taps     3,884 um2     57,711 um2
+worst trial-route demand          93%           118%
+================================  ============  ============
+
+The top's worst paths all end at ``scan_out``: each leaves a partition's exit
+lockup latch on the falling edge and crosses the partition to its die edge,
+against the 200 ps output budget that the layout's constraint set gives the
+scan ports at the core clock. In shift mode these paths have the 10 ns period.
+``scan_en`` and ``test_mode`` enter at the middle of the south edge, because
+from the west end ``scan_en`` missed its budget into ``u_part3`` and
+``u_part7`` by 25 ps. The worst register path at the top ends in the mapper's
+queue count (-2.3 ps).
+
+Views for the top
+-----------------
+
+The top is placed against views of the placed partition: an abstract LEF and
+a Liberty view for each of SS, TT and FF, each written in a session of its own
+from the constraint set without driving cells. Their wires are estimated and
+their clock is ideal, so the routed partition's views replace them for the
+top's later stages.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads a level's DEF and the flow's settings and
+checks the starting utilization (54% within 3 points), macro orientations
+(never turned by 90 degrees, upright in the partition, R0 and MX at the top),
+row keep-outs around macros, pin edges and layers, the free M6 third, routing
+layers, channel widths (12 um at most) and the scan chains (count, at most 300
+flops, within two flops of each other, lockups between trees and at partition
+edges, no chain ending on a synchronizer's first stage). Its cases in
+``tests/cases/floorplan`` include a rotated macro and a pin off the spine edge,
+which it must fail. CI runs the partition through stitching and this check.
