@@ -78,8 +78,10 @@ channel, BIST, scan and control         87     ``chan_*``, ``bist_*``,
 
 Lane l multiplies elements 2l, 2l+1, 2l+8 and 2l+9 in both phases, so each
 element's x and e slices (56 pins) sit in front of the lane that reads them.
-The context registers are placed by the timing-driven placer along this edge,
-with the lanes and the projection behind them.
+The timing-driven placer puts the context registers along this edge, with the
+lanes and the projection behind them. In part_place_1 the context registers'
+cells lie 8 um above the edge on average, and those of the MAC array and the
+projection 46 um.
 
 M6 keep-out
 ~~~~~~~~~~~
