@@ -93,11 +93,12 @@
   "model": "model/slp_model.py",
   "macros": [
     "fakeram7_256x32",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "slp_part"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings/part.tcl",
+    "config": "tools/pnr.mk",
     "sdc": [
       "constraints/slp_top_func.sdc"
     ]

@@ -76,7 +76,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings/part.tcl",
+    "config": "tools/pnr.mk",
     "sdc": [
       "constraints/slp_part_func.sdc"
     ]
