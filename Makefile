@@ -1,0 +1,114 @@
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+
+include tools/tools.mk
+-include tools/pnr.mk
+
+json_list = $(shell $(PYTHON) -c 'import json, sys; data = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1))
+TOP_FILES   := $(call json_list,design.json,data["files"])
+PART_FILES  := $(call json_list,designs/slp_part.json,data["files"])
+BENCH_TOP   := $(call json_list,design.json,[data["bench"]["top"]])
+BENCH_FILES := $(call json_list,design.json,data["bench"]["files"])
+BENCH_RUNS  := $(call json_list,design.json,[arg.replace(" ", ",") for arg in data["bench"]["plusargs"]])
+BENCH_CLOCK := $(call json_list,design.json,[str(data["clocks"][0]["period_ns"])])
+MODEL_FILES := $(wildcard models/*.v)
+
+OPENROAD            ?= openroad
+PART_PLACED_NETLIST ?= build/slp_part/placed.v
+SIGNOFF_FUNCTION    ?= lock,design,bench
+SLVT_LIMIT_PCT       = 32
+
+.PHONY: all model-test bench synth-part synth-top eqcheck-part early early-top \
+  lock-design-bench ci FORCE
+
+all: synth-part synth-top
+
+# HASH STAMPS
+# A stamp is rewritten only when the content of its inputs or a tool's version
+# changes, so that stages rebuild on content and not on file dates.
+define stamp
+@mkdir -p $(@D)
+@{ $(tool_versions); sha256sum $(1); } > $@.new 2>&1
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# MODEL
+model-test:
+	cd model && $(PYTHON) -m pytest -q
+
+# TESTBENCH
+# Every run of the bench on the RTL in the local simulator, with the first
+# clock's period last, as sign-off runs it.
+bench:
+	@mkdir -p build/con/bench
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); log=build/con/bench/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+	  { $(call simulate,$(BENCH_TOP),$(TOP_FILES) $(MODEL_FILES) $(BENCH_FILES),$$args +period_ns=$(BENCH_CLOCK),$$log); } || failed=1; \
+	done; exit $$failed
+
+# SYNTHESIS
+build/slp_part/synth.stamp: FORCE
+	$(call stamp,$(PART_FILES) constraints/slp_part.sdc tools/synth.tcl tools/tools.mk)
+
+build/slp_part/synth.v: build/slp_part/synth.stamp
+	$(call synthesize,slp_part,build/slp_part,constraints/slp_part.sdc,$(PART_FILES))
+
+build/slp_top/synth.stamp: FORCE
+	$(call stamp,$(TOP_FILES) constraints/slp_top.sdc tools/synth.tcl tools/tools.mk)
+
+build/slp_top/synth.v: build/slp_top/synth.stamp
+	$(call synthesize,slp_top,build/slp_top,constraints/slp_top.sdc,$(TOP_FILES))
+
+synth-part: build/slp_part/synth.v
+	$(call slvt_share,build/slp_part/cells.txt,$(SLVT_LIMIT_PCT))
+
+synth-top: build/slp_top/synth.v
+	$(call slvt_share,build/slp_top/cells.txt,$(SLVT_LIMIT_PCT))
+
+# EQUIVALENCE
+# The placed partition, with scan inserted, against its RTL. Its netlist is
+# written from the placed DEF, without taps and fillers, which have no logic.
+build/slp_part/placed.v: build/slp_part/pnr/3_place.odb
+	printf '%s\n' 'foreach lef {$(PNR_LEFS)} { read_lef $$lef }' 'read_def build/slp_part/pnr/3_place.def' \
+	  'write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > build/slp_part/placed_netlist.tcl
+	$(OPENROAD) -no_init -exit build/slp_part/placed_netlist.tcl > build/slp_part/placed_netlist.log 2>&1 \
+	  || { tail -20 build/slp_part/placed_netlist.log; exit 1; }
+
+build/slp_part/eqcheck.stamp: FORCE
+	$(call stamp,$(PART_PLACED_NETLIST) $(PART_FILES) tools/eqcheck/run.sh tools/eqcheck/job.yaml.in tools/eqcheck/strip_ports.py)
+
+build/slp_part/eqcheck.pass: build/slp_part/eqcheck.stamp $(PART_PLACED_NETLIST) build/slp_part/synth.v
+	$(call prove,slp_part,$(PART_PLACED_NETLIST),build/slp_part/stages,build/slp_part/eqcheck,$(PART_FILES))
+	touch $@
+
+eqcheck-part: build/slp_part/eqcheck.pass
+
+# EARLY SIGN-OFF
+# Constraints and taps of the placed partition (early-part, with the layout
+# stages) and of the top's netlist.
+early: early-part early-top
+
+early-top: build/slp_top/synth.v
+	$(SIGNOFF) run signoff/slp_top.toml --early build/slp_top/synth.v
+
+# FUNCTION
+lock-design-bench:
+	$(SIGNOFF) run signoff/slp_part.toml --only $(SIGNOFF_FUNCTION)
+	$(SIGNOFF) run signoff/slp_top.toml --only $(SIGNOFF_FUNCTION)
+
+# CONTINUOUS INTEGRATION
+# Every step runs, also after a failure, and the summary is the last line.
+CI_STEPS = model-test lock-design-bench synth-part synth-top place-part eqcheck-part early check-floorplan
+
+ci:
+	@mkdir -p build/con
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAILED; fi; \
+	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed" | tee build/con/ci_summary.txt; \
+	[ $$failed -eq 0 ]
