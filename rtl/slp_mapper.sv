@@ -148,6 +148,11 @@ module slp_mapper
   logic       buffer_empty;
   logic       buffer_single;
 
+  logic [7:0] queued_up;
+  logic [7:0] queued_down;
+
+  assign queued_up = queued + 8'd1;
+  assign queued_down = queued - 8'd1;
   assign assembling_next = !discard_next && beat_next != 2'd0;
   assign below_full = queued < 8'(QUEUE_DEPTH);
   assign below_full_less_one = queued < 8'(QUEUE_DEPTH - 1);
@@ -172,7 +177,11 @@ module slp_mapper
       queued <= '0;
       s_axis_tready <= 1'b0;
     end else begin
-      queued <= queued + {7'd0, vector_in} - {7'd0, read_start};
+      case ({vector_in, read_start})
+        2'b10:   queued <= queued_up;
+        2'b01:   queued <= queued_down;
+        default: ;
+      endcase
       s_axis_tready <= (assembling_next || discard_next || queue_room) && buffer_room;
     end
   end
