@@ -14,7 +14,8 @@ BENCH_CLOCK := $(call json_list,design.json,[str(data["clocks"][0]["period_ns"])
 MODEL_FILES := $(wildcard models/*.v)
 
 OPENROAD            ?= openroad
-PART_PLACED_NETLIST ?= build/slp_part/placed.v
+PART_PNR            ?= build/slp_part/pnr
+PART_PLACED_NETLIST ?= $(PART_PNR)/3_place.v
 SIGNOFF_FUNCTION    ?= lock,design,bench
 SLVT_LIMIT_PCT       = 32
 
@@ -68,13 +69,12 @@ synth-top: build/slp_top/synth.v
 # EQUIVALENCE
 # The placed partition, with scan inserted, against its RTL. Its netlist is
 # written from the placed DEF, without taps and fillers, which have no logic.
-build/slp_part/placed.v: build/slp_part/pnr/3_place.odb
-	printf '%s\n' 'foreach lef {$(PNR_LEFS)} { read_lef $$lef }' 'read_def build/slp_part/pnr/3_place.def' \
-	  'write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > build/slp_part/placed_netlist.tcl
-	$(OPENROAD) -no_init -exit build/slp_part/placed_netlist.tcl > build/slp_part/placed_netlist.log 2>&1 \
-	  || { tail -20 build/slp_part/placed_netlist.log; exit 1; }
+$(PART_PLACED_NETLIST): $(PART_PNR)/3_place.odb
+	printf '%s\n' 'foreach lef {$(PNR_LEFS)} { read_lef $$lef }' 'read_def $(PART_PNR)/3_place.def' \
+	  'write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $(@D)/netlist.tcl
+	$(OPENROAD) -no_init -exit $(@D)/netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
 
-build/slp_part/eqcheck.stamp: FORCE
+build/slp_part/eqcheck.stamp: $(PART_PLACED_NETLIST) FORCE
 	$(call stamp,$(PART_PLACED_NETLIST) $(PART_FILES) tools/eqcheck/run.sh tools/eqcheck/job.yaml.in tools/eqcheck/strip_ports.py)
 
 build/slp_part/eqcheck.pass: build/slp_part/eqcheck.stamp $(PART_PLACED_NETLIST) build/slp_part/synth.v
