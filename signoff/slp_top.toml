@@ -193,25 +193,27 @@ from = ["trst_n"]
 reason = "trst_n resets the TAP directly in assertion and release; the release is timed by recovery and removal against tck"
 
 # REGISTER PORT HANDSHAKE
+# Registers are named with a trailing * because the netlist adds the kind of
+# flop to each name.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_port.request", "u_config.core_ack"]
+from = ["u_cfg_port.request*", "u_config.core_ack*"]
 reason = "request into the core and acknowledge back to the register port, each through two flops"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_port.core_we", "u_cfg_port.core_addr", "u_cfg_port.core_wdata", "u_config.core_rdata"]
+from = ["u_cfg_port.core_we*", "u_cfg_port.core_addr*", "u_cfg_port.core_wdata*", "u_config.core_rdata*"]
 reason = "held from the request until the acknowledge falls, and read only under the synchronized request or acknowledge"
 
 # TAP AND MEMORY BIST
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.mbist_run", "u_mbist.done"]
+from = ["u_tap.mbist_run*", "u_mbist.done*"]
 reason = "BIST run bit into the core and done back to the TAP, each through two flops"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.fail"]
+from = ["u_mbist.fail*"]
 reason = "fail bits stand still once done is set, and the TAP reads them only under the synchronized done"
 
 # POWER
