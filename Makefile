@@ -17,6 +17,7 @@ OPENROAD            ?= openroad
 PART_PNR            ?= build/slp_part/pnr
 PART_PLACED_NETLIST ?= $(PART_PNR)/3_place.v
 SIGNOFF_FUNCTION    ?= lock,design,bench
+SIGNOFF_JOBS        ?= 4
 SLVT_LIMIT_PCT       = 32
 
 .PHONY: all model-test bench synth-part synth-top eqcheck-part early early-top \
@@ -89,12 +90,15 @@ eqcheck-part: build/slp_part/eqcheck.pass
 early: early-part early-top
 
 early-top: build/slp_top/synth.v
-	$(SIGNOFF) run signoff/slp_top.toml --early build/slp_top/synth.v
+	$(SIGNOFF) run signoff/slp_top.toml -j $(SIGNOFF_JOBS) --early build/slp_top/synth.v
 
 # FUNCTION
+# Both levels run, also when the first fails.
 lock-design-bench:
-	$(SIGNOFF) run signoff/slp_part.toml --only $(SIGNOFF_FUNCTION)
-	$(SIGNOFF) run signoff/slp_top.toml --only $(SIGNOFF_FUNCTION)
+	@status=0; \
+	$(SIGNOFF) run signoff/slp_part.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_FUNCTION) || status=1; \
+	$(SIGNOFF) run signoff/slp_top.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_FUNCTION) || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after a failure, and the summary is the last line.
