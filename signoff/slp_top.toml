@@ -1,4 +1,4 @@
-include = "signoff/slp_top.limits.toml"
+include = ["signoff/slp_top.limits.toml", "signoff/slp_top_power.toml"]
 design = "design.json"
 
 [files]
@@ -215,19 +215,3 @@ reason = "BIST run bit into the core and done back to the TAP, each through two 
 scheme = "qualified"
 from = ["u_mbist.fail*"]
 reason = "fail bits stand still once done is set, and the TAP reads them only under the synchronized done"
-
-# POWER
-# Bumps on a 50 um grid over the die, VDD and VSS alternating, fed on M9.
-[power.sources]
-VDD = [
-  ["M9", 25.0, 25.0], ["M9", 125.0, 25.0], ["M9", 225.0, 25.0], ["M9", 325.0, 25.0],
-  ["M9", 75.0, 75.0], ["M9", 175.0, 75.0], ["M9", 275.0, 75.0], ["M9", 375.0, 75.0],
-  ["M9", 25.0, 125.0], ["M9", 125.0, 125.0], ["M9", 225.0, 125.0], ["M9", 325.0, 125.0],
-  ["M9", 75.0, 175.0], ["M9", 175.0, 175.0], ["M9", 275.0, 175.0], ["M9", 375.0, 175.0],
-]
-VSS = [
-  ["M9", 75.0, 25.0], ["M9", 175.0, 25.0], ["M9", 275.0, 25.0], ["M9", 375.0, 25.0],
-  ["M9", 25.0, 75.0], ["M9", 125.0, 75.0], ["M9", 225.0, 75.0], ["M9", 325.0, 75.0],
-  ["M9", 75.0, 125.0], ["M9", 175.0, 125.0], ["M9", 275.0, 125.0], ["M9", 375.0, 125.0],
-  ["M9", 25.0, 175.0], ["M9", 125.0, 175.0], ["M9", 225.0, 175.0], ["M9", 325.0, 175.0],
-]
