@@ -86,6 +86,27 @@ estimate_parasitics -placement
 # hold cells, above the repair's default cap of a fifth of the cells.
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 6 -max_buffer_percent 35
+
+# PORT BUFFERS
+# Sign-off wants a buffer of its own between every switching port and the logic.
+# Ports that hold repair left bare, or whose buffer shares the net with other loads,
+# get one here, after the repair, so that the spine inputs keep their hold cells as
+# that buffer.
+set bare 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set net [get_nets -of_objects $port]
+  set direction [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+  set pins [get_pins -quiet -of_objects $net -filter "direction == $direction"]
+  if {[llength $pins] == 1 && [get_property [get_cells -of_objects $pins] is_buffer]} { continue }
+  set name port_buffer_[incr bare]
+  if {$direction eq "input"} {
+    insert_buffer -net [get_full_name $net] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name $name -net_name $name
+  } else {
+    insert_buffer -load_pins [get_full_name $port] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name $name -net_name $name
+  }
+}
+puts "Port buffers added: $bare"
+
 detailed_placement
 check_placement -verbose
 
