@@ -127,11 +127,21 @@ handoff: views-part gds-part
 	  cp $(ROUTE_PART)/views/slp_part_$$corner.lib $(ROUTE_PART)/views/slp_part_$$corner.spef $(HANDOFF)/; \
 	done
 	cp $(ROUTE_PART)/$(PART_STAGE).v $(HANDOFF)/slp_part.v
-	for mode in $(PART_MODES); do cp constraints/slp_part_$$mode.sdc $(HANDOFF)/slp_part_$$mode.sdc; done
+	$(foreach mode,$(PART_MODES),$(call late_sdc,$(LATE_PART_ENV),$(ROUTE_PART)/$(PART_STAGE).odb,slp_part,$(mode)))
 	if [ -f $(ROUTE_TOP)/slp_top.gds ]; then \
 	  cp $(ROUTE_TOP)/slp_top.gds $(HANDOFF)/ && cp $(ROUTE_TOP)/$(TOP_STAGE).v $(HANDOFF)/slp_top.v && \
-	  for mode in $(TOP_MODES); do cp constraints/slp_top_$$mode.sdc $(HANDOFF)/slp_top_$$mode.sdc; done; \
+	  for corner in SS TT FF; do cp $(ROUTE_TOP)/views/slp_top_$$corner.spef $(HANDOFF)/; done; \
 	fi
+	if [ -f $(ROUTE_TOP)/slp_top.gds ]; then \
+	  $(foreach mode,$(TOP_MODES),$(call late_sdc,$(LATE_TOP_ENV),$(ROUTE_TOP)/$(TOP_STAGE).odb,slp_top,$(mode))) true; \
+	fi
+
+# Each mode's constraints as the timer read them, sources and helpers resolved, on
+# the routed database: env, database, design, mode.
+late_sdc = printf '%s\n' 'foreach lib $$::env(LIBS_SS) { read_liberty $$lib }' 'read_db $(2)' \
+  'set ::clock_tree_built 1' 'read_sdc constraints/$(3)_$(4).sdc' 'write_sdc -no_timestamp $(HANDOFF)/$(3)_$(4).sdc' \
+  > $(HANDOFF)/$(3)_$(4).tcl && env $(1) $(LAYPNR) -exit $(HANDOFF)/$(3)_$(4).tcl > $(HANDOFF)/$(3)_$(4).log 2>&1 \
+  && rm $(HANDOFF)/$(3)_$(4).tcl $(HANDOFF)/$(3)_$(4).log || exit 1;
 
 $(HANDOFF)/slp_part_SS.lib $(HANDOFF)/slp_part_FF.lib $(HANDOFF)/slp_part.gds $(HANDOFF)/slp_part.lef:
 	$(MAKE) handoff
