@@ -41,7 +41,7 @@ lib_options=()
 for lib in "${libs[@]}"; do lib_options+=(--lib "$lib"); done
 gatesyn ref --top "$top" "${lib_options[@]}" "${box_options[@]}" --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl_files[@]/#/$root/}" \
-  > "$work/ref.log" 2>&1
+  > "$work/ref.log" 2>&1 || { tail -5 "$work/ref.log"; echo "eqcheck $top: no reference"; exit 1; }
 
 # NETLIST
 python3 "$root/tools/eqcheck/strip_ports.py" "$netlist" "$work/in/net.v" "$top" scan_out
