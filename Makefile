@@ -93,12 +93,16 @@ early-top: build/slp_top/synth.v
 	$(SIGNOFF) run signoff/slp_top.toml -j $(SIGNOFF_JOBS) --early build/slp_top/synth.v
 
 # FUNCTION
-# Both levels run, also when the first fails.
+# The two levels run side by side, each into a log that is printed after both
+# have ended, and the step fails if either fails.
 lock-design-bench:
-	@status=0; \
-	$(SIGNOFF) run signoff/slp_part.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_FUNCTION) || status=1; \
-	$(SIGNOFF) run signoff/slp_top.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_FUNCTION) || status=1; \
-	exit $$status
+	@mkdir -p build/con
+	@$(SIGNOFF) run signoff/slp_part.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_FUNCTION) \
+	  > build/con/function_part.log 2>&1 & part=$$!; \
+	$(SIGNOFF) run signoff/slp_top.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_FUNCTION) \
+	  > build/con/function_top.log 2>&1 & top=$$!; \
+	status=0; wait $$part || status=1; wait $$top || status=1; \
+	cat build/con/function_part.log build/con/function_top.log; exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after a failure, and the summary is the last line.
