@@ -45,6 +45,11 @@ module slp_top
   logic rst;
   logic cfg_rst;
   logic [PARTS-1:0] part_rst;
+  logic tready_q;
+  logic tvalid_q;
+  logic tlast_q;
+  logic ack_q;
+  logic [31:0] rdata_q;
 
   slp_reset_sync u_reset_sync (
     .clk       (clk),
@@ -92,7 +97,7 @@ module slp_top
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tready (s_axis_tready),
+    .s_axis_tready (tready_q),
     .read_start    (read_start),
     .read_request  (read_request),
     .read_addr     (read_addr),
@@ -163,8 +168,8 @@ module slp_top
     .cfg_we     (cfg_we),
     .cfg_addr   (cfg_addr),
     .cfg_wdata  (cfg_wdata),
-    .cfg_ack    (cfg_ack),
-    .cfg_rdata  (cfg_rdata),
+    .cfg_ack    (ack_q),
+    .cfg_rdata  (rdata_q),
     .clk        (clk),
     .rst        (rst),
     .core_req   (core_req),
@@ -602,11 +607,20 @@ module slp_top
     .beat_last     (beat_last),
     .beat_data     (beat_data),
     .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (tvalid_q),
+    .m_axis_tlast  (tlast_q),
     .m_axis_tready (m_axis_tready),
     .credit_return (credit_return)
   );
+
+  // PORT GATING IN RESET
+  // The resets assert asynchronously while the registers behind these ports
+  // reset on a clock edge, so the ports are gated to be low from the assertion.
+  assign s_axis_tready = tready_q && !rst;
+  assign m_axis_tvalid = tvalid_q && !rst;
+  assign m_axis_tlast  = tlast_q && !rst;
+  assign cfg_ack       = ack_q && !cfg_rst;
+  assign cfg_rdata     = rdata_q & {32{!cfg_rst}};
 
   // SCAN
   // The top's chains are stitched in layout, so the RTL ties them low.
