@@ -905,13 +905,33 @@ module slp_tb;
 
   // WORKLOAD
   task automatic test_workload();
-    int   first, last;
-    real  interval;
+    int          first, last;
+    real         interval;
+    int          backlog_before, backlog_after;
+    logic [31:0] status;
+    logic [1:0]  busy = 0;
     prepare_channel(CHANNEL_BEAMS);
     sink_mode = SINK_READY;
     /* verilator unroll_disable */
     for (int n = 0; n < 48; n++)
       queue_vector(random_symbols());
+
+    // Under sustained load both contexts are busy nearly all the time, and
+    // all but the three vectors holding credits wait in the queues.
+    /* verilator unroll_disable */
+    for (int n = 0; n < 5; n++) begin
+      wait_cycles(700 + draw(200));
+      backlog_before = vectors_accepted - vectors_checked;
+      reg_read(ADDR_STATUS, status);
+      backlog_after = vectors_accepted - vectors_checked;
+      busy |= status[2:1];
+      if (status[15:8] > backlog_before || status[15:8] + 3 < backlog_after || status[31:16] != 0 ||
+          status[7:3] != 0 || status[0] != 1'(active_bank))
+        fail($sformatf("workload: STATUS %h with %0d to %0d vectors not yet out", status, backlog_after,
+                       backlog_before));
+    end
+    if (busy != 2'b11)
+      fail($sformatf("workload: STATUS busy bits seen %b over five reads under load", busy));
     wait_idle(12000, "workload");
     if (vectors_checked < 40)
       fail($sformatf("workload: only %0d output vectors checked", vectors_checked));
@@ -1149,7 +1169,7 @@ module slp_tb;
     // cut reads, the next access in the first cycle after the reset
     /* verilator unroll_disable */
     for (int n = 0; n < 3; n++) begin
-      cut_access(0, ADDR_ID, 0, 0.5 + 3.0 * n);
+      cut_access(0, ADDR_ID, 0, 0.5 + 9.0 * n);
       reg_expect(ADDR_STEP, model_read(ADDR_STEP), "first access after a register port reset");
       wait_cycles(100);
     end
@@ -1158,19 +1178,19 @@ module slp_tb;
     old_value = model_step;
     new_value = (model_step + 3) % 8;
     model_write(ADDR_STEP, new_value);
-    cut_access(1, ADDR_STEP, new_value, 2.0);
+    cut_access(1, ADDR_STEP, new_value, 14.0);
     resolve_cut_write(ADDR_STEP, old_value, new_value);
     wait_cycles(300);
     old_value = model_gain[5];
     new_value = 3000;
     model_write(ADDR_GAIN + 5, new_value);
-    cut_access(1, ADDR_GAIN + 5, new_value, 6.5);
+    cut_access(1, ADDR_GAIN + 5, new_value, 2.0);
     resolve_cut_write(ADDR_GAIN + 5, old_value, new_value);
     wait_cycles(300);
     old_value = model_radius[3];
     new_value = 1900;
     model_write(ADDR_RADIUS + 3, new_value);
-    cut_access(1, ADDR_RADIUS + 3, new_value, 0.2);
+    cut_access(1, ADDR_RADIUS + 3, new_value, 19.0);
     resolve_cut_write(ADDR_RADIUS + 3, old_value, new_value);
 
     check_registers("after register port resets");
@@ -1464,7 +1484,7 @@ module slp_tb;
   // MBIST
   task automatic test_mbist();
     logic [63:0] data;
-    longint      capture_cycle, update_cycle, start_cycle, done_cycle;
+    longint      capture_cycle, update_cycle, start_cycle, done_cycle, not_done_cycle;
     int          polls;
     bit          done;
     logic [15:0] low_half;
@@ -1499,7 +1519,9 @@ module slp_tb;
     tap_load_ir(IR_MBIST_STAT);
     done = 0;
     polls = 0;
+    done_cycle = start_cycle;
     while (!done && polls < 400) begin
+      not_done_cycle = done_cycle;
       tap_scan(0, 1, 0, data, done_cycle, update_cycle);
       done = data[0];
       polls++;
@@ -1507,6 +1529,8 @@ module slp_tb;
     if (!done)
       fail($sformatf("mbist: no done after %0d polls", polls));
     else begin
+      $display("mbist: done first captured %0d cycles after the start, not yet %0d cycles after it",
+               done_cycle - start_cycle, not_done_cycle - start_cycle);
       $display("FIGURE mbist_cycles %0d", done_cycle - start_cycle);
       if (done_cycle - start_cycle >= 20000)
         fail($sformatf("mbist: run took %0d cycles", done_cycle - start_cycle));
