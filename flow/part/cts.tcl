@@ -97,6 +97,7 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   set net [get_nets -of_objects $port]
   set direction [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
   set pins [get_pins -quiet -of_objects $net -filter "direction == $direction"]
+  if {[llength $pins] == 0} { continue }
   if {[llength $pins] == 1 && [get_property [get_cells -of_objects $pins] is_buffer]} { continue }
   set name port_buffer_[incr bare]
   if {$direction eq "input"} {
