@@ -2,3 +2,5 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 part_place_1,2026-12-22,slp_part,3_place,10.3,0,-7.4,0,not routed,3884
 top_place_0,2026-12-22,slp_top,3_place,-85.4,-3355.9,25.0,433,not routed,57643
 top_place_1,2026-12-22,slp_top,3_place,-85.2,-3315.2,20.3,575,not routed,57711
+part_route_0,2026-12-22,slp_part,5_1_grt,0,0,6.4,0,not routed,3884
+part_route_1,2026-12-22,slp_part,final,0,0,3.5,0,0,4424
