@@ -1078,6 +1078,8 @@ module slp_tb;
       #0.1;
     end while (source_taken % 3 != 1);
     #0.1 rst_n = 0;
+    if (!tap_in_shift)
+      fail("bench: the core reset missed the TAP scan");
     fork
       read_across_reset();
     join_none
