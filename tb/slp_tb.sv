@@ -1559,6 +1559,21 @@ module slp_tb;
     if (data[0] !== 1'b0)
       fail("mbist: an aborted run reports done");
 
+    // a TAP reset clears the control register, which aborts the run too
+    tap_load_ir(IR_MBIST_CTRL);
+    tap_scan(0, 1, 1, data, capture_cycle, start_cycle);
+    wait_cycles(300);
+    @(negedge tck);
+    #3 trst_n = 0;
+    @(negedge tck);
+    tms <= 0;
+    #3 trst_n = 1;
+    wait_cycles(6000);
+    tap_load_ir(IR_MBIST_STAT);
+    tap_read_dr(26, 0, data);
+    if (data[0] !== 1'b0)
+      fail("mbist: a run cut by the TAP reset reports done");
+
     // the core after BIST
     #1.3 rst_n = 0;
     wait_cycles(6);
