@@ -41,13 +41,11 @@ module slp_cfg_port (
   end
 
   // Address and data stay in these flops for the whole handshake, so the core
-  // reads them directly once it sees the synchronized request.
+  // reads them directly once it sees the synchronized request. They have no
+  // reset: the core can still see a request for two cycles after a cfg_clk
+  // reset has cut it, and must then read the request's own address and data.
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
-      core_we <= 1'b0;
-      core_addr <= '0;
-      core_wdata <= '0;
-    end else if (take) begin
+    if (take) begin
       core_we <= cfg_we;
       core_addr <= cfg_addr;
       core_wdata <= cfg_wdata;

@@ -97,6 +97,9 @@ module slp_config
   end
 
   // REGISTERS
+  // Fields are selected by comparing the address with constant indexes, which
+  // every reader of the RTL sizes alike; a product of the width and the address
+  // bits was sized to the address bits by one of them.
   always_ff @(posedge clk) begin
     if (rst) begin
       active_bank <= 1'b0;
@@ -108,10 +111,12 @@ module slp_config
         active_bank <= !active_bank;
       if (core_addr == ADDR_STEP)
         step <= core_wdata[STEP_W-1:0];
-      if (is_radius)
-        radius[RADIUS_W*core_addr[1:0] +: RADIUS_W] <= core_wdata[RADIUS_W-1:0];
-      if (is_gain)
-        gains[GAIN_W*core_addr[3:0] +: GAIN_W] <= core_wdata[GAIN_W-1:0];
+      for (int ring = 0; ring < 4; ring++)
+        if (is_radius && core_addr[1:0] == 2'(ring))
+          radius[RADIUS_W*ring +: RADIUS_W] <= core_wdata[RADIUS_W-1:0];
+      for (int feed = 0; feed < 16; feed++)
+        if (is_gain && core_addr[3:0] == 4'(feed))
+          gains[GAIN_W*feed +: GAIN_W] <= core_wdata[GAIN_W-1:0];
     end
   end
 
@@ -128,12 +133,14 @@ module slp_config
       read_value = {31'd0, active_bank};
     if (core_addr == ADDR_STEP)
       read_value = {{(32-STEP_W){1'b0}}, step};
-    if (is_radius)
-      read_value = {{(32-RADIUS_W){1'b0}}, radius[RADIUS_W*core_addr[1:0] +: RADIUS_W]};
+    for (int ring = 0; ring < 4; ring++)
+      if (is_radius && core_addr[1:0] == 2'(ring))
+        read_value = {{(32-RADIUS_W){1'b0}}, radius[RADIUS_W*ring +: RADIUS_W]};
     if (core_addr == ADDR_DROPS)
       read_value = {16'd0, drops};
-    if (is_gain)
-      read_value = {{(32-GAIN_W){1'b0}}, gains[GAIN_W*core_addr[3:0] +: GAIN_W]};
+    for (int feed = 0; feed < 16; feed++)
+      if (is_gain && core_addr[3:0] == 4'(feed))
+        read_value = {{(32-GAIN_W){1'b0}}, gains[GAIN_W*feed +: GAIN_W]};
   end
 
   always_ff @(posedge clk) begin

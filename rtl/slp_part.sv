@@ -377,18 +377,20 @@ module slp_part
   assign e_loaded = e_load ? (e_load_index ? 2'b10 : 2'b01) : 2'b00;
   assign x_loaded = x_load && !x_load_final ? (x_load_index ? 2'b10 : 2'b01) : 2'b00;
 
+  // The checks wait for a known reset: rst_sync is a register in the top and
+  // is unknown in a four-state simulation until the first clock edge.
   for (genvar c = 0; c < 2; c++) begin : g_load_check
     logic consumer;
 
     assign consumer = slot_live && slot_ctx == c[0];
 
-    assert property (@(posedge clk) disable iff (rst_sync)
+    assert property (@(posedge clk) disable iff (rst_sync !== 1'b0)
       load_e_even[c] == (consumer && $past(e_loaded[0] && e_load_ctx == c[0], 2)));
-    assert property (@(posedge clk) disable iff (rst_sync)
+    assert property (@(posedge clk) disable iff (rst_sync !== 1'b0)
       load_e_odd[c] == (consumer && $past(e_loaded[1] && e_load_ctx == c[0], 2)));
-    assert property (@(posedge clk) disable iff (rst_sync)
+    assert property (@(posedge clk) disable iff (rst_sync !== 1'b0)
       load_x_even[c] == (consumer && $past(x_loaded[0] && x_load_ctx == c[0], 2)));
-    assert property (@(posedge clk) disable iff (rst_sync)
+    assert property (@(posedge clk) disable iff (rst_sync !== 1'b0)
       load_x_odd[c] == (consumer && $past(x_loaded[1] && x_load_ctx == c[0], 2)));
   end
 
