@@ -31,7 +31,11 @@ puts "SRAM clock pins set aside: [llength $macro_clocks]"
 
 # TREE
 repair_clock_inverters
-clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
+# The leaf nets route on M2 to M4, slower than the M5 estimate, so clusters of 32
+# came out at 73 ps of clock slew at TT against the limit of 60, and 16 at 57 ps.
+# Clusters of 12 keep the leaves well inside it.
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 \
+  -sink_clustering_size 12
 
 # Each macro pin goes onto the leaf net of the nearest register that hangs from the
 # same source net, through tree buffers only.

@@ -11,11 +11,13 @@ set_thread_count $::env(THREADS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 
 # LAYERS
-# The spine runs on M6 and M7 over the partitions' reserved thirds. M2 loses most to
-# pin access in the band's dense logic.
+# Over the partitions the top has only M7 and the reserved thirds of M6, so the
+# band and the channels carry everything else. The stock cut of a quarter left
+# 12,000 tracks of overflow there; with these the route fits and the detailed
+# router still closes.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3-M7 0.25
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3-M7 0.15
 
 # GLOBAL ROUTE
 # An overflow stops the stage here, before any repair is spent on a route that
@@ -61,5 +63,7 @@ if {$worst < -30} {
 repair_antennas -ratio_margin 20
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
+# Left alone the router gives up after a few rounds with some hundred markers over
+# the partitions, and a time limit lets it restart while the count still falls.
+detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1 -droute_time_limit 1800
 write_db $::env(DB_OUT)
