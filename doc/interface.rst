@@ -166,8 +166,12 @@ BYPASS       0b1111  1     bypass; every other code selects it too
 ===========  ======  ====  ==========================================================
 
 MBIST_CTRL updates on Update-DR. MBIST_STAT captures in Capture-DR; its fail
-bits are valid once done is 1, and done clears when a run starts. A run takes
-under 3,300 clk cycles.
+bits are valid once done is 1, and done clears when a run starts. MBIST_STAT
+reads 0 after a core reset until a run completes. A complete run performs all
+3,200 March C- operations, so it takes at least 3,200 and under 3,300 clk
+cycles from the run bit's crossing. Its last element reads zeros, so it leaves
+every word of every macro at zero: after a run and a core reset, vectors
+computed without new CHANNEL writes see H = 0 and give output samples of 0.
 
 ``tdo`` is driven from a register on the rising edge of ``tck``. In Shift-IR and
 Shift-DR it shows, from the rising edge that enters or stays in the shift state,
