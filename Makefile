@@ -16,7 +16,7 @@ MODEL_FILES := $(wildcard models/*.v)
 OPENROAD            ?= openroad
 PART_PNR            ?= build/slp_part/pnr
 PART_PLACED_NETLIST ?= $(PART_PNR)/3_place.v
-SIGNOFF_FUNCTION    ?= lock,design,bench
+SIGNOFF_FUNCTION    ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS        ?= 4
 SLVT_LIMIT_PCT       = 32
 
