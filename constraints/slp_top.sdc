@@ -102,11 +102,15 @@ if {$sdc_mode eq "flow"} {
 }
 
 # SCAN
+# Outside shift nothing samples the chain outputs, and their last stage is a
+# lockup latch that opens on the falling edge. They keep a bound of one core
+# period (an output delay of 0) there, so that no path is left untimed.
 set scan_budget [expr {$sdc_shift ? 5000 : 200}]
+set scan_out_budget [expr {$sdc_shift ? 5000 : 0}]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # CROSSINGS

@@ -47,13 +47,16 @@ ports                               clock    input          output         load
 ``cfg_*`` but ``cfg_rst_n``         cfg_clk  4000           4000           5
 ``tms``, ``tdi``, ``trst_n``        tck      10000 (5000)                  5
 ``tdo``                             tck                     10000 (5000)   5
-``scan_in``, ``scan_out``           clk      5000 (200)     5000 (200)     5
+``scan_in``, ``scan_out``           clk      5000 (200)     5000 (0)       5
 ==================================  =======  =============  =============  ====
 
 The figure in parentheses is for shift on the TAP ports, and for the other modes
 on the scan ports. The TAP's budget of 10 ns does not fit the 10 ns shift
 period, so in shift the TAP ports get half of it, like the scan ports. Outside shift the scan ports carry
-no test data, and we give them a small fixed budget to keep them timed.
+no test data, and we keep them timed with a small fixed budget on the inputs
+and an output delay of 0 on the outputs. A chain's last stage is a lockup latch
+that opens on the falling edge, so 200 ps outside the chip left it 85 ps short
+at the top's placement (top_place_1), on a path that nothing samples.
 
 ``trst_n`` resets the TAP without a synchronizer. We give it an input delay on
 ``tck``, so that its release is checked by recovery and removal at the TAP's
