@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that must show it. Rows R1 to
 R11 come from the review of the plan, R12 to R14 from a second review of the
-plan, and R15 and R16 from writing the specification's pipeline.
+plan, R15 and R16 from writing the specification's pipeline, and R17 from the
+partition's first sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +138,13 @@ plan, and R15 and R16 from writing the specification's pipeline.
      - The update's result waits in the sender and reaches its output register
        at cycles 14 and 16, so the x hop is three cycles like e.
      - hop assertion in the partition
+   * - R17
+     - A lockup latch at each chain's exit from a partition opens on the falling
+       edge of the 10 ns shift clock, so the scan output's 5 ns budget is spent
+       before the latch launches: shift setup 170 ps short at SS in the
+       partition's first sign-off run.
+     - high
+     - Chains end on a buffer. Latches stay where a chain crosses trees or
+       enters a partition, where a flop captures it.
+     - sign-off timing of shift at both levels; the floorplan check fails a
+       chain that ends on a latch

@@ -387,8 +387,11 @@ order after global placement. The top has 128 chains (``scan_in[127:0]``,
 segment of the top's flops and then one chain of one partition, so every chain
 has the same number of partition flops and lengths differ only by the top
 segments, which are balanced to within one flop. A chain is at most 300 flops. A
-lockup latch goes wherever a chain crosses clock trees or enters or leaves a
-partition, and no chain ends on a synchronizer's first stage. In the RTL the
+lockup latch goes wherever a chain crosses clock trees or passes from the top
+into a partition. A chain leaves its partition for the top's scan output, where
+no flop captures it, so it ends on a buffer: a latch there would launch on the
+falling edge and use up the port's 5 ns budget. No chain ends on a
+synchronizer's first stage. In the RTL the
 scan outputs are tied low.
 
 Memory BIST

@@ -399,7 +399,9 @@ def trace_chains(design, count, part_lengths=None):
         else:
             raise Failure(f"chain {chain} does not end")
 
-        # Lockups: between trees, before a partition and at the partition's own exit.
+        # Lockups: between trees and before a partition. A chain ends on a flop
+        # or a buffer, because a latch before the scan output launches on the
+        # falling edge and leaves nothing of the port's budget.
         flops = [e for e in elements if e[0] == "flop"]
         for before, after in zip(elements, elements[1:]):
             if before[0] == "flop" and after[0] == "flop" and \
@@ -407,8 +409,8 @@ def trace_chains(design, count, part_lengths=None):
                 raise Failure(f"chain {chain} crosses from {before[1]} to {after[1]} without a lockup latch")
             if before[0] == "flop" and after[0] == "part":
                 raise Failure(f"chain {chain} enters {after[1]} without a lockup latch")
-        if part_lengths is None and flops and elements[-1][0] != "latch":
-            raise Failure(f"chain {chain} leaves the partition without a lockup latch")
+        if elements and elements[-1][0] == "latch":
+            raise Failure(f"chain {chain} ends on the lockup latch {elements[-1][1]} before its scan output")
         if flops:
             last = flops[-1][1]
             if first_stage(design, pins, last, roots):

@@ -286,9 +286,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr count [dict get $part_lengths $index]
     [$part findITerm scan_out\[$index\]] connect [free_output scan_out\[$chain\]]
   } else {
+    # A partition's chain leaves for the top's scan output, which the tester
+    # samples on the next rising edge. A lockup latch there would launch on the
+    # falling edge and spend the whole 5 ns budget of the port, so the chain
+    # ends on a buffer.
     if {$previous eq "NULL"} { error "Chain $chain has no flops" }
-    set latch [add_lockup $previous lockup_${chain}_end]
-    [$latch findITerm Q] connect [free_output scan_out\[$chain\]]
+    set buffer [odb::dbInst_create $block [$db findMaster $chain_end_buffer] scan_end_$chain]
+    [$buffer findITerm A] connect [[$previous findITerm QN] getNet]
+    [$buffer findITerm Y] connect [free_output scan_out\[$chain\]]
+    $buffer setLocation {*}[$previous getLocation]
+    $buffer setPlacementStatus PLACED
   }
   lappend lengths $count
 }
