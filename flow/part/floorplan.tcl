@@ -66,17 +66,19 @@ proc on_site {x} {
   return [expr {$::core_left + round(($x - $::core_left) / $::site_width) * $::site_width}]
 }
 
+# Without -exact the macros snap to the M4 tracks, which every one of their
+# pins lies on; an exact place left 491 macro pins without router access.
 lassign [macro_size $queue] width height
 place_macro -macro_name [$queue getName] -location [list $core_left [expr {$core_top - $height}]] \
-  -orientation MY -exact
+  -orientation MY
 
 set middle [on_site [expr {($core_left + $core_right) / 2.0}]]
 lassign [macro_size [lindex $channels 0]] width height
 place_macro -macro_name [[lindex $channels 0] getName] \
-  -location [list [expr {$middle - $width}] [expr {$core_top - $height}]] -orientation R0 -exact
+  -location [list [expr {$middle - $width}] [expr {$core_top - $height}]] -orientation R0
 lassign [macro_size [lindex $channels 1]] width height
 place_macro -macro_name [[lindex $channels 1] getName] \
-  -location [list $middle [expr {$core_top - $height}]] -orientation MY -exact
+  -location [list $middle [expr {$core_top - $height}]] -orientation MY
 
 foreach inst [concat $queue $channels] {
   $inst setPlacementStatus FIRM
