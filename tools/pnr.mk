@@ -61,7 +61,7 @@ part_stage = mkdir -p $(PART_PNR)/logs $(PART_PNR)/reports && \
   env $(PART_ENV) STAGE_SCRIPT=$(1) STAGE_CHECKS="$(3)" DB_IN=$< DB_OUT=$@ $(4) \
   $(PNR_RUN) > $(PART_PNR)/logs/$(2).log 2>&1 || { tail -20 $(PART_PNR)/logs/$(2).log; rm -f $@; exit 1; }
 
-.PHONY: floorplan-part global-part place-part views-part picture-part early-part check-floorplan \
+.PHONY: floorplan-part global-part place-part placed-views-part picture-part early-part check-floorplan \
   check-floorplan-part check-floorplan-top check-floorplan-cases \
   floorplan-top global-top place-top picture-top
 
@@ -69,7 +69,7 @@ part_stage = mkdir -p $(PART_PNR)/logs $(PART_PNR)/reports && \
 floorplan-part: $(PART_PNR)/2_pdn.odb
 global-part: $(PART_PNR)/3_2_scan.odb
 place-part: $(PART_PNR)/3_place.odb
-views-part: $(PART_VIEWS)/slp_part.lef
+placed-views-part: $(PART_VIEWS)/slp_part.lef
 picture-part: $(PART_PNR)/3_place.png
 
 $(PART_PNR)/1_1_floorplan.odb: $(call sums,$(PART_PNR),$(PART_NETLIST) $(PART_SDC) \
