@@ -3,6 +3,7 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 -include tools/pnr.mk
+-include tools/pnr_late.mk
 
 json_list = $(shell $(PYTHON) -c 'import json, sys; data = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1))
 TOP_FILES   := $(call json_list,design.json,data["files"])
@@ -21,7 +22,7 @@ SIGNOFF_JOBS        ?= 4
 SLVT_LIMIT_PCT       = 32
 
 .PHONY: all model-test bench synth-part synth-top eqcheck-part early early-top \
-  lock-design-bench ci FORCE
+  lock-design-bench ci signoff FORCE
 
 all: synth-part synth-top
 
@@ -120,3 +121,17 @@ ci:
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed" | tee build/con/ci_summary.txt; \
 	[ $$failed -eq 0 ]
+
+# SIGN-OFF
+# Every level from the sources to GDS, then the sign-off command on the
+# partition and on the top, one whole run at a time, then the project's own
+# checks.
+signoff:
+	$(MAKE) synth-part synth-top
+	$(MAKE) place-part
+	$(MAKE) route-part gds-part views-part handoff
+	$(MAKE) place-top
+	$(MAKE) route-top gds-top handoff
+	$(MAKE) signoff-part
+	$(MAKE) signoff-top
+	$(PYTHON) checks/run_all.py
