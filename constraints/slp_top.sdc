@@ -93,12 +93,16 @@ set_output_delay {*}$outside -max $tap_budget [get_ports tdo]
 set_output_delay {*}$outside -min 0 [get_ports tdo]
 
 # TEST INPUTS
-# The flow leaves scan_en and test_mode free and times them as slow inputs of
-# the core clock, so that the shift paths get hold repair too.
+# The flow leaves scan_en free and times it as a slow input of the core clock,
+# so that the shift paths get hold repair too. test_mode only bypasses the
+# reset synchronizers, and the resets gate the register port's outputs on
+# cfg_clk, so the flow holds it at 0 rather than time it as a core input into
+# that domain; the capture mode times the bypass.
 if {$sdc_mode eq "flow"} {
     set outside [at_mean_arrival clk]
-    set_input_delay {*}$outside -max 200 [get_ports {scan_en test_mode}]
-    set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$outside -max 200 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # SCAN

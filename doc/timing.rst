@@ -4,9 +4,12 @@ Timing constraints
 Uvularia-SLP is timed in four modes at both levels. Each level has one body of
 constraints (``constraints/slp_top.sdc`` and ``constraints/slp_part.sdc``) and a
 short file for each mode that names the mode and reads the body. Read alone, the
-body is the layout flow's set: functional clocks, with ``scan_en`` and
-``test_mode`` left free and timed as slow core inputs, so that repair also sees
-the shift paths. All times are in ps and loads in fF.
+body is the layout flow's set: functional clocks, with ``scan_en`` left free
+and timed as a slow core input, so that repair also sees the shift paths. At the
+top the flow holds ``test_mode`` at 0: it selects only the reset bypass, and the
+resets gate the register port's outputs, so a free ``test_mode`` timed on the
+core clock made a crossing into ``cfg_clk`` that no mode has (3.2 ns short in
+synthesis). All times are in ps and loads in fF.
 
 Clocks and modes
 ----------------
