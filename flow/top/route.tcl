@@ -46,14 +46,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $::env(DB_GLOBAL)
 
 # Detailed routing takes most of the run, so it starts only on a route whose setup
-# is close enough for the gain that detailed wires usually bring. The chain outputs
-# leave the partitions' exit latches on the falling edge against the layout set's
-# 200 ps budget, which the shift mode does not have, so they do not hold the route.
-set ends [all_registers -data_pins]
-foreach port [all_outputs] {
-  if {![string match scan_out* [get_full_name $port]]} { lappend ends $port }
-}
-set worst [get_property [lindex [find_timing_paths -path_delay max -to $ends] 0] slack]
+# is close enough for the gain that detailed wires usually bring. Only register
+# endpoints are judged here. With scan_en and test_mode left free, the layout set
+# also times the chain outputs from the partitions' falling-edge exit latches and
+# test_mode through the reset gating into the register port's outputs, paths that
+# no sign-off mode has.
+set worst [get_property [lindex [find_timing_paths -path_delay max -to [all_registers -data_pins]] 0] slack]
 if {$worst < -30} {
   puts "Setup slack $worst ps after global route: no detailed route"
   exit 1
@@ -63,7 +61,27 @@ if {$worst < -30} {
 repair_antennas -ratio_margin 20
 
 # DETAILED ROUTE
-# Left alone the router gives up after a few rounds with some hundred markers over
-# the partitions, and a time limit lets it restart while the count still falls.
-detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1 -droute_time_limit 1800
+# The first call stops after a few rounds with some hundred markers over the
+# partitions. A further call goes on from those wires and brought 423 down to 36,
+# so the route is called again while the count falls.
+proc route_markers {report} {
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} { incr count }
+  }
+  close $file
+  return $count
+}
+
+set report $::env(REPORTS)/route_drc.rpt
+detailed_route -output_drc $report -verbose 1 -droute_time_limit 1800
+set markers [route_markers $report]
+for {set call 2} {$call <= 4 && $markers > 0} {incr call} {
+  detailed_route -output_drc $report -verbose 1 -droute_time_limit 900
+  set left [route_markers $report]
+  puts "Detailed route call $call: $markers markers before, $left after"
+  if {$left >= $markers} { break }
+  set markers $left
+}
 write_db $::env(DB_OUT)
