@@ -44,8 +44,10 @@ clocked later than the mean misses hold by up to 28 ps before repair::
                              -27.57   slack (VIOLATED)
 
 The default cap of a fifth of the cells stopped the first repair 16 ps short, so
-the stage allows up to 35%. After hold repair 204 ports still met logic directly
-and each got a buffer of its own.
+the stage allows up to 35%. A partial sign-off run (timing and layout) then found
+24 ports that met logic with no buffer between, so the stage now gives every port
+that hold repair leaves bare a buffer of its own (204 of them here), and the
+layout was built again with it.
 
 Results
 -------

@@ -4,3 +4,5 @@ top_place_0,2026-12-22,slp_top,3_place,-85.4,-3355.9,25.0,433,not routed,57643
 top_place_1,2026-12-22,slp_top,3_place,-85.2,-3315.2,20.3,575,not routed,57711
 part_route_0,2026-12-22,slp_part,5_1_grt,0,0,6.4,0,not routed,3884
 part_route_1,2026-12-22,slp_part,final,0,0,3.5,0,0,4424
+part_route_2,2026-12-22,slp_part,final,0,0,4.9,0,0,4376
+part_eco_1,2026-12-22,slp_part,eco,0,0,6.0,0,0,not reported
