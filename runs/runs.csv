@@ -6,3 +6,5 @@ part_route_0,2026-12-22,slp_part,5_1_grt,0,0,6.4,0,not routed,3884
 part_route_1,2026-12-22,slp_part,final,0,0,3.5,0,0,4424
 part_route_2,2026-12-22,slp_part,final,0,0,4.9,0,0,4376
 part_eco_1,2026-12-22,slp_part,eco,0,0,6.0,0,0,not reported
+top_route_0,2026-12-22,slp_top,5_1_grt,-51.1,-668.7,-4.4,12360,not routed,not reported
+top_route_1,2026-12-22,slp_top,final,-3900.3,-152304.2,5.2,54,245,58464
