@@ -1484,11 +1484,68 @@ module slp_tb;
   endtask
 
   // MBIST
-  task automatic test_mbist();
+  // A run has 3,200 operations, so done may be captured no earlier than 3,200
+  // cycles after Update-DR. The later bound of 3,300 is widened by one tck
+  // for the update itself, three clk for the run bit's synchronizer and three
+  // tck for done's.
+  localparam int MARCH_MIN_CYCLES = 3200;
+  localparam int MARCH_MAX_CYCLES = 3300;
+
+  longint mbist_first_length = 0;
+
+  task automatic mbist_expect_status(input logic [25:0] want, input string what);
+    logic [63:0] data;
+    tap_load_ir(IR_MBIST_STAT);
+    tap_read_dr(26, 64'(junk()), data);
+    if (data[25:0] !== want)
+      fail($sformatf("mbist: MBIST_STAT %b %s, expected %b", data[25:0], what, want));
+  endtask
+
+  // Starts a run and polls done until it is captured, checking every capture
+  // against both bounds of the run's length.
+  task automatic mbist_complete_run(input string what);
     logic [63:0] data;
     longint      capture_cycle, update_cycle, start_cycle, done_cycle, not_done_cycle;
-    int          polls;
-    bit          done;
+    int          crossing_cycles = 3 + $rtoi(4 * 20.0 / clk_period);
+    int          polls = 0;
+    bit          done = 0;
+    tap_load_ir(IR_MBIST_CTRL);
+    tap_scan(0, 1, 1, data, capture_cycle, start_cycle);
+    tap_load_ir(IR_MBIST_STAT);
+    done_cycle = start_cycle;
+    not_done_cycle = start_cycle;
+    while (!done && polls < 400) begin
+      tap_scan(0, 1, 64'(junk()), data, capture_cycle, update_cycle);
+      done = data[0];
+      polls++;
+      if (done) begin
+        done_cycle = capture_cycle;
+        if (capture_cycle - start_cycle < MARCH_MIN_CYCLES)
+          fail($sformatf("mbist: %s captured done %0d cycles after Update-DR, before %0d operations could end", what,
+                         capture_cycle - start_cycle, MARCH_MIN_CYCLES));
+      end else begin
+        not_done_cycle = capture_cycle;
+        if (capture_cycle - start_cycle >= MARCH_MAX_CYCLES + crossing_cycles)
+          fail($sformatf("mbist: %s not done when captured %0d cycles after Update-DR", what,
+                         capture_cycle - start_cycle));
+      end
+    end
+    if (!done) begin
+      fail($sformatf("mbist: %s gave no done after %0d polls", what, polls));
+      return;
+    end
+    $display("mbist: %s done first captured %0d cycles after Update-DR, not yet %0d cycles after it", what,
+             done_cycle - start_cycle, not_done_cycle - start_cycle);
+    if (mbist_first_length == 0)
+      mbist_first_length = done_cycle - start_cycle;
+    tap_read_dr(26, 0, data);
+    if (data[25:0] !== 26'b1)
+      fail($sformatf("mbist: status %b after %s, expected done alone", data[25:0], what));
+  endtask
+
+  task automatic test_mbist();
+    logic [63:0] data;
+    longint      capture_cycle, update_cycle, start_cycle;
     logic [15:0] low_half;
 
     // identification and bypass
@@ -1514,32 +1571,17 @@ module slp_tb;
       if (data[23:0] !== {pattern[22:0], 1'b0})
         fail($sformatf("mbist: bypass with code %0d shifted %h for %h", code, data[23:0], pattern[23:0]));
     end
+    mbist_expect_status(0, "after the first core reset");
+
+    // Both banks hold a channel before BIST, so that a word the run leaves
+    // unwritten shows up in the vectors after it.
+    write_channel(CHANNEL_FULL);
+    swap_banks();
+    write_channel(CHANNEL_FULL);
 
     // full run
-    tap_load_ir(IR_MBIST_CTRL);
-    tap_scan(0, 1, 1, data, capture_cycle, start_cycle);
-    tap_load_ir(IR_MBIST_STAT);
-    done = 0;
-    polls = 0;
-    done_cycle = start_cycle;
-    while (!done && polls < 400) begin
-      not_done_cycle = done_cycle;
-      tap_scan(0, 1, 0, data, done_cycle, update_cycle);
-      done = data[0];
-      polls++;
-    end
-    if (!done)
-      fail($sformatf("mbist: no done after %0d polls", polls));
-    else begin
-      $display("mbist: done first captured %0d cycles after the start, not yet %0d cycles after it",
-               done_cycle - start_cycle, not_done_cycle - start_cycle);
-      $display("FIGURE mbist_cycles %0d", done_cycle - start_cycle);
-      if (done_cycle - start_cycle >= 20000)
-        fail($sformatf("mbist: run took %0d cycles", done_cycle - start_cycle));
-    end
-    tap_read_dr(26, 0, data);
-    if (data[25:0] !== 26'b1)
-      fail($sformatf("mbist: status %b after a clean run, expected done alone", data[25:0]));
+    mbist_complete_run("the first run");
+    $display("FIGURE mbist_cycles %0d", mbist_first_length);
 
     // abort in mid-run
     tap_load_ir(IR_MBIST_CTRL);
@@ -1574,18 +1616,44 @@ module slp_tb;
     if (data[0] !== 1'b0)
       fail("mbist: a run cut by the TAP reset reports done");
 
+    // A complete run leaves every word at zero. The run bit is cleared before
+    // the core reset, which leaves it set, and the controller would then start
+    // another run after the reset.
+    mbist_complete_run("the run after the aborts");
+    tap_load_ir(IR_MBIST_CTRL);
+    tap_scan(0, 1, 0, data, capture_cycle, update_cycle);
+    for (int k = 0; k < 256; k++) begin
+      bank_chan[0][k] = 0;
+      bank_chan[1][k] = 0;
+    end
+
     // the core after BIST
     #1.3 rst_n = 0;
     wait_cycles(6);
     #0.2 rst_n = 1;
-    prepare_channel(CHANNEL_BEAMS);
+    mbist_expect_status(0, "after the core reset that follows a run");
+
+    // zero samples from both banks, with no channel written since the run
     sink_mode = SINK_READY;
+    /* verilator unroll_disable */
+    for (int n = 0; n < 4; n++)
+      queue_vector(random_symbols(), n == 0 ? 0 : draw(300));
+    wait_idle(8000, "vectors on bank 0 after BIST");
+    swap_banks();
+    /* verilator unroll_disable */
+    for (int n = 0; n < 4; n++)
+      queue_vector(random_symbols());
+    wait_idle(8000, "vectors on bank 1 after BIST");
+    if (vectors_checked != 8)
+      fail($sformatf("mbist: %0d of 8 vectors checked on the cleared banks", vectors_checked));
+
+    prepare_channel(CHANNEL_BEAMS);
     /* verilator unroll_disable */
     for (int n = 0; n < 8; n++)
       queue_vector(random_symbols());
     wait_idle(8000, "vectors after BIST");
-    if (vectors_checked != 8)
-      fail($sformatf("mbist: %0d of 8 vectors checked after BIST", vectors_checked));
+    if (vectors_checked != 16)
+      fail($sformatf("mbist: %0d of 16 vectors checked after BIST", vectors_checked));
   endtask
 
   // GOLDEN
@@ -1690,7 +1758,7 @@ module slp_tb;
     rng_junk = seed_stream(seed, 5);
     constellation = build_constellation();
     case (test_name)
-      "stalls", "bank_swap", "registers": limit_ns = 120_000;
+      "stalls", "bank_swap", "registers", "mbist": limit_ns = 120_000;
       default: limit_ns = 80_000;
     endcase
     fork
