@@ -1481,6 +1481,18 @@ module slp_tb;
     reg_expect(ADDR_STATUS, active_bank, "STATUS when idle");
     if (vectors_checked != 22)
       fail($sformatf("registers: %0d of 22 vectors checked", vectors_checked));
+
+    // Test mode with scan_en low takes the resets from their ports, which
+    // are high, so the register port must work as before.
+    test_mode = 1;
+    reg_expect(ADDR_ID, ID_VALUE, "ID in test mode");
+    reg_write(ADDR_STEP, (model_step + 5) % 8);
+    reg_write(ADDR_GAIN + 9, 100 + draw(3900));
+    reg_write(ADDR_RADIUS + 2, 100 + draw(3900));
+    reg_expect(ADDR_STATUS, active_bank, "STATUS in test mode");
+    check_registers("in test mode");
+    test_mode = 0;
+    check_registers("after test mode");
   endtask
 
   // MBIST
