@@ -1058,6 +1058,7 @@ module slp_tb;
   endtask
 
   task automatic test_reset_core();
+    int first_checked;
     prepare_channel(CHANNEL_FULL);
     write_channel(CHANNEL_BEAMS);
     sink_mode = SINK_RANDOM;
@@ -1102,6 +1103,33 @@ module slp_tb;
       fail($sformatf("reset_core: only %0d vectors checked", vectors_checked));
     check_registers("after the core reset");
     reg_expect(ADDR_STATUS, 0, "STATUS after the core reset");
+
+    // A reset over a single clk edge while the partitions are busy, with the
+    // next vector offered at once so that it starts in the first slot it can.
+    // The vectors after it run back to back on both contexts, then on one
+    // context alone, then after both have gone idle.
+    sink_mode = SINK_READY;
+    first_checked = vectors_checked;
+    /* verilator unroll_disable */
+    for (int n = 0; n < 6; n++)
+      queue_vector(random_symbols());
+    wait (vectors_checked >= first_checked + 2);
+    wait_cycles(draw(128));
+    @(negedge clk);
+    queue_vector(random_symbols());
+    rst_n = 0;
+    @(posedge clk);
+    #(clk_period / 4) rst_n = 1;
+    first_checked = vectors_checked;
+    queue_vector(random_symbols());
+    queue_vector(random_symbols(), 300 + draw(100));
+    queue_vector(random_symbols(), 700 + draw(100));
+    queue_vector(random_symbols());
+    wait_idle(12000, "traffic after a short core reset");
+    if (vectors_checked != first_checked + 5)
+      fail($sformatf("reset_core: %0d of 5 vectors checked after the short reset", vectors_checked - first_checked));
+    if (drops_model != 0)
+      fail($sformatf("reset_core: the bench saw %0d drops after the short reset", drops_model));
   endtask
 
   // RESET_CFG
