@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out="$root/build/tb"
+out="${TB_OUT:-$root/build/tb}"
 period_ns=0.941176
 runs=(workload latency stalls reset_core reset_cfg reset_tap bank_swap settings framing registers mbist golden)
 [ $# -gt 0 ] && runs=("$@")
