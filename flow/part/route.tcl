@@ -8,7 +8,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 
 # LAYERS
 # M2 loses most to pin access on the cells and M6 is held back over the pin-edge
