@@ -17,9 +17,9 @@ model = ["models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "slp_part"
-lef = "build/slp_part/pnr/views/slp_part.lef"
+lef = "build/handoff/slp_part.lef"
 gds = "build/route/slp_part/slp_part.gds"
-lib = { slow = "build/slp_part/pnr/views/slp_part_SS.lib", typical = "build/slp_part/pnr/views/slp_part_TT.lib", fast = "build/slp_part/pnr/views/slp_part_FF.lib" }
+lib = { slow = "build/handoff/slp_part_SS.lib", typical = "build/handoff/slp_part_TT.lib", fast = "build/handoff/slp_part_FF.lib" }
 
 # MODES
 [[mode]]
@@ -75,10 +75,16 @@ input_ns = [0.0, 10.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func", "capture", "mbist"]
 input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture", "mbist"]
+output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -170,7 +176,7 @@ reason = "flops are swapped to scan flops and stitched by the layout flow; the R
 [[allow]]
 what = "latch"
 names = ["*lockup*"]
-reason = "lockup latches where a chain crosses clock trees or enters or leaves a partition"
+reason = "lockup latches where a chain crosses clock trees or enters a partition"
 
 # RESET RELEASES
 # test_mode bypasses the synchronizers of rst_n and cfg_rst_n, so that the
