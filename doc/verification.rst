@@ -1,0 +1,217 @@
+Verification
+============
+
+The top ``slp_top`` is verified by one self-checking testbench, ``slp_tb`` in
+``tb/slp_tb.sv``, with the arithmetic of the reference model redone in
+SystemVerilog in ``tb/slp_ref_pkg.sv``. The bench drives and watches only the
+top's ports. It has no hierarchical reference into the design, no DPI, no
+parameter override and no file output, so the same bench runs on the RTL, on
+netlists and with the partitions inside for the partition's own checks. It
+was written from the Uvularia-SLP specification and the Uvularia-SLP interface
+specification.
+
+How the bench checks
+--------------------
+
+Every output vector is compared, beat by beat, with the reference result of
+its input vector. The register model keeps a version of the settings and of
+the active channel bank for every write that a vector start copies, and one of
+the gains for every gain write. A vector must match one version of each, no
+older than the one the previous vector used and no older than the newest one
+acknowledged before its last input beat, as the Register port section of the
+interface specification demands.
+
+Besides the scoreboard, monitors run in every run:
+
+- framing of the input stream, with the drop count that DROPS must show
+- ``m_axis_tvalid``, ``tdata`` and ``tlast`` held while the sink stalls, no gap
+  inside an output vector, ``tlast`` on beat 7 alone
+- ``s_axis_tready`` and ``m_axis_tvalid`` low through a core reset and until
+  the second edge after it, and no unknown value on the stream ports after it
+- the register port handshake, and ``cfg_ack`` and ``cfg_rdata`` low through a
+  register port reset
+- a model of the TAP controller, against which ``tdo`` must be 0 outside the
+  shift states
+
+``tb/run.sh`` builds the bench once with Verilator and runs the twelve runs by
+name (``+test=NAME``). A run passes when its last line is ``BENCH PASS``.
+``TB_OUT`` names the build folder, which is ``build/tb`` by default.
+
+Runs
+----
+
+==========  ====================================================================
+run         what it checks
+==========  ====================================================================
+workload    48 vectors back to back with the sink ready, STATUS busy bits and
+            queue count under load, the mean output spacing
+latency     64 vectors 128 cycles apart whose arrivals cover every residue of
+            the 16-cycle slot pair, the port-to-port latency
+stalls      random sink stalls, then a full stall that must hold 128 vectors in
+            the queues and 3 in the output FIFO with ``s_axis_tready`` low
+reset_core  a core reset that cuts an input vector, a held register read and a
+            TAP scan, then a core reset over a single clk edge while the
+            partitions are busy, with a vector offered at its release and
+            vectors on both contexts, on one context and after both went idle
+reset_cfg   register port resets that cut reads and setting writes, with
+            traffic running
+reset_tap   TAP resets in Shift-DR and Shift-IR, IDCODE selected after each
+bank_swap   five bank swaps under traffic, channel writes that wait for the
+            vectors still reading the new shadow bank (at most 256 cycles)
+settings    16 random STEP, RADIUS and GAIN writes under traffic
+framing     malformed vectors of the three kinds among good ones, DROPS
+registers   reset values, read-back, read-only and unmapped addresses, both
+            banks, STATUS with the sink stalled, and register accesses in test
+            mode with ``scan_en`` low and the resets high
+mbist       IDCODE and bypass, MBIST_STAT after core resets, two complete runs
+            whose every capture is held to both bounds of a run's length, a run
+            aborted by MBIST_CTRL and one by the TAP reset, then vectors on both
+            banks without channel writes, which must give zero samples, and
+            vectors on a new channel
+golden      16 vectors against the golden files in ``tests/cases/golden``
+==========  ====================================================================
+
+In the mbist run, done must not be captured earlier than 3,200 clk cycles
+after Update-DR of the run bit, and must be captured at every poll from 3,300
+cycles plus the crossings on. We allow one tck for the update itself, three
+clk cycles for the run bit's synchronizer and three tck for that of done,
+which is 88 clk cycles. Both banks hold a full channel before the BIST, so a
+word that a run leaves unwritten shows in the samples after it.
+
+Figures
+-------
+
+All twelve runs pass on the RTL at commit 1a8a474, built and run by
+``tb/run.sh`` with seed 1.
+
+===================  =========  ===================================================
+figure               value      meaning
+===================  =========  ===================================================
+interval_cycles      128.00     mean spacing of output vectors under load (workload)
+latency_cycles       299        longest last input beat to last output beat, of 320
+mbist_cycles         3355       first capture of done after Update-DR, polled about
+                                every 127 cycles; the poll before it, at 3227, had
+                                no done
+run time, 12 runs    19.4 s     wall time on a shared machine, of the 40 s allowed
+===================  =========  ===================================================
+
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+in control logic, and needs 26 and 14 of them caught. We ran it with the
+default draw for both levels, before the bench changes (bench of commit
+9258723) and after them (commit 1a8a474). The partition's check runs the
+top's bench with the mutant inside ``u_part0``.
+
+=====================  ===============  ===============  ===========
+level, draw            before           after            bar
+=====================  ===============  ===============  ===========
+top, all               28 of 30         29 of 30         26
+top, control           17 of 20         18 of 20         14
+partition, all         29 of 30         29 of 30         26
+partition, control     10 of 20         11 of 20         14
+=====================  ===============  ===============  ===========
+
+The new checks caught three survivors:
+
+- top 19, the test-mode bypass of the register port's reset stuck in reset,
+  by the register accesses in test mode (registers)
+- top 95, a March whose descending elements end after one address, whose
+  done was captured 2,081 cycles after Update-DR, by the lower bound on the
+  run's length (mbist)
+- partition 100, a collar that never takes the macros, by the samples after
+  BIST on the banks written before it (mbist)
+
+The partition still misses its control bar. The survivors below are left. For
+each we give why no behaviour at the top's ports can differ, with the
+documented schedule and fault-free macros. Each was also rebuilt by hand in a
+copy of the RTL, in every instance, and ran through all twelve runs, none of
+which failed. Three of them (partition 95, 96 and 102) do fail the RTL's own
+assertions on the context loads and the spine hop, which the mutant check
+leaves out, so we ran those and top 94 with the assertions off.
+
+Top:
+
+- 15, the read enable of ``u_part0``'s channel macros stuck at 1. The macros
+  then read in every cycle, but the lanes accumulate and the collar compares
+  read data only in the cycle after a read that the schedule or the March
+  makes, and those reads are the same in both designs. A read does not change
+  the contents.
+- 91, bit 3 of the BIST drain counter stuck at 1. The drain lasts 8 cycles
+  instead of 16, so a run takes about 3,209 cycles from the crossing instead
+  of 3,217, and both lie inside the 3,200 to 3,300 that the interface allows.
+  The last compare reaches the sticky fail bits 4 cycles after the last
+  operation, so the fail bits are taken complete in both.
+- 94, the load of context 0's odd x register in ``u_part1`` stuck at 1. The
+  register then follows the spine in every cycle. The spine slice of an odd
+  feed takes the context's own U result at the end of cycle 1 of its F slot,
+  and changes next at the end of cycle 9 with the other context's U result.
+  The last product that reads an odd feed loads its operand at the end of
+  cycle 8, so the register holds the right value through every use.
+
+Partition:
+
+- 29, the reset value of the channel compare flag inverted. The sticky
+  channel fail bits may then set in the first cycle after a core reset, but
+  every run clears them before its first compare, and MBIST_STAT shows the
+  controller's own fail bits, which the core reset clears and only the end of
+  a run loads.
+- 91, the BIST write enable inverted in the partition. Every March read then
+  writes the value that the read expects, and every write becomes a read
+  without a compare. The last element (r0) writes zero to every word, so the
+  contents after a run are zero as in the design, and nothing fails. Only a
+  faulty macro would show the missing compares, and the bench cannot make one
+  at the ports.
+- 105, the BIST queue select held at 0. The queue gets no BIST operations and
+  no compares. The mapper writes every queue word before the sequencer reads
+  it, so no queue contents left by a run reach an output, and only a faulty
+  macro would show the missing compares.
+- 95, the even e load in every cycle of the context's U slot rather than in
+  cycle 0. The spine slice of an even beam changes only at the end of cycle 15
+  counted from the context's F slot, with its own F result, and at the end of
+  cycle 23, with the other context's F result, so over cycles 16 to 23 the
+  register reloads the same value.
+- 96, the e load enable stuck at 1. This adds e loads in cycles 0 and 4 of
+  the context's F slots and idle slots. The e registers of a context are read
+  only in its U slots, and each U slot reloads them in cycles 0 and 4 before
+  their first use.
+- 102, one bit of beam 2k's e output register written in every cycle. The bit
+  holds the right value only in cycle 15, but that is the cycle at whose end
+  the spine register takes it, and every partition loads the e from the spine
+  at the end of cycle 16.
+- 103, the accumulators written in every cycle. Every sum starts from zero at
+  its first product, the products of a sum fall in consecutive valid cycles,
+  and the result is taken in the cycle after its last product, at the same
+  edge as the next write.
+- 97 and 99, the resets of the update's and the lanes' valid pipelines lost.
+  A stale valid bit can then start an update or a projection in the first
+  cycles after a reset, which writes e, x and the own x with old data. These
+  writes fall within about a dozen cycles of the reset, before the first
+  vector after it writes the same registers. F0 reads no x, U0 reads no own x,
+  and every later load reads values that the vector itself wrote, so the stale
+  values are overwritten before any use. The short reset in reset_core reaches
+  this case.
+- 109, the slot counter's active flag set from the first cycle after a reset
+  rather than from the first ``seq_start``. The partition's ``run_q`` stays 0
+  until a ``seq_start`` with a running context, and the first ``seq_start``
+  after a reset cannot carry one, because the queues are empty after a reset.
+
+Open points
+-----------
+
+- The partition's control draw stays at 11 of 20 against 14, a miss. Seven
+  of its nine control survivors are loads, writes or accumulations whose
+  results the schedule never uses, and the other two (91 and 105), like 29 of
+  the all draw, show only with a faulty macro. Catching them needs checks
+  inside the partition, which the bench may not have. The partition's own
+  assertions catch 95, 96 and 102, but the mutant check runs without them.
+- A core reset with the MBIST_CTRL run bit still set starts a new BIST run,
+  since the controller sees the synchronized run bit rise again. We saw this
+  in a probe run of the mbist run: MBIST_STAT read done 4,000 cycles after
+  such a reset, with no write to MBIST_CTRL. The interface specification says
+  that a 0 to 1 of the run bit starts a run and that the core must be reset
+  after BIST. Read together, a user who leaves the run bit set loses the
+  function for a whole run after that reset. The bench clears the run bit
+  before the reset and does not check this case, until the interface
+  specification says which behaviour is meant.
