@@ -9,3 +9,5 @@ part_eco_1,2026-12-22,slp_part,eco,0,0,6.0,0,0,not reported
 top_route_0,2026-12-22,slp_top,5_1_grt,-51.1,-668.7,-4.4,12360,not routed,not reported
 top_route_1,2026-12-22,slp_top,final,-3900.3,-152304.2,5.2,54,245,58464
 top_signoff_1,2026-12-22,slp_top,signoff (partial),-151,not reported,-223,54,245,58464
+part_route_3,2026-12-22,slp_part,final,0,0,3.7,0,0,not reported
+top_route_2,2026-12-22,slp_top,final,-263.0,-13034.6,7.1,not reported,0,57730
