@@ -5,8 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that must show it. Rows R1 to
 R11 come from the review of the plan, R12 to R14 from a second review of the
-plan, R15 and R16 from writing the specification's pipeline, and R17 from the
-partition's first sign-off run.
+plan, R15 and R16 from writing the specification's pipeline, R17 from the
+partition's first sign-off run, and R18 from the bench.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +148,11 @@ partition's first sign-off run.
        enters a partition, where a flop captures it.
      - sign-off timing of shift at both levels; the floorplan check fails a
        chain that ends on a latch
+   * - R18
+     - The BIST run bit left at 1 through a core reset starts a new run when
+       the reset ends, so the function is lost for about 3,300 cycles after the
+       reset that must follow BIST.
+     - low
+     - Open. The interface must state whether the run starts on the bit's
+       rising edge only; until then the procedure clears the bit first.
+     - not yet covered; the bench clears the bit before its reset
