@@ -247,9 +247,18 @@ module slp_mapper
   end
 
 `ifndef SYNTHESIS
-  buffer_overflow: assert property (@(posedge clk) disable iff (rst)
+  // The checks start after the first reset, because a simulation that starts
+  // from random register values reaches the first clock edge before the reset
+  // synchronizer has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
+  buffer_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(vector_in && buffer_count == 2'(BUFFER_DEPTH) && !buffer_pop));
-  queue_overflow: assert property (@(posedge clk) disable iff (rst)
+  queue_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     queued <= 8'(QUEUE_DEPTH));
 `endif
 

@@ -125,9 +125,18 @@ module slp_out_fifo (
   end
 
 `ifndef SYNTHESIS
-  fifo_overflow: assert property (@(posedge clk) disable iff (rst)
+  // The checks start after the first reset, because a simulation that starts
+  // from random register values reaches the first clock edge before the reset
+  // synchronizer has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
+  fifo_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(write_last && complete == 2'(VECTORS) && !load_last));
-  write_aligned: assert property (@(posedge clk) disable iff (rst)
+  write_aligned: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     beat_valid |-> beat_last == (write_beat == 3'(BEATS - 1)));
 `endif
 

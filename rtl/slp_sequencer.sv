@@ -192,7 +192,16 @@ module slp_sequencer
   end
 
 `ifndef SYNTHESIS
-  credit_range: assert property (@(posedge clk) disable iff (rst)
+  // The checks start after the first reset, because a simulation that starts
+  // from random register values reaches the first clock edge before the reset
+  // synchronizer has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
+  credit_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     credits <= 2'(CREDITS) && !(credits == 2'(CREDITS) && credit_return && !start));
 `endif
 

@@ -578,7 +578,16 @@ module slp_top
   );
 
 `ifndef SYNTHESIS
-  spine_hop: assert property (@(posedge clk) disable iff (rst)
+  // The checks start after the first reset, because a simulation that starts
+  // from random register values reaches the first clock edge before the reset
+  // synchronizer has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
+  spine_hop: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     spine_x === $past(part_x) && spine_e === $past(part_e));
 `endif
 
