@@ -31,13 +31,12 @@ partition has had two whole sign-off runs; every open item stands in
 | channels between partitions | 12 um | 8.0 to 8.4 um | top_place_1 |
 | scan chains | 300 flops, balanced within 2 | 128 chains of 281 to 282 | top_place_1 |
 | spine hop | 4 cycles | 3 (partitions 0-3), 4 (4-7) | RTL assertions, every bench run |
-| partition setup, func SS | 0 ps | +36.3 ps | part_signoff_1 |
-| partition hold, all modes | 0 ps | +0.46 ps | part_signoff_1 |
-| partition setup, shift | 0 ps | -170 ps (exit latch, removed since) | part_signoff_1 |
+| partition setup, all modes and corners | 0 ps | +35.8 ps | part_signoff_2 |
+| partition hold, all modes and corners | 0 ps | +5.0 ps | part_signoff_2 |
 | top setup, func SS | 0 ps | -151 ps | top_signoff_1 (partial) |
-| partition static drop | 0.6% | 1.67% VDD, 1.61% VSS | part_signoff_1 |
+| partition static drop | 0.6% | 1.68% VDD, 1.62% VSS | part_signoff_2 |
 | top static drop | 1.8% | not yet measured | |
-| partition router markers, DRC, LVS | 0 | 0, pass, pass | part_signoff_1 |
+| partition routing, DRC, LVS, equivalence, crossings, gate-level bench | pass | pass | part_signoff_2 |
 | top router markers | 0 | 245 (top_route_1); 0 against placed views (top_route_2) | runs/ |
 | RTL coverage, lines and branches | 90% | 99.8%, 97.7% | signoff function run, top |
 | mutants caught, top | 26 of 30, 14 of 20 | 29, 18 | doc/verification.rst |
