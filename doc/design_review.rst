@@ -153,6 +153,10 @@ partition's first sign-off run, and R18 from the bench.
        the reset ends, so the function is lost for about 3,300 cycles after the
        reset that must follow BIST.
      - low
-     - Open. The interface must state whether the run starts on the bit's
-       rising edge only; until then the procedure clears the bit first.
-     - not yet covered; the bench clears the bit before its reset
+     - Specified as it is built: the run bit belongs to the TAP and a core
+       reset does not clear it, so a reset that ends with the bit at 1 starts a
+       run, as the bit's crossing does. The BIST procedure in the interface
+       clears the bit before the core reset that follows a run. The RTL is
+       unchanged.
+     - not covered by a bench run (the bench clears the bit before its reset,
+       as the procedure says)

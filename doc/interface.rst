@@ -173,6 +173,13 @@ cycles from the run bit's crossing. Its last element reads zeros, so it leaves
 every word of every macro at zero: after a run and a core reset, vectors
 computed without new CHANNEL writes see H = 0 and give output samples of 0.
 
+The run bit is reset only by the TAP's reset. The core side starts a run when
+it sees the bit at 1 after seeing it at 0, and a core reset makes it see 0: a
+core reset that ends with the bit still at 1 starts a new run, and the function
+is lost until that run completes. The procedure is therefore: write 1 to start,
+poll MBIST_STAT until done, read the fail bits, write 0, then reset the core
+before functional use.
+
 ``tdo`` is driven from a register on the rising edge of ``tck``. In Shift-IR and
 Shift-DR it shows, from the rising edge that enters or stays in the shift state,
 the bit that the standard shows from the following falling edge; it is 0 in
