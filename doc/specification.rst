@@ -430,11 +430,36 @@ Floorplan
   its own M6 wires and straps, and the top runs the spine there. Partitions route
   M1 to M6, the top to M7, and M8 and M9 carry power.
 
+Die area
+~~~~~~~~
+
+The die area follows from the partitions' 54% starting utilization and the
+planned outline, in whole rows (0.27 um) and sites (0.054 um), with a core
+margin of 0.54 um on every side:
+
+- Partition core: the synthesized partition netlist, macros included, has
+  3,487.93 um2 of cells (the partition floorplan stage's log, on the netlist
+  that the committed RTL synthesizes to). At 54% that is 6,459.1 um2, and at the planned aspect of
+  86:94 it rounds to 285 rows of 1,556 sites, as the floorplan script
+  computes them: a core of 6,465.6 um2 and a die of 85.104 x 78.030 um
+  (6,640.7 um2).
+- Top height: two partition rows, the 25 um spine band and 2 um at each die
+  edge, 2 x 78.030 + 25 + 4 = 185.06 um, rounded to 681 rows: 184.95 um.
+- Top width: twice the height, rounded to 6,830 sites: 369.90 um. The four
+  partitions of a row take 340.42 um and the edges 4 um, leaving three channels
+  of 8.49 um, under the 12 um limit.
+- Die area: 369.90 x 184.95 um = 68,413 um2 (0.0684 mm2), which is the goal on
+  ``die_area_um2``.
+
 Power grid and drop
 -------------------
 
 Partitions have M1 and M2 rails, M5 straps and M6 straps outside the reserved
-band, with pins on M6. The top has M7, M8 and M9 straps, fed by bumps on a 50 um
+band, with pins on M6. In the reserved third, next to the pin edge, the M5
+straps alone carry the current to the nearest M6 strap, up to 28 um away. They
+are 0.312 um wide, a VDD and a VSS strap every 2.7 um (23% of M5): with the first
+grid's 0.12 um straps every 5.4 um the partition dropped 1.68% there, against
+its 0.6% share. The top has M7, M8 and M9 straps, fed by bumps on a 50 um
 grid over the whole die, VDD and VSS alternating. The 3% static drop at 1.25
 times full load is shared: 0.6% in a partition and 1.8% at the top, so that their
 sum stays under 3% with margin. Macro power is counted as 1.2 mW for each
