@@ -14,8 +14,15 @@ update and three SRAM macros.
 ![slp_top after routing (run top_route_2)](doc/images/slp_top.png)
 
 **The design is not signed off.** Both levels have been routed to GDS and the
-partition has had two whole sign-off runs; every open item stands in
-`signoff/pending` with its figure.
+partition has had two whole sign-off runs and the top one (stopped before its
+last checks); every open item stands in `signoff/pending` with its figure.
+
+**RTL freeze** is declared at commit 8986187, the last commit that changed
+`rtl/`. From here an RTL change needs a reason from a report, a review or a
+failing test; the open one is the top's gate-level bench failure in
+top_signoff_2. The die area that the partitions' 54% utilization and the planned
+outline give is 369.90 x 184.95 um = 68,413 um2, derived in the specification
+(Floorplan, Die area).
 
 ## Targets and results
 
@@ -33,11 +40,13 @@ partition has had two whole sign-off runs; every open item stands in
 | spine hop | 4 cycles | 3 (partitions 0-3), 4 (4-7) | RTL assertions, every bench run |
 | partition setup, all modes and corners | 0 ps | +35.8 ps | part_signoff_2 |
 | partition hold, all modes and corners | 0 ps | +5.0 ps | part_signoff_2 |
-| top setup, func SS | 0 ps | -151 ps | top_signoff_1 (partial) |
-| partition static drop | 0.6% | 1.68% VDD, 1.62% VSS | part_signoff_2 |
+| top setup, func SS | 0 ps | -256 ps | top_signoff_2 |
+| top hold, shift | 0 ps | -239 ps | top_signoff_2 |
+| partition static drop | 0.6% | 1.68% VDD, 1.62% VSS (first grid); new grid not yet measured | part_signoff_2; part_route_4 |
 | top static drop | 1.8% | not yet measured | |
+| die area | 68,413 um2 (derived) | 68,413 um2 | top floorplan of rebuild_1 |
 | partition routing, DRC, LVS, equivalence, crossings, gate-level bench | pass | pass | part_signoff_2 |
-| top router markers | 0 | 245 (top_route_1); 0 against placed views (top_route_2) | runs/ |
+| top router markers | 0 | 245 (top_route_1); 18,830 at sign-off for the top routed against placed views | top_route_1; top_signoff_2 |
 | RTL coverage, lines and branches | 90% | 99.8%, 97.7% | signoff function run, top |
 | mutants caught, top | 26 of 30, 14 of 20 | 29, 18 | doc/verification.rst |
 | mutants caught, partition | 26 of 30, 14 of 20 | 29, 11 | doc/verification.rst |
