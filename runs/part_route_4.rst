@@ -27,6 +27,9 @@ stacks every 1.35 um rather than every 0.9 um.
 Result (make route-part and handoff at 8 threads, from the committed scripts):
 placement in under a minute, routed with 0 violations after the router's
 passes, 0 antenna violations, check_drc 0, setup met and hold +2.8 ps at the
-finish stage, cell area 4,401 um2 (68% of the core). The sign-off drop of this
-layout is not yet measured: the run with ``--only ir`` was stopped with the
-session.
+finish stage, cell area 4,401 um2 (68% of the core).
+
+Sign-off drop: ``signoff run ... --only ir`` on this layout (a configuration
+that differs from signoff/slp_part.toml only in its [files] paths) passed its 2
+items: 0.49% on VDD (3.41 mV) and 0.46% on VSS (3.24 mV), against 0.6%, in 529 s.
+No whole sign-off run has been made on this layout yet.

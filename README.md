@@ -42,7 +42,7 @@ outline give is 369.90 x 184.95 um = 68,413 um2, derived in the specification
 | partition hold, all modes and corners | 0 ps | +5.0 ps | part_signoff_2 |
 | top setup, func SS | 0 ps | -256 ps | top_signoff_2 |
 | top hold, shift | 0 ps | -239 ps | top_signoff_2 |
-| partition static drop | 0.6% | 1.68% VDD, 1.62% VSS (first grid); new grid not yet measured | part_signoff_2; part_route_4 |
+| partition static drop | 0.6% | 0.49% VDD, 0.46% VSS (ir check alone on the M5 grid of part_route_4); 1.68%, 1.62% on the first grid | part_route_4, 313936d; part_signoff_2 |
 | top static drop | 1.8% | not yet measured | |
 | die area | 68,413 um2 (derived) | 68,413 um2 | top floorplan of rebuild_1 |
 | partition routing, DRC, LVS, equivalence, crossings, gate-level bench | pass | pass | part_signoff_2 |
