@@ -33,6 +33,11 @@ PART_SDC      ?= constraints/slp_part.sdc
 TOP_SDC       ?= constraints/slp_top.sdc
 PART_VIEW_SDC ?= constraints/slp_part_views.sdc
 PART_VIEWS     = $(PART_PNR)/views
+# The top is laid out against the routed partition's hand-off views, whose abstract
+# carries the partition's wiring as obstructions; the placed views have none, and a
+# top routed over them shorts into the partitions.
+HANDOFF       ?= build/handoff
+TOP_PART_VIEWS ?= $(HANDOFF)
 
 # A run ends with an error where an SDC line matches nothing, an endpoint is left
 # untimed, or the checks at its end fail. Pulse widths and slews of the clocks wait
@@ -116,8 +121,8 @@ early-part: $(PART_PNR)/3_place.odb
 
 # TOP
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DONT_USE_CELLS="$(PNR_DONT_USE)" \
-  LEFS="$(PNR_LEFS) $(PART_VIEWS)/slp_part.lef" \
-  LIBS="$(call pnr_cells,SS) $(PNR_MACRO_LIBS) $(PART_VIEWS)/slp_part_SS.lib" \
+  LEFS="$(PNR_LEFS) $(TOP_PART_VIEWS)/slp_part.lef" \
+  LIBS="$(call pnr_cells,SS) $(PNR_MACRO_LIBS) $(TOP_PART_VIEWS)/slp_part_SS.lib" \
   NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) REPORTS=$(TOP_PNR)/reports
 top_stage = mkdir -p $(TOP_PNR)/logs $(TOP_PNR)/reports && \
   env $(TOP_ENV) STAGE_SCRIPT=$(1) STAGE_CHECKS="$(3)" DB_IN=$< DB_OUT=$@ $(4) \
@@ -128,7 +133,7 @@ global-top: $(TOP_PNR)/3_2_scan.odb
 place-top: $(TOP_PNR)/3_place.odb
 picture-top: $(TOP_PNR)/3_place.png
 
-$(TOP_PNR)/1_1_floorplan.odb: $(PART_VIEWS)/slp_part.lef $(call sums,$(TOP_PNR),$(TOP_NETLIST) $(TOP_SDC) \
+$(TOP_PNR)/1_1_floorplan.odb: $(TOP_PART_VIEWS)/slp_part.lef $(call sums,$(TOP_PNR),$(TOP_NETLIST) $(TOP_SDC) \
     flow/top/floorplan.tcl flow/settings/top_floorplan.tcl)
 	$(call top_stage,flow/top/floorplan.tcl,1_1_floorplan,)
 
@@ -153,14 +158,14 @@ $(TOP_PNR)/3_place.odb: $(TOP_PNR)/3_2_scan.odb $(call sums,$(TOP_PNR),$(TOP_SDC
 	$(call top_stage,flow/top/place.tcl,3_place,placement power_grid clocked timed)
 
 $(TOP_PNR)/3_place.png: $(TOP_PNR)/3_place.odb flow/common/picture.tcl
-	env QT_QPA_PLATFORM=offscreen LEFS="$(PNR_LEFS) $(PART_VIEWS)/slp_part.lef" \
+	env QT_QPA_PLATFORM=offscreen LEFS="$(PNR_LEFS) $(TOP_PART_VIEWS)/slp_part.lef" \
 	  DEF_FILE=$(TOP_PNR)/3_place.def PICTURE=$@ PICTURE_RESOLUTION=0.3 \
 	  $(OPENROAD) -exit flow/common/picture.tcl > $(TOP_PNR)/logs/picture.log 2>&1
 
 # CHECKS
 # The partition is checked as stitched after global placement, which is where CI
 # stops; the bad cases must each fail the check.
-CHECK_LEFS = $(PNR_LEFS) $(PART_VIEWS)/slp_part.lef
+CHECK_LEFS = $(PNR_LEFS) $(TOP_PART_VIEWS)/slp_part.lef
 check-floorplan: check-floorplan-cases check-floorplan-part
 
 check-floorplan-part: $(PART_PNR)/3_2_scan.odb

@@ -44,7 +44,7 @@ LATE_TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC_FILE=$(TOP_SD
   LIBS_SS="$(call late_cells,SS) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_SS.lib" \
   LIBS_FF="$(call late_cells,FF) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_FF.lib"
 
-.PHONY: cts-part route-part gds-part views-part eco-part cts-top route-top gds-top eco-top \
+.PHONY: cts-part route-part gds-part views-part eco-part cts-top route-top gds-top views-top eco-top \
   handoff signoff-part signoff-top signoff-part-only signoff-top-only
 
 # PARTITION
@@ -112,6 +112,13 @@ $(ROUTE_TOP)/slp_top.png: $(ROUTE_TOP)/$(TOP_STAGE).def flow/common/picture.tcl
 	env QT_QPA_PLATFORM=offscreen LEFS="$(LATE_LEFS) $(HANDOFF)/slp_part.lef" DEF_FILE=$< PICTURE=$@ \
 	  $(OPENROAD) -exit flow/common/picture.tcl > $(ROUTE_TOP)/logs/picture.log 2>&1
 
+# The top's parasitics for the hand-off, one session for each corner.
+views-top: $(foreach corner,SS TT FF,$(ROUTE_TOP)/views/slp_top_$(corner).spef)
+$(ROUTE_TOP)/views/slp_top_%.spef: $(ROUTE_TOP)/$(TOP_STAGE).odb flow/common/spef.tcl
+	mkdir -p $(@D)
+	env $(LATE_TOP_ENV) LIBS="$(call late_cells,$*) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_$*.lib" DB_IN=$< \
+	  SPEF_OUT=$@ $(LAYPNR) -exit flow/common/spef.tcl > $(ROUTE_TOP)/logs/spef_$*.log 2>&1
+
 eco-top: $(ROUTE_TOP)/final.odb flow/common/eco.tcl
 	env $(LATE_TOP_ENV) DB_IN=$< RESULTS=$(ROUTE_TOP) REPORTS=$(ROUTE_TOP)/reports DESIGN_NAME=slp_top \
 	  SPEF_SS=build/signoff/slp_top/parasitics/SS.spef SPEF_FF=build/signoff/slp_top/parasitics/FF.spef \
@@ -128,7 +135,7 @@ handoff: views-part gds-part
 	done
 	cp $(ROUTE_PART)/$(PART_STAGE).v $(HANDOFF)/slp_part.v
 	$(foreach mode,$(PART_MODES),$(call late_sdc,$(LATE_PART_ENV),$(ROUTE_PART)/$(PART_STAGE).odb,slp_part,$(mode)))
-	if [ -f $(ROUTE_TOP)/slp_top.gds ]; then \
+	if [ -f $(ROUTE_TOP)/slp_top.gds ]; then $(MAKE) views-top && \
 	  cp $(ROUTE_TOP)/slp_top.gds $(HANDOFF)/ && cp $(ROUTE_TOP)/$(TOP_STAGE).v $(HANDOFF)/slp_top.v && \
 	  for corner in SS TT FF; do cp $(ROUTE_TOP)/views/slp_top_$$corner.spef $(HANDOFF)/; done; \
 	fi
