@@ -29,7 +29,9 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIE
 # Obstructions only keep the block's own router out, such as the partition's M6
 # band. Written into the abstract they would close that band to the top's spine, so
 # they are dropped in this session before the abstract is written.
+# The abstract keeps every wire as drawn. Grown and merged shapes close the gaps
+# between the pins on the spine edge, and the top then left 523 markers there.
 if {$::env(WRITE_LEF)} {
   foreach obstruction [[ord::get_db_block] getObstructions] { odb::dbObstruction_destroy $obstruction }
-  write_abstract_lef $::env(VIEWS)/$design.lef
+  write_abstract_lef -bloat_factor 0 $::env(VIEWS)/$design.lef
 }
