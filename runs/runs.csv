@@ -14,3 +14,7 @@ top_route_2,2026-12-22,slp_top,final,-263.0,-13034.6,7.1,not reported,0,57730
 part_signoff_2,2026-12-22,slp_part,signoff,35.8,0,5.0,0,0,3595
 part_route_4,2026-12-22,slp_part,final (ir alone: 0.49%),0,0,2.8,0,0,4401
 top_signoff_2,2026-12-22,slp_top,signoff (stopped in gatesim and drc),-255.7,not reported,-238.9,not reported,18830,not reported
+part_route_5,2026-12-22,slp_part,final,0,0,2.8,0,0,4401
+top_route_3,2026-12-22,slp_top,final,-114.6,-623.9,7.6,782,523,not reported
+top_route_4,2026-12-22,slp_top,final,-67.1,-372.7,6.9,2889,0,58429
+part_signoff_3,2026-12-22,slp_part,signoff,28.2,0,3.7,0,0,3550
