@@ -377,20 +377,30 @@ module slp_part
   assign e_loaded = e_load ? (e_load_index ? 2'b10 : 2'b01) : 2'b00;
   assign x_loaded = x_load && !x_load_final ? (x_load_index ? 2'b10 : 2'b01) : 2'b00;
 
-  // The checks wait for a known reset: rst_sync is a register in the top and
-  // is unknown in a four-state simulation until the first clock edge.
+  // The checks start once rst_sync has been high at two edges in a row. From a
+  // random start its first two values are random, because it is registered
+  // behind the top's synchronizer, so a single high value is no reset.
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= rst_sync === 1'b1;
+    if (rst_sync && reset_held)
+      reset_seen <= 1'b1;
+  end
+
   for (genvar c = 0; c < 2; c++) begin : g_load_check
     logic consumer;
 
     assign consumer = slot_live && slot_ctx == c[0];
 
-    assert property (@(posedge clk) disable iff (rst_sync !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst_sync !== 1'b0 || !reset_seen)
       load_e_even[c] == (consumer && $past(e_loaded[0] && e_load_ctx == c[0], 2)));
-    assert property (@(posedge clk) disable iff (rst_sync !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst_sync !== 1'b0 || !reset_seen)
       load_e_odd[c] == (consumer && $past(e_loaded[1] && e_load_ctx == c[0], 2)));
-    assert property (@(posedge clk) disable iff (rst_sync !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst_sync !== 1'b0 || !reset_seen)
       load_x_even[c] == (consumer && $past(x_loaded[0] && x_load_ctx == c[0], 2)));
-    assert property (@(posedge clk) disable iff (rst_sync !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst_sync !== 1'b0 || !reset_seen)
       load_x_odd[c] == (consumer && $past(x_loaded[1] && x_load_ctx == c[0], 2)));
   end
 
@@ -430,7 +440,7 @@ module slp_part
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync && own >= 0 && own % 4 < MAC_COUNT && operand_valid && !operand_zero) begin
+    if (reset_seen && !rst_sync && own >= 0 && own % 4 < MAC_COUNT && operand_valid && !operand_zero) begin
       for (int i = 0; i < 2; i++) begin
         int   depth;
         int   lane;
