@@ -166,7 +166,8 @@ BYPASS       0b1111  1     bypass; every other code selects it too
 ===========  ======  ====  ==========================================================
 
 MBIST_CTRL updates on Update-DR. MBIST_STAT captures in Capture-DR; its fail
-bits are valid once done is 1, and done clears when a run starts. MBIST_STAT
+bits read 0 while done is 0 and are valid once done is 1, and done clears when
+a run starts. MBIST_STAT
 reads 0 after a core reset until a run completes. A complete run performs all
 3,200 March C- operations, so it takes at least 3,200 and under 3,300 clk
 cycles from the run bit's crossing. Its last element reads zeros, so it leaves

@@ -114,7 +114,10 @@ module slp_tap (
     case (instruction)
       IR_IDCODE:     dr_capture = IDCODE_VALUE;
       IR_MBIST_CTRL: dr_capture = {{(DR_W-1){1'b0}}, mbist_run};
-      IR_MBIST_STAT: dr_capture = {{(DR_W-STAT_W){1'b0}}, mbist_fail, |mbist_fail, done_sync};
+      // The fail bits cross from clk and are taken only under the synchronized
+      // done, after which they stand still.
+      IR_MBIST_STAT: dr_capture = {{(DR_W-STAT_W){1'b0}}, mbist_fail & {24{done_sync}},
+                                   done_sync && |mbist_fail, done_sync};
       default:       dr_capture = '0;
     endcase
   end
