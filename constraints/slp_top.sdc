@@ -106,11 +106,11 @@ if {$sdc_mode eq "flow"} {
 }
 
 # SCAN
-# Outside shift nothing samples the chain outputs, and their last stage is a
-# lockup latch that opens on the falling edge. They keep a bound of one core
-# period (an output delay of 0) there, so that no path is left untimed.
+# Outside shift nothing samples the chain outputs. Each chain ends on a
+# partition's last flop and a buffer, and keeps the scan inputs' 200 ps there,
+# so that no path is left untimed.
 set scan_budget [expr {$sdc_shift ? 5000 : 200}]
-set scan_out_budget [expr {$sdc_shift ? 5000 : 0}]
+set scan_out_budget [expr {$sdc_shift ? 5000 : 200}]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
@@ -138,4 +138,15 @@ if {!$sdc_shift} {
     # BIST done and fail bits back to the TAP
     set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks tck]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+} else {
+    # In shift the chains cross between trees through lockup latches into scan
+    # inputs, and those keep their hold checks. The functional crossings end on D
+    # pins, which scan_en holds deselected, and their synchronizers take any
+    # phase, so they keep the other modes' bound of one core period instead.
+    foreach {launch capture} {cfg_clk clk clk cfg_clk tck clk clk tck} {
+        set data_pins [get_pins -of_objects [all_registers -clock $capture -edge_triggered] \
+            -filter "lib_pin_name == D"]
+        set_max_delay -ignore_clock_latency 941.176 -from [get_clocks $launch] -to $data_pins
+        set_false_path -hold -from [get_clocks $launch] -to $data_pins
+    }
 }
