@@ -5,6 +5,10 @@ set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_offset 0.3
+set m6_width 0.160
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 1.5
 set m7_width 0.544
 set m7_spacing 0.256
 set m7_pitch 10.8

@@ -17,15 +17,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails and M5 straps feed the band's cells, and stop at the partitions. M7 runs over
-# everything and lands on the partitions' M6 pins; M8 and M9 carry the bumps' current
-# down to it. Each M9 pair of VDD and VSS runs beside a column of bumps.
+# Rails and M5 straps feed the band's cells, and stop at the partitions. M6 straps
+# join them to M7 in the band and the channels, since M5 and M7 both run north to
+# south and a via between them where they overlap needs an M6 shape taller than its
+# 640 nm limit. M7 runs over everything and lands on the partitions' M6 pins; M8
+# and M9 carry the bumps' current down to it. Each M9 pair of VDD and VSS runs
+# beside a column of bumps.
 set m9_offset [expr {$bump_pitch / 2.0 - $m9_spacing / 2.0 - $m9_width - $core_left}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
   -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+  -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
   -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
@@ -34,7 +39,8 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch
   -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch -max_rows 1
 add_pdn_connect -grid core -layers {M7 M8}
 
 # Vias between M8 and M9 at pdngen's own pitch break the wire rules of the GDS, and
@@ -46,20 +52,45 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells slp_part \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
+# The band's M6 straps stay off the thirds of the partitions that face the band,
+# which are kept for the partitions' pins and the top's spine. Blockages there steer
+# pdngen, and go once the grid is built.
+set m6 [[ord::get_db_tech] findLayer M6]
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "slp_part"} { continue }
+  set box [$inst getBBox]
+  set third [expr {[$box getDY] / 3}]
+  if {([$box yMin] + [$box yMax]) / 2 < $die_middle} {
+    set low [expr {[$box yMax] - $third}]
+    set high [$box yMax]
+  } else {
+    set low [$box yMin]
+    set high [expr {[$box yMin] + $third}]
+  }
+  lappend keepouts [odb::dbObstruction_create $block $m6 [$box xMin] $low [$box xMax] $high]
+}
+
 pdngen
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
+
 check_power_grid -net VDD -dont_require_terminals
 check_power_grid -net VSS -dont_require_terminals
 
 # BUMP FEEDS
 # Bumps stand on a grid of bump_pitch over the die, VDD and VSS alternating. Each
-# feeds the nearest M9 strap of its net; the points go to sign-off as power sources.
+# feeds the nearest point of an M9 strap of its net, since the straps stop short
+# of the die's north and south edges; the points go to sign-off as power sources.
 set die [$block getDieArea]
 set straps {}
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} { continue }
-      dict lappend straps $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set half [expr {[$box dx] / 2.0 / $dbu}]
+      dict lappend straps $name [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {[$box yMin] / double($dbu) + $half}] [expr {[$box yMax] / double($dbu) - $half}]]
     }
   }
 }
@@ -72,11 +103,14 @@ foreach name {VDD VSS} {
       if {(($i + $j) % 2 == 0) != ($name eq "VDD")} { continue }
       set x [expr {($i + 0.5) * $bump_pitch}]
       set y [expr {($j + 0.5) * $bump_pitch}]
-      set best [lindex [dict get $straps $name] 0]
+      set best {}
       foreach strap [dict get $straps $name] {
-        if {abs($strap - $x) < abs($best - $x)} { set best $strap }
+        lassign $strap strap_x low high
+        set point [list $strap_x [expr {min(max($y, $low), $high)}]]
+        set distance [expr {hypot($strap_x - $x, [lindex $point 1] - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance {*}$point] }
       }
-      lappend points [format {["M9", %.3f, %.3f]} $best $y]
+      lappend points [format {["M9", %.3f, %.3f]} [lindex $best 1] [lindex $best 2]]
     }
   }
   puts $sources "sources.$name = \[[join $points {, }]\]"
