@@ -29,9 +29,12 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIE
 # Obstructions only keep the block's own router out, such as the partition's M6
 # band. Written into the abstract they would close that band to the top's spine, so
 # they are dropped in this session before the abstract is written.
-# The abstract keeps every wire as drawn. Grown and merged shapes close the gaps
-# between the pins on the spine edge, and the top then left 523 markers there.
+# Grown and merged shapes close the gaps between the pins on the spine edge, where
+# the top then left 523 markers, so shapes near the edges stay as drawn. Inside, M1
+# to M5 are closed, which the top never uses there; every M6 shape as drawn takes
+# their place later, so that the band stays open.
 if {$::env(WRITE_LEF)} {
   foreach obstruction [[ord::get_db_block] getObstructions] { odb::dbObstruction_destroy $obstruction }
-  write_abstract_lef -bloat_factor 0 $::env(VIEWS)/$design.lef
+  write_abstract_lef -bloat_factor 0 $::env(VIEWS)/${design}_exact.lef
+  write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $::env(VIEWS)/${design}_edges.lef
 }
