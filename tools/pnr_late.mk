@@ -74,12 +74,14 @@ $(ROUTE_PART)/slp_part.png: $(ROUTE_PART)/$(PART_STAGE).def flow/common/picture.
 	  $(OPENROAD) -exit flow/common/picture.tcl > $(ROUTE_PART)/logs/picture.log 2>&1
 
 # One session for each corner, and the abstract from the typical one.
-$(ROUTE_PART)/views/slp_part.lef: $(ROUTE_PART)/$(PART_STAGE).odb flow/common/views.tcl $(PART_VIEW_SDC)
+$(ROUTE_PART)/views/slp_part.lef: $(ROUTE_PART)/$(PART_STAGE).odb flow/common/views.tcl flow/common/merge_abstract.py $(PART_VIEW_SDC)
 	mkdir -p $(@D)
 	$(foreach corner,SS TT FF,env $(LATE_PART_ENV) VIEW_CORNER=$(corner) DESIGN_NAME=slp_part \
 	  LIBS="$(call late_cells,$(corner)) $(LATE_MACRO_LIBS)" DB_IN=$< VIEW_SDC=$(PART_VIEW_SDC) VIEWS=$(@D) \
 	  WRITE_LEF=$(if $(filter TT,$(corner)),1,0) \
 	  $(LAYPNR) -exit flow/common/views.tcl > $(ROUTE_PART)/logs/views_$(corner).log 2>&1 || exit 1;)
+	$(PYTHON_EXE) flow/common/merge_abstract.py --base $(@D)/slp_part_edges.lef --exact $(@D)/slp_part_exact.lef \
+	  --layer M6 -o $@
 
 eco-part: $(ROUTE_PART)/final.odb flow/common/eco.tcl
 	env $(LATE_PART_ENV) DB_IN=$< RESULTS=$(ROUTE_PART) REPORTS=$(ROUTE_PART)/reports DESIGN_NAME=slp_part \
