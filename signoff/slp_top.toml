@@ -178,6 +178,11 @@ what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a chain crosses clock trees or enters a partition"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register has a field above bit 23 (CHANNEL is the widest, with I and Q in bits 23:0)"
+
 # RESET RELEASES
 # test_mode bypasses the synchronizers of rst_n and cfg_rst_n, so that the
 # tester drives the resets from their pins in shift and capture.
@@ -216,6 +221,16 @@ reason = "held from the request until the acknowledge falls, and read only under
 scheme = "synchroniser"
 from = ["u_tap.mbist_run*", "u_mbist.done*"]
 reason = "BIST run bit into the core and done back to the TAP, each through two flops"
+
+# SCAN CHAINS INTO THE PARTITIONS
+# A chain whose top segment ends on the TAP's or the register port's tree enters
+# a partition through that tree's lockup latch.
+[[crossing]]
+scheme = "other"
+from = ["lockup_*_end"]
+to = ["u_part*.scan_in"]
+modes = ["func", "capture", "mbist"]
+reason = "a partition reads scan_in only while scan_en is high, in shift, where the three trees run one waveform and the lockup latch holds the crossing"
 
 [[crossing]]
 scheme = "qualified"
