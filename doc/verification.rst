@@ -27,7 +27,9 @@ Besides the scoreboard, monitors run in every run:
 - ``m_axis_tvalid``, ``tdata`` and ``tlast`` held while the sink stalls, no gap
   inside an output vector, ``tlast`` on beat 7 alone
 - ``s_axis_tready`` and ``m_axis_tvalid`` low through a core reset and until
-  the second edge after it, and no unknown value on the stream ports after it
+  the second edge after it, and no unknown value on the stream ports after it.
+  A pulse on ``rst_n`` that falls and rises between two edges resets the core
+  as well, so the stream monitors restart on the fall of ``rst_n``
 - the register port handshake, and ``cfg_ack`` and ``cfg_rdata`` low through a
   register port reset
 - a model of the TAP controller, against which ``tdo`` must be 0 outside the
@@ -52,7 +54,10 @@ stalls      random sink stalls, then a full stall that must hold 128 vectors in
 reset_core  a core reset that cuts an input vector, a held register read and a
             TAP scan, then a core reset over a single clk edge while the
             partitions are busy, with a vector offered at its release and
-            vectors on both contexts, on one context and after both went idle
+            vectors on both contexts, on one context and after both went idle,
+            then 16 short resets with the partitions busy, released in each
+            cycle of the slot pair in turn, as pulses between two edges and
+            over one and two edges, each followed at once by two vectors
 reset_cfg   register port resets that cut reads and setting writes, with
             traffic running
 reset_tap   TAP resets in Shift-DR and Shift-IR, IDCODE selected after each
@@ -65,9 +70,10 @@ registers   reset values, read-back, read-only and unmapped addresses, both
             mode with ``scan_en`` low and the resets high
 mbist       IDCODE and bypass, MBIST_STAT after core resets, two complete runs
             whose every capture is held to both bounds of a run's length, a run
-            aborted by MBIST_CTRL and one by the TAP reset, then vectors on both
-            banks without channel writes, which must give zero samples, and
-            vectors on a new channel
+            aborted by MBIST_CTRL and one by the TAP reset, a run that a core
+            reset starts with the run bit still set, held to the same bounds
+            from the release, then vectors on both banks without channel
+            writes, which must give zero samples, and vectors on a new channel
 golden      16 vectors against the golden files in ``tests/cases/golden``
 ==========  ====================================================================
 
@@ -81,8 +87,9 @@ word that a run leaves unwritten shows in the samples after it.
 Figures
 -------
 
-All twelve runs pass on the RTL at commit 1a8a474, built and run by
-``tb/run.sh`` with seed 1.
+All twelve runs pass on the RTL, built and run by ``tb/run.sh`` with seed 1.
+The run time is that of the partition's mutant check, which runs the same
+build with no mutant first.
 
 ===================  =========  ===================================================
 figure               value      meaning
@@ -92,7 +99,9 @@ latency_cycles       299        longest last input beat to last output beat, of 
 mbist_cycles         3355       first capture of done after Update-DR, polled about
                                 every 127 cycles; the poll before it, at 3227, had
                                 no done
-run time, 12 runs    19.4 s     wall time on a shared machine, of the 40 s allowed
+run time, 12 runs    10.3 s     wall time on a shared machine, of the 40 s allowed,
+                                for 430 us of simulated time (420 us before the
+                                short resets and the reset-started BIST run)
 ===================  =========  ===================================================
 
 Mutants
@@ -122,6 +131,12 @@ The new checks caught three survivors:
   run's length (mbist)
 - partition 100, a collar that never takes the macros, by the samples after
   BIST on the banks written before it (mbist)
+
+We then added the short resets to reset_core and the run that a core reset
+starts to mbist, and ran the partition's check again. The draw is the same, and
+so are the figures: 29 of 30 over all modules and 11 of 20 in control logic.
+The new checks reach the cases of several survivors, as noted below, but catch
+none of them.
 
 The partition still misses its control bar. The survivors below are left. For
 each we give why no behaviour at the top's ports can differ, with the
@@ -162,11 +177,18 @@ Partition:
   without a compare. The last element (r0) writes zero to every word, so the
   contents after a run are zero as in the design, and nothing fails. Only a
   faulty macro would show the missing compares, and the bench cannot make one
-  at the ports.
+  at the ports. The run that a core reset starts ends with fail bits of 0 in
+  both. An aborted run does show the mutant. Aborted 2,633 cycles after the
+  Update-DR that started it, in the channel macros' first element, the design leaves the words
+  it reached at zero and the mutant leaves them as they were, so the samples
+  after a core reset differ on a bank without new writes. The specifications
+  do not state what an aborted run leaves in the memories, so the bench does
+  not check it.
 - 105, the BIST queue select held at 0. The queue gets no BIST operations and
   no compares. The mapper writes every queue word before the sequencer reads
   it, so no queue contents left by a run reach an output, and only a faulty
-  macro would show the missing compares.
+  macro would show the missing compares. The same aborted run as for 91 gives
+  the same samples as the design.
 - 95, the even e load in every cycle of the context's U slot rather than in
   cycle 0. The spine slice of an even beam changes only at the end of cycle 15
   counted from the context's F slot, with its own F result, and at the end of
@@ -190,8 +212,14 @@ Partition:
   writes fall within about a dozen cycles of the reset, before the first
   vector after it writes the same registers. F0 reads no x, U0 reads no own x,
   and every later load reads values that the vector itself wrote, so the stale
-  values are overwritten before any use. The short reset in reset_core reaches
-  this case.
+  values are overwritten before any use. A pulse on ``rst_n`` between two
+  edges holds ``rst_sync`` for two edges, the fewest that a core reset gives
+  outside test mode,
+  and so leaves the most stale bits. The short resets in reset_core reach the
+  case: with both mutants rebuilt by hand with a print of the valid bits at
+  the end of ``rst_sync``, 12 of the run's 18 core resets left stale bits in
+  some partition (18 times in ``u_part0``), and every vector after them
+  matched the reference.
 - 109, the slot counter's active flag set from the first cycle after a reset
   rather than from the first ``seq_start``. The partition's ``run_q`` stays 0
   until a ``seq_start`` with a running context, and the first ``seq_start``
@@ -202,16 +230,11 @@ Open points
 
 - The partition's control draw stays at 11 of 20 against 14, a miss. Seven
   of its nine control survivors are loads, writes or accumulations whose
-  results the schedule never uses, and the other two (91 and 105), like 29 of
-  the all draw, show only with a faulty macro. Catching them needs checks
-  inside the partition, which the bench may not have. The partition's own
-  assertions catch 95, 96 and 102, but the mutant check runs without them.
-- A core reset with the MBIST_CTRL run bit still set starts a new BIST run,
-  since the controller sees the synchronized run bit rise again. We saw this
-  in a probe run of the mbist run: MBIST_STAT read done 4,000 cycles after
-  such a reset, with no write to MBIST_CTRL. The interface specification says
-  that a 0 to 1 of the run bit starts a run and that the core must be reset
-  after BIST. Read together, a user who leaves the run bit set loses the
-  function for a whole run after that reset. The bench clears the run bit
-  before the reset and does not check this case, until the interface
-  specification says which behaviour is meant.
+  results the schedule never uses. Of the other two, 105 (like 29 of the all
+  draw) shows only with a faulty macro, and 91 with a faulty macro or after an
+  aborted run. Catching them needs checks inside the partition, which the
+  bench may not have. The partition's own assertions catch 95, 96 and 102, but
+  the mutant check runs without them.
+- The specifications do not state what an aborted BIST run leaves in the
+  memories. Partition mutant 91 shows at the ports only there, so the bench
+  cannot catch it until they do.

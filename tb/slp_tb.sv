@@ -483,6 +483,17 @@ module slp_tb;
   bit     ready_after_reset = 1;
   int     ready_delay = 0;
 
+  // A pulse on rst_n between two clk edges resets the core although no edge
+  // samples it low, so the monitors restart on its fall and the window is
+  // counted from there.
+  always @(negedge rst_n) begin
+    frame_position = 0;
+    frame_discard = 0;
+    out_beat = 0;
+    out_prev_valid = 0;
+    core_edges_high = 0;
+  end
+
   always @(posedge clk) begin
     if (!rst_n)
       core_edges_high = 0;
@@ -1130,6 +1141,46 @@ module slp_tb;
       fail($sformatf("reset_core: %0d of 5 vectors checked after the short reset", vectors_checked - first_checked));
     if (drops_model != 0)
       fail($sformatf("reset_core: the bench saw %0d drops after the short reset", drops_model));
+
+    // short resets at every residue of the slot pair
+    /* verilator unroll_disable */
+    for (int residue = 0; residue < 16; residue++)
+      short_reset_busy(residue, residue % 3);
+    wait_idle(4000, "traffic after the short resets");
+  endtask
+
+  // A core reset while the partitions are busy, its release the given number
+  // of cycles into a slot pair, counted from the previous release because the
+  // slot counter restarts there. A length of 0 is a pulse between two edges,
+  // which holds the partitions' reset for two edges, the fewest any reset
+  // gives. Two vectors follow at once and must come out right.
+  longint core_release_cycle = 0;
+
+  always @(posedge rst_n)
+    core_release_cycle = cycle;
+
+  task automatic short_reset_busy(input int residue, input int length);
+    int first_checked;
+    int waited = 0;
+    /* verilator unroll_disable */
+    for (int n = 0; n < 3; n++)
+      queue_vector(random_symbols());
+    wait_cycles(120 + 16 * draw(8));
+    while ((cycle - core_release_cycle) % 16 != residue)
+      @(posedge clk);
+    #0.2 rst_n = 0;
+    repeat (length) @(posedge clk);
+    #(clk_period / 4) rst_n = 1;
+    first_checked = vectors_checked;
+    queue_vector(random_symbols());
+    queue_vector(random_symbols());
+    while (vectors_checked < first_checked + 2 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (vectors_checked != first_checked + 2 || drops_model != 0)
+      fail($sformatf("reset_core: %0d of 2 vectors and %0d drops after a short reset %0d cycles into the slot pair",
+                     vectors_checked - first_checked, drops_model, residue));
   endtask
 
   // RESET_CFG
@@ -1541,16 +1592,23 @@ module slp_tb;
       fail($sformatf("mbist: MBIST_STAT %b %s, expected %b", data[25:0], what, want));
   endtask
 
-  // Starts a run and polls done until it is captured, checking every capture
-  // against both bounds of the run's length.
+  // Starts a run and polls done until it is captured.
   task automatic mbist_complete_run(input string what);
     logic [63:0] data;
-    longint      capture_cycle, update_cycle, start_cycle, done_cycle, not_done_cycle;
+    longint      capture_cycle, start_cycle;
+    tap_load_ir(IR_MBIST_CTRL);
+    tap_scan(0, 1, 1, data, capture_cycle, start_cycle);
+    mbist_await_done(what, "Update-DR", start_cycle);
+  endtask
+
+  // Polls done from the given cycle on, checking every capture against both
+  // bounds of the run's length, then the fail bits.
+  task automatic mbist_await_done(input string what, input string origin, input longint start_cycle);
+    logic [63:0] data;
+    longint      capture_cycle, update_cycle, done_cycle, not_done_cycle;
     int          crossing_cycles = 3 + $rtoi(4 * 20.0 / clk_period);
     int          polls = 0;
     bit          done = 0;
-    tap_load_ir(IR_MBIST_CTRL);
-    tap_scan(0, 1, 1, data, capture_cycle, start_cycle);
     tap_load_ir(IR_MBIST_STAT);
     done_cycle = start_cycle;
     not_done_cycle = start_cycle;
@@ -1561,21 +1619,21 @@ module slp_tb;
       if (done) begin
         done_cycle = capture_cycle;
         if (capture_cycle - start_cycle < MARCH_MIN_CYCLES)
-          fail($sformatf("mbist: %s captured done %0d cycles after Update-DR, before %0d operations could end", what,
-                         capture_cycle - start_cycle, MARCH_MIN_CYCLES));
+          fail($sformatf("mbist: %s captured done %0d cycles after %s, before %0d operations could end", what,
+                         capture_cycle - start_cycle, origin, MARCH_MIN_CYCLES));
       end else begin
         not_done_cycle = capture_cycle;
         if (capture_cycle - start_cycle >= MARCH_MAX_CYCLES + crossing_cycles)
-          fail($sformatf("mbist: %s not done when captured %0d cycles after Update-DR", what,
-                         capture_cycle - start_cycle));
+          fail($sformatf("mbist: %s not done when captured %0d cycles after %s", what,
+                         capture_cycle - start_cycle, origin));
       end
     end
     if (!done) begin
       fail($sformatf("mbist: %s gave no done after %0d polls", what, polls));
       return;
     end
-    $display("mbist: %s done first captured %0d cycles after Update-DR, not yet %0d cycles after it", what,
-             done_cycle - start_cycle, not_done_cycle - start_cycle);
+    $display("mbist: %s done first captured %0d cycles after %s, not yet %0d cycles after it", what,
+             done_cycle - start_cycle, origin, not_done_cycle - start_cycle);
     if (mbist_first_length == 0)
       mbist_first_length = done_cycle - start_cycle;
     tap_read_dr(26, 0, data);
@@ -1656,10 +1714,20 @@ module slp_tb;
     if (data[0] !== 1'b0)
       fail("mbist: a run cut by the TAP reset reports done");
 
+    // A core reset that ends with the run bit at 1 starts a new run. Its
+    // length is counted from the release, whose two synchronizer edges fit in
+    // the tck of Update-DR that the bound allows for.
+    mbist_complete_run("the run after the aborts");
+    #1.3 rst_n = 0;
+    wait_cycles(6);
+    #0.2 rst_n = 1;
+    start_cycle = cycle;
+    mbist_expect_status(0, "after a core reset with the run bit set");
+    mbist_await_done("the run that a core reset started", "the reset's release", start_cycle);
+
     // A complete run leaves every word at zero. The run bit is cleared before
     // the core reset, which leaves it set, and the controller would then start
     // another run after the reset.
-    mbist_complete_run("the run after the aborts");
     tap_load_ir(IR_MBIST_CTRL);
     tap_scan(0, 1, 0, data, capture_cycle, update_cycle);
     for (int k = 0; k < 256; k++) begin
