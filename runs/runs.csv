@@ -18,3 +18,7 @@ part_route_5,2026-12-22,slp_part,final,0,0,2.8,0,0,4401
 top_route_3,2026-12-22,slp_top,final,-114.6,-623.9,7.6,782,523,not reported
 top_route_4,2026-12-22,slp_top,final,-67.1,-372.7,6.9,2889,0,58429
 part_signoff_3,2026-12-22,slp_part,signoff,28.2,0,3.7,0,0,3550
+top_signoff_3,2026-12-22,slp_top,signoff,19.5,not reported,6.6,not reported,not judged (check timed out),5142
+top_route_5,2026-12-22,slp_top,final (edge and M6 abstract; routing check alone: 1698 markers),-144.9,not reported,7.4,not reported,0,not reported
+top_route_6,2026-12-22,slp_top,final,-89.0,not reported,0.8,not reported,1,58441
+part_signoff_4,2026-12-22,slp_part,signoff (open: mutants),28.2,0,3.7,0,0,3550
