@@ -97,84 +97,26 @@ Power grid
 =====  ==========  ==========  =========================================
 layer  width (um)  pitch (um)  use
 =====  ==========  ==========  =========================================
-M1     0.018       0.54        rails
-M2     0.018       0.54        rails
-M5     0.12        5.4         straps over cells and macros
-M6     0.288       5.4         straps above the reserved band, supply pins
-=====  ==========  ==========  =========================================
-
-The macros' supply straps on M4 are joined to the M5 straps above them. Taps
-are placed every 25 um along each row, so every cell lies within the 30 um that
-the kit allows.
-
-Top
----
-
-Size
-~~~~
-
-The top is a 2:1 rectangle. Its height is two partitions, the spine band of
-25 um and a margin of 2 um at the north and south edges. The width is twice
-the height, and what it leaves over four partitions and the east and west
-margins goes to the three channels of each row.
-
-=====================================  ==============
-quantity                               top_place_1
-=====================================  ==============
-die                                    369.90 x 184.95 um
-spine band                             y = 80.19 to 104.76 um
-channels                               8.49 um (8.64 um measured)
-=====================================  ==============
-
-``u_part0`` to ``u_part3`` run west to east along the north edge in R0, and
-``u_part4`` to ``u_part7`` along the south edge in MX, so that both rows face
-the band with their pin edges. Partition origins lie on a 0.432 um grid, a
-common multiple of the site and the M3 and M5 pitches, so that their pins sit
-on the top's tracks. The channels carry only routes and repeaters: soft
-blockages keep the global placer's logic out of them and out of the strips
-along the north and south edges, so that all top logic lands in the band.
-
-Spine and pins
-~~~~~~~~~~~~~~
-
-The spine register of partition k (``g_column[k].u_spine``) is held by a
-region to its partition's column, in the half of the band next to that
-partition. The pins are placed by interface:
-
-==================================================  ==============================
-ports                                               place
-==================================================  ==============================
-``s_axis_*``, ``clk``, ``rst_n``                    west edge, within the band
-``m_axis_*``                                        east edge, within the band
-``cfg_*``, ``tck``, ``trst_n``, ``tms``, ``tdi``,   south edge, at the mouth of the
-``tdo``, ``scan_en``, ``test_mode``                 channel between u_part5 and
-                                                    u_part6
-``scan_in``, ``scan_out`` [16k+15:16k]              north or south edge over
-                                                    partition k
-==================================================  ==============================
-
-Top signals route up to M7. M8 and M9 carry power only.
-
-Power grid
-~~~~~~~~~~
-
-=====  ==========  ==========  =========================================
-layer  width (um)  pitch (um)  use
-=====  ==========  ==========  =========================================
 M1     0.018       0.54        rails in the band and channels
 M2     0.018       0.54        rails
 M5     0.12        5.4         straps, stopped at the partitions
-M7     0.544       10.8        straps over the whole die
-M8     1.6         20          straps
-M9     1.6         50          one VDD and one VSS strap beside each
-                               column of bumps
+M6     0.16        5.4         straps in the band and channels
+M7     0.544       5.4         straps over the whole die
+M8     2.0         6           mesh, a VDD and a VSS strap each pitch
+M9     2.0         6           mesh, a VDD and a VSS strap each pitch
 =====  ==========  ==========  =========================================
 
-The M7 straps land on the partitions' M6 supply pins. The vias between M6 and
-M7 and between M5 and M7 get a cut pitch of 0.34 by 0.08 um, and those between
-M8 and M9 0.114 um, because the default via arrays break the deck's spacing.
-Bumps stand on a 50 um grid, VDD and VSS alternating, and each feeds the
-nearest M9 strap of its net. The power grid stage writes these feed points to
+The M7 straps land on the partitions' M6 supply pins. M5 and M7 both run north
+to south, so the M6 straps join them in the band and the channels; they are
+kept off the partitions' spine-facing thirds. The vias between M6 and M7 get a
+cut pitch of 0.34 by 0.08 um, and those between M8 and M9 0.114 um, because the
+default via arrays break the deck's spacing. M8 and M9 straps are 2 um wide,
+the deck's largest width on those layers, and M7 to M9 have 0.4 ohm a square.
+With M9 straps of 1.6 um every 50 um and M7 every 10.8 um, the top dropped
+9.75% (top_signoff_4); the meshes and the denser M7 brought a scratch run to
+0.43%. Bumps stand on a 50 um grid, VDD and VSS alternating, and each 16 um pad
+feeds the M9 straps of its net that run under it, at points every 2 um along
+them. The power grid stage writes these feed points to
 ``reports/power_sources.toml`` in the top's build folder, in the form that
 sign-off takes for ``power.sources``.
 

@@ -11,15 +11,16 @@ set m6_pitch 5.4
 set m6_offset 1.5
 set m7_width 0.544
 set m7_spacing 0.256
-set m7_pitch 10.8
+set m7_pitch 5.4
 set m7_offset 2.0
-set m8_width 1.6
-set m8_spacing 1.6
-set m8_pitch 20.0
-set m8_offset 5.0
-set m9_width 1.6
-set m9_spacing 2.0
-set m9_pitch 50.0
+set m8_width 2.0
+set m8_spacing 1.0
+set m8_pitch 6.0
+set m8_offset 1.0
+set m9_width 2.0
+set m9_spacing 1.0
+set m9_pitch 6.0
 set bump_pitch 50.0
+set bump_pad 16.0
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114

@@ -80,8 +80,10 @@ check_power_grid -net VSS -dont_require_terminals
 
 # BUMP FEEDS
 # Bumps stand on a grid of bump_pitch over the die, VDD and VSS alternating. Each
-# feeds the nearest point of an M9 strap of its net, since the straps stop short
-# of the die's north and south edges; the points go to sign-off as power sources.
+# pad feeds the M9 straps of its net that run under it, at points every 2 um along
+# them; the straps stop short of the die's north and south edges, so a point
+# beyond a strap's end moves to that end. The points go to sign-off as power
+# sources.
 set die [$block getDieArea]
 set straps {}
 foreach name {VDD VSS} {
@@ -103,14 +105,17 @@ foreach name {VDD VSS} {
       if {(($i + $j) % 2 == 0) != ($name eq "VDD")} { continue }
       set x [expr {($i + 0.5) * $bump_pitch}]
       set y [expr {($j + 0.5) * $bump_pitch}]
-      set best {}
+      set fed 0
       foreach strap [dict get $straps $name] {
         lassign $strap strap_x low high
-        set point [list $strap_x [expr {min(max($y, $low), $high)}]]
-        set distance [expr {hypot($strap_x - $x, [lindex $point 1] - $y)}]
-        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance {*}$point] }
+        if {abs($strap_x - $x) > $bump_pad / 2.0} { continue }
+        for {set step [expr {-$bump_pad / 2.0}]} {$step <= $bump_pad / 2.0} {set step [expr {$step + 2.0}]} {
+          set point [format {["M9", %.3f, %.3f]} $strap_x [expr {min(max($y + $step, $low), $high)}]]
+          if {$point ni $points} { lappend points $point }
+        }
+        incr fed
       }
-      lappend points [format {["M9", %.3f, %.3f]} [lindex $best 1] [lindex $best 2]]
+      if {!$fed} { error "No $name strap of M9 runs under the bump at ($x, $y)" }
     }
   }
   puts $sources "sources.$name = \[[join $points {, }]\]"
