@@ -113,8 +113,12 @@ cut pitch of 0.34 by 0.08 um, and those between M8 and M9 0.114 um, because the
 default via arrays break the deck's spacing. M8 and M9 straps are 2 um wide,
 the deck's largest width on those layers, and M7 to M9 have 0.4 ohm a square.
 With M9 straps of 1.6 um every 50 um and M7 every 10.8 um, the top dropped
-9.75% (top_signoff_4); the meshes and the denser M7 brought a scratch run to
-0.43%. Bumps stand on a 50 um grid, VDD and VSS alternating, and each 16 um pad
+9.75% on VDD and 13.6% on VSS (top_signoff_4); with the meshes and the denser
+M7 it drops 2.36% and 2.72% (top_signoff_5), still over its 1.8% share. A run
+of the drop check alone reads far less (0.43%), because it has no power
+figures from the power check and draws 6.5 mW in place of 210 mW, so only
+whole runs are quoted. The denser M7 also took tracks from the output scaler's
+paths, which miss setup by 36 ps in top_signoff_5. Bumps stand on a 50 um grid, VDD and VSS alternating, and each 16 um pad
 feeds the M9 straps of its net that run under it, at points every 2 um along
 them. The power grid stage writes these feed points to
 ``reports/power_sources.toml`` in the top's build folder, in the form that

@@ -11,46 +11,57 @@ BIST controller, and places eight copies of the hardened partition `slp_part`,
 each with four complex multiply-accumulate lanes, the projection, the iterate
 update and three SRAM macros.
 
-![slp_top after routing (run top_route_2)](doc/images/slp_top.png)
+![slp_top after routing (run top_route_7)](doc/images/slp_top.png)
 
-**The design is not signed off.** Both levels have been routed to GDS and the
-partition has had two whole sign-off runs and the top one (stopped before its
-last checks); every open item stands in `signoff/pending` with its figure.
+**The design is not signed off.** Both levels are routed to GDS with scan
+chains and clock trees. The partition's last whole sign-off run
+(part_signoff_5) is open only for its control mutants. The top's last whole
+run (top_signoff_5) misses setup by 36 ps and its drop share. Every open item
+stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit 8986187, the last commit that changed
-`rtl/`. From here an RTL change needs a reason from a report, a review or a
-failing test; the open one is the top's gate-level bench failure in
-top_signoff_2. The die area that the partitions' 54% utilization and the planned
-outline give is 369.90 x 184.95 um = 68,413 um2, derived in the specification
-(Floorplan, Die area).
+`rtl/` before it. Two RTL changes followed, each with its reason: the
+partition's assertions wait for a held reset (922a868; the gate-level bench of
+top_signoff_2 failed from random start states), and the TAP takes the BIST fail
+bits only under the synchronized done (69e54da; the crossing check of
+top_signoff_3). The die area that the partitions' 54% utilization and the
+planned outline give is 369.90 x 184.95 um = 68,413 um2, derived in the
+specification (Floorplan, Die area).
+
+Two open items are limits of the sign-off command, and `checks/boundary.py`
+stands in for them (Own checks, Reset tree and partition scan inputs):
+its crossing check follows the raw resets through the asynchronous clear of
+their synchronizers, and its equivalence check can't list the partitions' scan
+inputs, which the layout stitches into the top's chains, as inserted.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| vector interval (bench) | 128 cycles | 128.00 | bench workload, ff11238 |
-| latency, last input to last output beat | 320 cycles | 299 | bench latency, ff11238 |
-| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL); 3,340 (netlist check, placed) | bench mbist; checks/run_all.py on placement |
-| partition cells | 50,000 (planned 25,000) | 17,009 | synthesis, ff11238 |
-| top cells, own logic | 30,000 (planned 15,000) | 13,772 | synthesis, ff11238 |
-| SLVT share | 32% | 13.7% part, 3.7% top (synthesis); 18.7%, 8.3% placed | synthesis; own check on part_place_1, top_place_1 |
+| vector interval (bench) | 128 cycles | 128 | part_signoff_5 bench |
+| latency, last input to last output beat | 320 cycles | 299 | part_signoff_5 bench |
+| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL) | part_signoff_5 bench |
+| partition cells | 50,000 (planned 25,000) | 17,009 | synthesis, part_signoff_5 |
+| top cells, own logic | 30,000 (planned 15,000) | 13,800 | synthesis, top_signoff_5 |
+| SLVT share | 32% | 13.7% part, 3.6% top (synthesis) | synthesis |
 | partition starting utilization | 54% | 53.9% | part_place_1 |
 | channels between partitions | 12 um | 8.0 to 8.4 um | top_place_1 |
 | scan chains | 300 flops, balanced within 2 | 128 chains of 281 to 282 | top_place_1 |
 | spine hop | 4 cycles | 3 (partitions 0-3), 4 (4-7) | RTL assertions, every bench run |
-| partition setup, all modes and corners | 0 ps | +35.8 ps | part_signoff_2 |
-| partition hold, all modes and corners | 0 ps | +5.0 ps | part_signoff_2 |
-| top setup, func SS | 0 ps | -256 ps | top_signoff_2 |
-| top hold, shift | 0 ps | -239 ps | top_signoff_2 |
-| partition static drop | 0.6% | 0.49% VDD, 0.46% VSS (ir check alone on the M5 grid of part_route_4); 1.68%, 1.62% on the first grid | part_route_4, 313936d; part_signoff_2 |
-| top static drop | 1.8% | not yet measured | |
-| die area | 68,413 um2 (derived) | 68,413 um2 | top floorplan of rebuild_1 |
-| partition routing, DRC, LVS, equivalence, crossings, gate-level bench | pass | pass | part_signoff_2 |
-| top router markers | 0 | 245 (top_route_1); 18,830 at sign-off for the top routed against placed views | top_route_1; top_signoff_2 |
-| RTL coverage, lines and branches | 90% | 99.8%, 97.7% | signoff function run, top |
-| mutants caught, top | 26 of 30, 14 of 20 | 29, 18 | doc/verification.rst |
-| mutants caught, partition | 26 of 30, 14 of 20 | 29, 11 | doc/verification.rst |
-
+| partition setup, all modes and corners | 0 ps | +28.2 ps | part_signoff_5 |
+| partition hold, all modes and corners | 0 ps | +3.7 ps | part_signoff_5 |
+| partition static drop | 0.6% | 0.49% VDD, 0.46% VSS | part_signoff_5 |
+| partition routing, DRC, LVS, equivalence, crossings, gate-level bench | pass | pass | part_signoff_5 |
+| die area | 68,413 um2 (derived) | 68,413 um2 | top floorplan |
+| RTL coverage, lines and branches | 90% | 99.8%, 98.0% | top sign-off, coverage |
+| mutants caught, partition | 26 of 30, 14 of 20 | 29, 11 | part_signoff_5 |
+| top setup, all modes and corners | 0 ps | -36.2 ps (SS, core clock, 68 endpoints in the output scaler) | top_signoff_5 |
+| top hold, all modes and corners | 0 ps | +2.3 ps | top_signoff_5 |
+| top static drop | 1.8% | 2.36% VDD, 2.72% VSS | top_signoff_5 |
+| top LVS, gate-level bench, bench, clocks, constraints | pass | pass | top_signoff_5 |
+| top routing check | 0 markers | 1,732 end-of-line keep-outs at the partition pins | top_signoff_5 |
+| top DRC (sampled windows) | 0 markers | 2 (M4.S.2 inside the partition layout) | top_signoff_5 |
+| mutants caught, top | 26 of 30, 14 of 20 | 29, 18 | top_signoff_5 |
 The run records are in `runs/`, and `runs/runs.csv` has one row a run.
 
 ## Test
