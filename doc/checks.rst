@@ -273,7 +273,28 @@ channels        pass, 7.992, 8.424 and 7.992 um in each row of the top's floorpl
 Status
 ------
 
-No level has a final netlist, layout or sign-off report yet, so every check on
-the design but utilization fails as unable to run, each naming its missing
-input. The top has no mode constraints (``constraints/slp_top_MODE.sdc``) yet,
-which flat timing also needs.
+``checks/run_all.py`` ran on the files of part_signoff_5 and top_signoff_5:
+eight checks pass, two fail, and all 23 cases give their expected verdicts
+(31 passed, 2 failed).
+
+==============  ==========================================================================
+check           result
+==============  ==========================================================================
+scan_shift      pass; ``slp_part`` 16 chains of 244 or 245 flops, ``slp_top`` 128 chains of
+                281 or 282 flops (35,988 in all) through the eight partitions, 330 shift
+                cycles
+reset_unknowns  pass, every control output known from 200 ns on
+mbist_march     pass, ``done`` first read 3,340 cycles after Update-DR (0 at 3,213), status
+                bits [0] clean and [0, 1, 12] with the stuck bit
+flat_timing     fail: func, capture and mbist at SS setup -36.3 ps (TNS -1,217 ps), the
+                output scaler as in top_signoff_5; hold +2.3 ps at FF; shift meets
+slvt_share      pass, 12.67% of 23,340 cells in ``slp_part`` and 23.78% of 43,815 in
+                ``slp_top``
+utilization     pass, (2,668.7 + 819.3) / 6,465.6 um2 = 53.95%
+channels        pass, 8.208 and 8.640 um in each row
+spine_hop       pass, 1 stage in the top and 2 in the receiver, 3 cycles
+ir_combined     fail: 1.25 x (0.4874 + 2.3609)% = 3.56% on VDD and 3.97% on VSS, against 3%
+boundary        pass; each raw reset reaches the clears of its two synchronizer flops and
+                two test-mode bypass gates only, and all 128 partition scan inputs come
+                from lockup latches or top scan inputs
+==============  ==========================================================================
