@@ -26,3 +26,4 @@ top_signoff_4,2026-12-22,slp_top,signoff (open),13.9,not reported,2.9,not report
 top_route_7,2026-12-22,slp_top,final (meshes on M8 and M9; M7 every 5.4 um),-140.7,not reported,2.2,not reported,1,58700
 part_signoff_5,2026-12-22,slp_part,signoff (open: mutants),28.2,0,3.7,0,0,3550
 top_signoff_5,2026-12-22,slp_top,signoff (fail: ir and setup),-36.2,-1169,2.3,not reported,1732 (routing check),5413
+top_eco_1,2026-12-22,slp_top,eco (slack and electrical alone),-26.6,-717.7,not reported,not reported,1,not reported
