@@ -40,20 +40,20 @@ inputs, which the layout stitches into the top's chains, as inserted.
 |---|---|---|---|
 | vector interval (bench) | 128 cycles | 128 | part_signoff_5 bench |
 | latency, last input to last output beat | 320 cycles | 299 | part_signoff_5 bench |
-| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL) | part_signoff_5 bench |
+| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL); 3,340 (final netlist) | part_signoff_5 bench; own check on top_signoff_5 |
 | partition cells | 50,000 (planned 25,000) | 17,009 | synthesis, part_signoff_5 |
 | top cells, own logic | 30,000 (planned 15,000) | 13,800 | synthesis, top_signoff_5 |
-| SLVT share | 32% | 13.7% part, 3.6% top (synthesis) | synthesis |
+| SLVT share | 32% | 12.7% part, 23.8% top (final netlists) | own check on part_signoff_5, top_signoff_5 |
 | partition starting utilization | 54% | 53.9% | part_place_1 |
-| channels between partitions | 12 um | 8.0 to 8.4 um | top_place_1 |
-| scan chains | 300 flops, balanced within 2 | 128 chains of 281 to 282 | top_place_1 |
+| channels between partitions | 12 um | 8.2 to 8.6 um | own check on top_signoff_5 |
+| scan chains | 300 flops, balanced within 2 | 128 chains of 281 to 282, flushed through the final netlists | own check on top_signoff_5 |
 | spine hop | 4 cycles | 3 (partitions 0-3), 4 (4-7) | RTL assertions, every bench run |
 | partition setup, all modes and corners | 0 ps | +28.2 ps | part_signoff_5 |
 | partition hold, all modes and corners | 0 ps | +3.7 ps | part_signoff_5 |
 | partition static drop | 0.6% | 0.49% VDD, 0.46% VSS | part_signoff_5 |
 | partition routing, DRC, LVS, equivalence, crossings, gate-level bench | pass | pass | part_signoff_5 |
 | die area | 68,413 um2 (derived) | 68,413 um2 | top floorplan |
-| RTL coverage, lines and branches | 90% | 99.8%, 98.0% | top sign-off, coverage |
+| RTL coverage, lines and branches | 90% | 99.8%, 98.0% | top_signoff_5 |
 | mutants caught, partition | 26 of 30, 14 of 20 | 29, 11 | part_signoff_5 |
 | top setup, all modes and corners | 0 ps | -36.2 ps (SS, core clock, 68 endpoints in the output scaler) | top_signoff_5 |
 | top hold, all modes and corners | 0 ps | +2.3 ps | top_signoff_5 |
