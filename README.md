@@ -38,30 +38,31 @@ inputs, which the layout stitches into the top's chains, as inserted.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| vector interval (bench) | 128 cycles | 128 | part_signoff_5 bench |
-| latency, last input to last output beat | 320 cycles | 299 | part_signoff_5 bench |
-| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL); 3,340 (final netlist) | part_signoff_5 bench; own check on top_signoff_5 |
-| partition cells | 50,000 (planned 25,000) | 17,009 | synthesis, part_signoff_5 |
-| top cells, own logic | 30,000 (planned 15,000) | 13,800 | synthesis, top_signoff_5 |
-| SLVT share | 32% | 12.7% part, 23.8% top (final netlists) | own check on part_signoff_5, top_signoff_5 |
-| partition starting utilization | 54% | 53.9% | part_place_1 |
-| channels between partitions | 12 um | 8.2 to 8.6 um | own check on top_signoff_5 |
-| scan chains | 300 flops, balanced within 2 | 128 chains of 281 to 282, flushed through the final netlists | own check on top_signoff_5 |
-| spine hop | 4 cycles | 3 (partitions 0-3), 4 (4-7) | RTL assertions, every bench run |
-| partition setup, all modes and corners | 0 ps | +28.2 ps | part_signoff_5 |
-| partition hold, all modes and corners | 0 ps | +3.7 ps | part_signoff_5 |
-| partition static drop | 0.6% | 0.49% VDD, 0.46% VSS | part_signoff_5 |
-| partition routing, DRC, LVS, equivalence, crossings, gate-level bench | pass | pass | part_signoff_5 |
-| die area | 68,413 um2 (derived) | 68,413 um2 | top floorplan |
-| RTL coverage, lines and branches | 90% | 99.8%, 98.0% | top_signoff_5 |
-| mutants caught, partition | 26 of 30, 14 of 20 | 29, 11 | part_signoff_5 |
-| top setup, all modes and corners | 0 ps | -36.2 ps (SS, core clock, 68 endpoints in the output scaler) | top_signoff_5 |
-| top hold, all modes and corners | 0 ps | +2.3 ps | top_signoff_5 |
-| top static drop | 1.8% | 2.36% VDD, 2.72% VSS | top_signoff_5 |
-| top LVS, gate-level bench, bench, clocks, constraints | pass | pass | top_signoff_5 |
-| top routing check | 0 markers | 1,732 end-of-line keep-outs at the partition pins | top_signoff_5 |
-| top DRC (sampled windows) | 0 markers | 2 (M4.S.2 inside the partition layout) | top_signoff_5 |
-| mutants caught, top | 26 of 30, 14 of 20 | 29, 18 | top_signoff_5 |
+| vector interval (bench) | 128 cycles | 128 | part_signoff_5 bench, a8c11da |
+| latency, last input to last output beat | 320 cycles | 299 | part_signoff_5 bench, a8c11da |
+| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL); 3,340 (final netlist) | part_signoff_5 bench, a8c11da; own checks on top_signoff_5, 84c70b3 |
+| partition cells | 50,000 (planned 25,000) | 17,009 | synthesis, a8c11da |
+| top cells, own logic | 30,000 (planned 15,000) | 13,800 | synthesis, b017305 |
+| SLVT share | 32% | 12.7% part, 23.8% top (final netlists) | own checks on part_signoff_5, top_signoff_5, 84c70b3 |
+| partition starting utilization | 54% | 53.95% | own checks on the partition floorplan, 84c70b3 |
+| channels between partitions | 12 um | 8.2 to 8.6 um | own checks on top_signoff_5, 84c70b3 |
+| scan chains | 300 flops, balanced within 2 | 128 chains of 281 to 282, flushed through the final netlists | own checks on top_signoff_5, 84c70b3 |
+| spine hop | 4 cycles | 3 (partitions 0-3), 4 (4-7) | RTL assertions in every bench run; own check on top_signoff_5, 84c70b3 |
+| partition setup, all modes and corners | 0 ps | +28.2 ps | part_signoff_5, a8c11da |
+| partition hold, all modes and corners | 0 ps | +3.7 ps | part_signoff_5, a8c11da |
+| partition static drop | 0.6% | 0.49% VDD, 0.46% VSS | part_signoff_5, a8c11da |
+| partition routing, DRC, LVS, equivalence, crossings, gate-level bench | pass | pass | part_signoff_5, a8c11da |
+| die area | 68,413 um2 (derived) | 68,413 um2 | top floorplan, b017305 |
+| RTL coverage, lines and branches | 90% | 99.8%, 98.0% | top_signoff_5, b017305 |
+| mutants caught, partition | 26 of 30, 14 of 20 | 29, 11 | part_signoff_5, a8c11da |
+| top setup, all modes and corners | 0 ps | -36.2 ps (SS, core clock, 68 endpoints in the output scaler) | top_signoff_5, b017305 |
+| top hold, all modes and corners | 0 ps | +2.3 ps | top_signoff_5, b017305 |
+| top static drop | 1.8% | 2.36% VDD, 2.72% VSS | top_signoff_5, b017305 |
+| top LVS, gate-level bench, bench, clocks, constraints | pass | pass | top_signoff_5, b017305 |
+| top routing check | 0 markers | 1,732 end-of-line keep-outs at the partition pins | top_signoff_5, b017305 |
+| top DRC (sampled windows) | 0 markers | 2 (M4.S.2 inside the partition layout) | top_signoff_5, b017305 |
+| mutants caught, top | 26 of 30, 14 of 20 | 29, 18 | top_signoff_5, b017305 |
+
 The run records are in `runs/`, and `runs/runs.csv` has one row a run.
 
 ## Test
