@@ -14,6 +14,7 @@ MBIST_FILES = ["tests/cases/checks/mbist/march_fixture.sv", "rtl/slp_tap.sv", "r
 TIMING = ["checks/flat_timing.py", "--top", f"{SCAN}/top.v", "--part", f"{SCAN}/part.v", "--top-spef",
           "build/checks/cases/timing/top.spef", "--modes", "func", "--partitions", "u_part0", "u_part1"]
 LAYOUT = "build/checks/cases/layout"
+CONTEXT_GATE = "slp_part:u_context.g_ctx[0].g_parity[0].u_gate_x.u_icg=0"
 
 # (name, command, expected verdict, words that the failure must name)
 RUNS = [
@@ -27,12 +28,16 @@ RUNS = [
     ("scan_shift broken chain", ["checks/scan_shift.py", "--level", "slp_part", "--part", f"{SCAN}/part_broken_chain.v",
                                  "--chains", "2"], "fail", "scan_out[0] is reached by no chain"),
     ("scan_capture stuck gate caught", ["checks/scan_capture.py", "--top", f"{SCAN}/top.v", "--part", f"{SCAN}/part.v",
-                                         "--chains", "4", "--stuck", "slp_part:clock_gate=0", "--no-rtl"], "pass", ""),
+                                         "--chains", "4", "--stuck", "slp_part:clock_gate=0", "--no-rtl", "--no-directed"],
+     "pass", ""),
     ("scan_capture netlist with a stuck gate enable", ["checks/scan_capture.py", "--top", f"{SCAN}/top.v", "--part",
                                                        f"{SCAN}/part.v", "--dut-part",
                                                        "tests/cases/checks/capture/part_gate_enable_stuck.v", "--chains",
-                                                       "4", "--stuck", "slp_part:clock_gate=0", "--no-rtl"],
-     "fail", "captured response differs from the reference in 4 bits"),
+                                                       "4", "--stuck", "slp_part:clock_gate=0", "--no-rtl",
+                                                       "--no-directed"],
+     "fail", "captured response differs from the reference in 13 bits"),
+    ("scan_capture partition clock gate stuck, final netlists", ["checks/scan_capture.py", "--stuck", CONTEXT_GATE,
+                                                                 "--no-rtl"], "pass", ""),
     ("reset_unknowns", ["checks/reset_unknowns.py", "--top", "tests/cases/checks/reset/top.v", "--part", f"{SCAN}/part.v"],
      "pass", ""),
     ("reset_unknowns tlast without reset", ["checks/reset_unknowns.py", "--top",
