@@ -102,25 +102,63 @@ load shifted in during the unload. Shift runs all three clocks at 100 MHz with
 ``scan_en`` and ``test_mode`` at 1. For the capture ``scan_en`` goes to 0 while
 ``test_mode`` stays at 1, and ``clk`` alone gives one pulse, with ``cfg_clk`` and
 ``tck`` held low. ``trst_n`` is pulsed once at the start so that the TAP's
-non-scan flops are known, and the other inputs stay at 0 with the resets high.
+non-scan flops are known, and the resets stay high. The other inputs (83 bits
+from ``cfg_req`` to ``s_axis_tdata``) are 0 during shift and take the pattern's
+own values from the fall of ``scan_en`` until it rises again.
 
-There are twelve patterns: four structured ones (every chain loaded with all
-zeros, all ones, 0101 and 0011 from ``scan_in``) and eight random ones from a
-fixed seed.
+There are 46 patterns:
+
+- four structured ones, every chain loaded with all zeros, all ones, 0101 and
+  0011 from ``scan_in``, with the inputs set in the same way;
+- two directed ones, random loads in which some registers are set by their RTL
+  names;
+- 40 random ones from a fixed seed, with random input values.
+
+The directed loads open clock gates that random loads seldom open:
+
+- ``capture`` sets ``u_sequencer.finish_q`` to 1 and ``u_sequencer.cycle`` to 2.
+  This is the only state in which the sequencer's ``capture`` strobe, the
+  functional enable of the scaler's gate ``u_scaler.u_capture_gate``, is 1. No
+  input enters that enable. A random load reaches the state once in 16 patterns,
+  and none of the 44 structured and random loads of the seed did, which is why
+  the gate's stuck enable went unseen before.
+- ``context`` sets ``start_q``, ``active``, ``run_q``, ``phase_q``, ``ctx_q`` and
+  ``iter_q`` of ``u_control`` in every partition, so that the gate of the even
+  x elements of context 0 (``u_context.g_ctx[0].g_parity[0].u_gate_x``) opens.
+
+A register of a directed load that no scan flop holds stops the check as "could
+not run", so a rebuild that renames one can't pass unnoticed.
 
 The fault-free run of the netlist is checked against the RTL. The RTL has no
 scan chains, so a second simulation writes each load straight into the RTL's
-registers, pulses ``clk`` once with the same inputs and reads the registers
-back. Each flop is found in the RTL under its netlist name without the
+registers, sets the pattern's input values, pulses ``clk`` once and reads the
+registers back. Each flop is found in the RTL under its netlist name without the
 synthesis suffix (``\u_out_fifo.data[31]$_DFF_P_`` is ``u_out_fifo.data[31]``).
 A netlist bit name keeps the declared index of a vector but one flat index for
 all dimensions of a packed array, so each register is written and read whole,
 bit by bit of its flat value. The RTL's assertions are turned off, since random
-states break the sequences they check. The macros' contents and read data
-differ between the two runs, because the netlist's macros are written during
-shift, and the bits that depend on them come out unknown in the RTL and are
-left out. ``--rtl-root`` takes the RTL from another checkout, and ``--no-rtl``
-leaves the RTL out for netlists that have none, such as the cases.
+states break the sequences they check. ``--rtl-root`` takes the RTL from another
+checkout, and ``--no-rtl`` leaves the RTL out for netlists that have none, such
+as the cases.
+
+The macros need care, because the two runs fill them differently. The
+netlist's macros are written during shift, while the RTL's models hold only
+what earlier captures of the same run wrote. The netlist run therefore prints
+the read data output of all 24 macros just before each capture pulse, and the
+RTL run sets each model's output register to that value before its own pulse.
+Both runs then capture from the same read data, and the flops fed by the macros
+are compared like any other. Read data that is unknown in the netlist stays
+unknown in the RTL, so the bits that depend on it are left out. The comparison
+therefore covers the logic from the macros' outputs on, and not the macros'
+contents.
+
+Without this step, a trial with 40 random patterns on the final netlists of
+part_signoff_6 and top_signoff_7 found 1,275 bits of ``u_part6``'s flops fed by
+the channel stores (``u_mac_array`` lanes, ``chan_i`` and ``chan_q`` among them)
+that differed from the RTL in one pattern. Just before that capture, the RTL
+model of ``u_part6.u_chan0`` held ``xxxxxxxxxx9076cc``, part of a word written by
+an earlier capture, and the netlist's held ``0000dbd5aa6370c6`` from its last
+read during shift. The difference lay in the models, not in the design.
 
 The fault-free run is then the reference for the netlists that follow. A bit
 that is unknown in it is masked in every comparison. The check fails where:
@@ -137,13 +175,33 @@ that is unknown in it is masked in every comparison. The check fails where:
   as the reference. The fault must be seen, or the patterns do not test the
   gates' enables. ``--stuck MODULE:INSTANCE=VALUE`` names another gate.
 
-The expected responses are written to ``build/checks/capture/expected.txt``, one
-line a pattern and chain, with the bit nearest ``scan_out`` first.
+Before the stuck run, the check follows the gate's output through buffers and
+inverters to the flops it clocks, and it reports them and the number of
+patterns whose reference capture has the gate's enable at 1. A gate that is
+missing, or that clocks no flop, stops the check as "could not run". On the
+final netlist of top_signoff_7 the scaler's gate clocks the 640 flops of
+``x_held`` and ``gain_held``, with no copy made by the clock tree.
+
+A gate inside the partition is given as ``slp_part:INSTANCE``. The copy then
+ties the enable in the module, so all eight partitions are stuck at once. The
+cases include the context gate above on the final netlists, so that every run
+of the cases shows a partition's gate seen as well.
+
+A stuck enable also changes bits in the patterns after the one that opens the
+gate. The changed response is shifted out through flops that drive the macros'
+write pins, so the macros hold other words at the next captures. The check
+counts these bits too, and it reports the changed bits of each pattern, so the
+ones from the pattern that opened the gate can be told apart.
+
+``--no-directed`` leaves the directed loads out, for netlists without the
+design's registers, such as the cases. The expected responses are written to
+``build/checks/capture/expected.txt``, one line a pattern and chain, with the
+bit nearest ``scan_out`` first.
 
 No automatic pattern generation was run, and no fault coverage is claimed. The
-twelve patterns only show that load, capture and unload work on the final
-netlist, that one capture agrees with the RTL wherever both are known, and that
-one clock gate's enable is observed.
+46 patterns only show that load, capture and unload work on the final netlist,
+that one capture agrees with the RTL wherever both are known, and that the
+stuck enables of the two gates named above are observed.
 
 Reset
 -----
@@ -269,7 +327,7 @@ mbist_march     the stuck bit in the clean run             fail bits [1, 12]
 mbist_march     the stand-in with one fail bit tied to 0   stuck bit in every macro: fail bits [7]
                                                            not set
 scan_capture    a partition netlist whose clock gate has   captured response differs from the
-                its enable tied to 0                       reference in 4 bits
+                its enable tied to 0                       reference in 13 bits
 flat_timing     a 20 ps clock                              setup slack -168.442 ps at SS
 flat_timing     one net left out of the parasitics         2 loaded nets without parasitics
 slvt_share      a partition of SLVT cells                  SLVT is 100.00% of the cells
@@ -286,7 +344,10 @@ writes and reads every macro through the project's wrappers, behind the
 project's TAP RTL, so that the bench's TAP access and fail bit mapping are
 tried before the final netlist exists. The scan capture's good case runs on
 the same top and partition, with the partition's clock gate as the gate whose
-enable is tied, which changes 4 captured bits in 3 of the 12 patterns. The
+enable is tied, which changes 13 captured bits in 11 of the 44 patterns. One
+more good case of the scan capture runs on the final netlists, with the
+partition's context gate stuck (Scan capture), so it needs the sign-off runs
+like the checks themselves. The
 figures in the table are from the run of ``checks/run_all.py`` on these cases.
 
 Trial before layout
