@@ -507,6 +507,8 @@ def body(args, result):
     # FAULT-FREE REFERENCE
     folder = common.work_folder("capture")
     reads = macro_reads(modules, library, top)
+    if args.rtl_root and not reads:
+        raise CannotRun(f"no macro ({', '.join(liberty.MACROS)}) in the netlists to take the RTL's read data from")
     unloads, enables, read_data = simulate("reference", top, reference, patterns, length, folder / "reference",
                                            watched, reads)
     expected = responses(unloads, chains, length)

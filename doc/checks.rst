@@ -150,7 +150,8 @@ Both runs then capture from the same read data, and the flops fed by the macros
 are compared like any other. Read data that is unknown in the netlist stays
 unknown in the RTL, so the bits that depend on it are left out. The comparison
 therefore covers the logic from the macros' outputs on, and not the macros'
-contents.
+contents. Netlists without macros, or a macro that the RTL does not hold under
+the netlist's instance name, stop the check as "could not run".
 
 Without this step, a trial with 40 random patterns on the final netlists of
 part_signoff_6 and top_signoff_7 found 1,275 bits of ``u_part6``'s flops fed by
