@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Replace chosen layers' obstructions in a block abstract with those of another, and write
-each signal pin's own wiring on its track as part of the pin."""
+"""Replace chosen layers' obstructions in a block abstract with those of another, write
+each signal pin's own wiring on its track as part of the pin, and add the block's cuts
+along its edges from its GDS."""
 import argparse
 import re
 import sys
@@ -107,11 +108,49 @@ def close_slivers(layers, drawn, limit=0.05):
     return stretched
 
 
+def edge_cuts(gds, layers, band, size):
+    """Every cut of the given layers (NAME=GDS_LAYER) that lies within band of the block's
+    outline, as obstruction lines by layer.
+
+    The top lands its vias on the pins, and the router keeps cut spacing only from cuts
+    that it sees. The edge abstract draws no cut layer, so a top via could stand 33 nm
+    from the block's own via on a pin track (V4.S.1-2-3)."""
+    import klayout.db as kdb
+
+    layout = kdb.Layout()
+    layout.read(gds)
+    top = layout.top_cell()
+    outline = kdb.DBox(0, 0, *size)
+    if (outline.enlarged(0.5, 0.5) & top.dbbox()) != top.dbbox():
+        sys.exit(f"{gds} reaches beyond the abstract's outline {size}: another origin")
+    inner = outline.enlarged(-band, -band)
+    ring = kdb.Region(outline.to_itype(layout.dbu)) - kdb.Region(inner.to_itype(layout.dbu))
+    found = {}
+    for entry in layers:
+        name, number = entry.split("=")
+        index = layout.find_layer(int(number), 0)
+        if index is None:
+            sys.exit(f"cut layer {name} (GDS {number}) is not in {gds}")
+        cuts = kdb.Region(top.begin_shapes_rec(index))
+        if cuts.is_empty():
+            sys.exit(f"cut layer {name} (GDS {number}) has no shape in {gds}")
+        found[name] = []
+        for box in sorted((cut.bbox() for cut in cuts.interacting(ring).each()),
+                          key=lambda box: (box.left, box.bottom)):
+            box = box.to_dtype(layout.dbu)
+            found[name].append("        RECT {:.3f} {:.3f} {:.3f} {:.3f} ;\n".format(
+                box.left, box.bottom, box.right, box.top))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="abstract whose obstructions are kept")
     parser.add_argument("--exact", required=True, help="abstract that gives the chosen layers")
     parser.add_argument("--layer", action="append", required=True, help="layer taken from --exact")
+    parser.add_argument("--gds", help="the block's GDS, for its cuts along the edges")
+    parser.add_argument("--cut", action="append", default=[], help="cut layer taken from --gds, NAME=GDS_LAYER")
+    parser.add_argument("--band", type=float, default=1.2, help="width of the edge band for --cut, um")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -135,6 +174,16 @@ def main():
     header, folded = fold_pins("".join(base[:start]), base_layers)
     stretched = close_slivers(base_layers, args.layer)
 
+    # CUTS ALONG THE EDGES
+    if args.cut and not args.gds:
+        sys.exit("--cut needs --gds")
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", "".join(base[:start]), re.M)
+    if args.cut and not size:
+        sys.exit("no SIZE in the base abstract")
+    cuts = edge_cuts(args.gds, args.cut, args.band, tuple(map(float, size.groups()))) if args.cut else {}
+    for layer, shapes in cuts.items():
+        base_layers.setdefault(layer, []).extend(shapes)
+
     section = []
     for layer, shapes in base_layers.items():
         if shapes:
@@ -144,7 +193,9 @@ def main():
         file.writelines([header] + base[start:start + 1] + section + base[end:])
     print(f"{args.output}: {sum(len(s) for s in base_layers.values())} obstruction shapes, "
           f"{', '.join(f'{layer} {len(base_layers[layer])}' for layer in args.layer)} taken as drawn, "
-          f"{folded} written into the pins they continue, {stretched} stretched over slivers")
+          f"{folded} written into the pins they continue, {stretched} stretched over slivers, "
+          f"cuts within {args.band} um of the edges: "
+          f"{', '.join(f'{layer} {len(shapes)}' for layer, shapes in cuts.items()) or 'none'}")
 
 
 if __name__ == "__main__":

@@ -90,7 +90,12 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
-    layout.write(args.output)
+
+    # Without dates in the headers, equal layouts give equal files, so a check that
+    # finds a block's run by the digest of its GDS finds it after a rebuild too.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.output, options)
     print(f"wrote {args.output}: {len(masters)} masters, {len(blocks)} blocks")
 
 
