@@ -73,15 +73,19 @@ $(ROUTE_PART)/slp_part.png: $(ROUTE_PART)/$(PART_STAGE).def flow/common/picture.
 	env QT_QPA_PLATFORM=offscreen LEFS="$(LATE_LEFS)" DEF_FILE=$< PICTURE=$@ \
 	  $(OPENROAD) -exit flow/common/picture.tcl > $(ROUTE_PART)/logs/picture.log 2>&1
 
-# One session for each corner, and the abstract from the typical one.
-$(ROUTE_PART)/views/slp_part.lef: $(ROUTE_PART)/$(PART_STAGE).odb flow/common/views.tcl flow/common/merge_abstract.py $(PART_VIEW_SDC)
+# One session for each corner, and the abstract from the typical one. The cuts on
+# which the top can land at a pin (M3 and M5) come from the GDS, by GDS layer.
+PART_EDGE_CUTS = V2=25 V3=35 V4=45 V5=55
+
+$(ROUTE_PART)/views/slp_part.lef: $(ROUTE_PART)/$(PART_STAGE).odb $(ROUTE_PART)/slp_part.gds flow/common/views.tcl \
+  flow/common/merge_abstract.py $(PART_VIEW_SDC)
 	mkdir -p $(@D)
 	$(foreach corner,SS TT FF,env $(LATE_PART_ENV) VIEW_CORNER=$(corner) DESIGN_NAME=slp_part \
 	  LIBS="$(call late_cells,$(corner)) $(LATE_MACRO_LIBS)" DB_IN=$< VIEW_SDC=$(PART_VIEW_SDC) VIEWS=$(@D) \
 	  WRITE_LEF=$(if $(filter TT,$(corner)),1,0) \
 	  $(LAYPNR) -exit flow/common/views.tcl > $(ROUTE_PART)/logs/views_$(corner).log 2>&1 || exit 1;)
 	$(PYTHON_EXE) flow/common/merge_abstract.py --base $(@D)/slp_part_edges.lef --exact $(@D)/slp_part_exact.lef \
-	  --layer M6 -o $@
+	  --layer M6 --gds $(ROUTE_PART)/slp_part.gds $(foreach cut,$(PART_EDGE_CUTS),--cut $(cut)) -o $@
 
 eco-part: $(ROUTE_PART)/final.odb flow/common/eco.tcl
 	env $(LATE_PART_ENV) DB_IN=$< RESULTS=$(ROUTE_PART) REPORTS=$(ROUTE_PART)/reports DESIGN_NAME=slp_part \
