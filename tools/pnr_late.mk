@@ -193,11 +193,13 @@ handoff-final:
 # to a folder of their own, so that the last whole run stays where the top's level
 # check looks for it.
 ONLY ?= timing
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs.
 signoff-part:
-	$(SIGNOFF) run signoff/slp_part.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/slp_part.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/slp_top.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/slp_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-part-only:
 	$(SIGNOFF) run signoff/slp_part.toml -j $(THREADS) --only $(ONLY) --out build/route/signoff/slp_part
