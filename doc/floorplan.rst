@@ -120,6 +120,19 @@ M5 end-of-line keep-out at partition pins  1,698            0
 other markers                              0                0
 =========================================  ===============  ===============
 
+The edge abstract draws no cut layer, so the top's router once placed a V4 onto
+an M5 pin closer to the partition's own V4 on the same track than the deck's
+33 nm (V4.S.1-2-3, two markers at u_part4 and u_part6 in the DRC sample of
+top_signoff_7). The hand-off abstract therefore carries, as obstructions,
+every V2, V3, V4 and V5 cut of the partition's GDS that lies within 1.2 um of
+its outline. These are the cut layers on which a top via can land on an M3 or
+M5 pin. Pins and the wiring written into them reach at most 1.0 um in from the
+edge, and no cut spacing among these layers exceeds 33 nm, so no top via on
+a pin can come within spacing of a partition cut that the router does not see.
+The top's router keeps the spacing by construction at every pin of all eight
+copies, and its own checker flags any miss. The abstract of run part_signoff_7
+holds 5,526 V2, 3,656 V3, 3,289 V4 and 275 V5 cuts.
+
 M6 keep-out
 ~~~~~~~~~~~
 
@@ -139,18 +152,22 @@ M2     0.018       0.54        rails
 M5     0.12        5.4         straps, stopped at the partitions
 M6     0.16        5.4         straps in the band and channels
 M7     0.544       1.8         over the partitions, a VDD and a VSS strap each
-                               pitch
+                               pitch, one grid for each row
 M7     0.544       5.4         over the band, the channels, the partitions'
                                outer 8 um and the 13 um next to their spine
                                edge
-M8     2.0         6           mesh, a VDD and a VSS strap each pitch
+M8     2.0         6           mesh, a VDD and a VSS strap each pitch; over
+                               each row one strong-net strap in four (south)
+                               or three (north) given to the weak net
 M9     2.0         6           mesh, a VDD and a VSS strap each pitch
 =====  ==========  ==========  ==============================================
 
 The M7 straps land on the partitions' M6 supply pins. M5 and M7 both run north
 to south, so the M6 straps join them in the band and the channels; they are
 kept off the partitions' spine-facing thirds. Over the partitions M7 is three
-times as dense as in the band. The band and the channels keep the pitch of
+times as dense as in the band, and each row of partitions has its own M7 grid,
+offset so that the strap of the row's weak net (VDD in the south, VSS in the
+north) crosses each partition's pins at their middle. The band and the channels keep the pitch of
 top_signoff_5 for the top's wiring, and so do the strips where the top's wires
 cross the partitions: their outer 8 um, which lead to the pins on the north and
 south edges, and the 13 um next to the spine edge, where the spine's M6 wires
@@ -170,15 +187,17 @@ the top's build folder, in the form that sign-off takes for ``power.sources``,
 and ``signoff/slp_top_power.toml`` is copied from it. The grid is derived in the
 specification (Power grid and drop).
 
-============================  ==============  ==============  ==============
-figure                        top_signoff_4   top_signoff_5   top_grid_1
-============================  ==============  ==============  ==============
-M9 straps                     1.6 um / 50 um  2 um / 6 um     2 um / 6 um
-M7 over the partitions        10.8 um         5.4 um          1.8 um
-bump array                    from 25 um      from 25 um      centred
-static drop VDD               9.75%           2.36%           1.59%
-static drop VSS               13.6%           2.72%           1.45%
-============================  ==============  ==============  ==============
+======================  ==============  ==============  ==============  ==============
+figure                  top_signoff_4   top_signoff_5   top_grid_1      top_grid_2
+======================  ==============  ==============  ==============  ==============
+M9 straps               1.6 um / 50 um  2 um / 6 um     2 um / 6 um     2 um / 6 um
+M7 over the partitions  10.8 um         5.4 um          1.8 um          1.8 um, by row
+M8 bias                 none            none            none            1 in 4 / 3
+bump array              from 25 um      from 25 um      centred         centred
+top power               \-              \-              209.7 mW        245.2 mW
+static drop VDD         9.75%           2.36%           1.59%           1.39%
+static drop VSS         13.6%           2.72%           1.45%           1.53%
+======================  ==============  ==============  ==============  ==============
 
 A drop is quoted only from a run in which the power check counted each
 partition with the power of its own sign-off run. The check finds that run by

@@ -488,73 +488,109 @@ width); both are estimates.
 Top grid
 ~~~~~~~~
 
-The top's drop is judged at the typical corner (0.7 V), where 1.8% is 12.6 mV.
-The power check gives 209.7 mW (top_grid_1), of which each partition draws
-the 25.39 mW of its own run (part_signoff_5) and the band the rest.
+The top's drop is judged at the typical corner (0.7 V), where 1.8% is 12.6 mV,
+and we aim at 1.62% (11.3 mV) on both rails, so that the partition's 0.6% and
+the chip's own share keep room within 3%. The power check gives 245.2 mW
+(top_grid_2). Each partition draws the 29.83 mW of its own workload
+(part_signoff_6), which uses every slot, and the band the rest.
 
 ==============================  ==========  =========
-load                            power       current
+load, each rail                 power       current
 ==============================  ==========  =========
-each partition                  25.39 mW    36.3 mA
-band                            6.6 mW      9.4 mA
-whole top                       209.7 mW    300 mA
-each bump (14 a net), average   \-          21.4 mA
+each partition                  29.83 mW    42.6 mA
+band                            6.5 mW      9.3 mA
+whole top                       245.2 mW    350 mA
+each bump (14 a net), average   \-          25.0 mA
 ==============================  ==========  =========
 
-The drop analysis draws a partition's current from the middles of its ten M6 pin
-straps of each net, which it ties together, so every strap carries about 3.6 mA
-to its middle. The 7 by 4 bumps alternate, so each partition has a bump of one
-net within 10 um of the middle of its pin straps and draws the other net from
-the bump in the spine-facing third, 15.2 um from its nearest strap, and from the
-bump of its pin row at its inner edge. That net is VSS in the northern row and
-VDD in the southern one, and its worst case is an end partition, which has no
-bump beyond its outer edge. The grid is sized for it:
+The drop analysis draws a hardened block's current at the middles of its ten M6
+pin straps of each net, so every strap carries 4.3 mA to its middle. The 7 by 4
+bumps alternate with VSS at the south-west corner. The partitions stand 93.3 um
+apart, and every partition's middle lies within 10 um of an even bump column
+(columns 0, 2, 4 and 6 are 9.8, 3.1, 3.2 and 9.8 um from the middles of the four
+columns of partitions). In the bump row over the southern partitions' pins those
+bumps are VSS, and in the row over the northern ones they are VDD. So each
+southern partition draws VDD, and each northern one VSS, from bumps 40 to 50 um
+away: one at its edge in the same row, one in its spine-facing third. That net
+is the row's weak net, and the end partitions, with no bump beyond their outer
+edges, are its worst case. The grid is sized for it, stage by stage from the
+bumps down:
 
-- Mesh. The partition's current runs from the spine-facing bump to its straps
-  through the M9 straps (2 um every 6 um, 28.4 um of width over the partition's
-  85.1 um) and the M7 straps (0.544 um every 1.8 um over 69.1 um and every
-  5.4 um over the outer 16 um, 22.5 um of width), all at 0.4 ohm a square. Taking
-  the length as the 15.2 um to the first strap and a third of the 49.3 um over
-  which the straps spread the load, 31.6 um, gives 0.40 x 31.6 / 50.9 = 0.25 ohm.
-- Via stacks. Over its pin straps each partition has about 330 crossings of M7
-  and M8 (182 cuts of V7 each) and about 110 of M8 and M9 (306 cuts of V8 each),
-  under a milliohm in all.
-- Pin straps. A strap is 1.32 ohm/um of M6 (0.288 um at 0.38 ohm a square),
-  crossed every 1.8 um by an M7 strap of its net through 21 cuts of V6 at
-  8.2 ohm, 0.39 ohm. The VSS straps cross the middles of the end partitions'
-  pins, where VSS is the weak net of the northern row, and the VDD strap beside
-  each lies 0.87 um from them. The ladder of strap pieces and vias gives 0.30 ohm
-  for VSS and 0.76 ohm for VDD there.
+- Bumps to M9. Each 16 um pad feeds the three M9 straps of its net under it, at
+  points every 2 um. The analysis takes these points as ideal sources.
+- Mesh. M9 runs north to south and M8 east to west, each net 2 um wide every 6
+  um at 0.4 ohm a square, so a net's M9 or M8 alone is 1.2 ohm a square. This is
+  the densest that the deck allows: 2 um is the largest width on either layer
+  (M8.W.5, M9.W.5), and metal with edges over 1 um long needs 1 um of spacing
+  (M8.S.8, M9.S.8), so M8 and M9 cannot be widened. M7 over the partitions adds
+  0.544 um every 1.8 um for each net, 1.3 ohm a square north to south. Its tracks
+  between the straps carry the top's wires (6,260 um of them over the partitions
+  in top_signoff_7), so it is not made denser. Current from the bump in the same
+  row flows sideways on M8 alone, at about twice the resistance of the path down
+  from the spine-facing bump on M9 and M7 together.
+- M8 bias. Over each row, one M8 strap of the strong net in four (southern row)
+  or in three (northern row) is given to the weak net, with its vias. The weak
+  net's M8 then has 0.96 and 0.90 ohm a square, the strong net's 1.6 and 1.8.
+  The strong net draws from the bump next to the partition's middle, so it can
+  spare the metal. The northern row takes the larger share, since its weak net
+  was the worse rail. With one in three in the southern row as well, VSS of the
+  southern end partitions became the worst instead.
+- Via stacks. Each crossing of M7 and M8 has 182 cuts of V7 and each crossing of
+  M8 and M9 306 cuts of V8, well under a milliohm per partition in all.
+- Pin straps. A pin strap is 1.32 ohm/um of M6 (0.288 um at 0.38 ohm a square),
+  and each M7 strap of its net reaches it through 21 cuts of V6 at 8.2 ohm
+  (0.39 ohm). With one M7 grid for the whole die, the weak net's nearest strap
+  stood up to 0.87 um from a partition's middle (0.76 ohm to the middle, with
+  the straps beyond). Each row of partitions now has M7 straps of its own, at
+  the same 1.8 um pitch and offset so that the weak net's strap crosses every
+  partition's pins at their middle: 0.39 ohm in parallel with 2.8 ohm on each
+  side, 0.30 ohm. The outer 8 um of each partition and the 13 um next to its
+  spine edge keep one pair of straps in three, as before, for the top's wires.
 
-=========================  ==============  =========  ==========  =========
-stage, VDD of u_part4      resistance      current    derived     measured
-=========================  ==============  =========  ==========  =========
-bumps to M9                sources         \-         0           0
-mesh, M9 and M7            0.25 ohm        36.3 mA    9.0 mV      7.5 mV
-V8, M8, V7, M7             < 0.001 ohm     36.3 mA    < 0.1 mV    0.4 mV
-V6 and pin strap           0.76 ohm        3.6 mA     2.8 mV      3.3 mV
-total                                                 11.8 mV     11.1 mV
-share of 0.7 V                                        1.69%       1.59%
-=========================  ==============  =========  ==========  =========
+=========================  =============  ==========  ==========  ==========
+stage, worst partition     resistance     current     derived     measured
+=========================  =============  ==========  ==========  ==========
+before: VDD of u_part4     \-             42.6 mA     \-          13.2 mV
+pin stage                  0.76 ohm       4.3 mA      3.2 mV      \-
+mesh and via stacks        \-             42.6 mA     10.0 mV     \-
+after: VDD of u_part4      \-             42.6 mA     \-          9.75 mV
+pin stage                  0.30 ohm       4.3 mA      1.3 mV      \-
+mesh and via stacks        \-             42.6 mA     8.5 mV      \-
+after: VSS of u_part0      \-             42.6 mA     \-          10.7 mV
+pin stage                  0.30 ohm       4.3 mA      1.3 mV      \-
+mesh and via stacks        \-             42.6 mA     9.4 mV      \-
+=========================  =============  ==========  ==========  ==========
 
-The measured column is the worst partition of top_grid_1, read from the solver's
-node voltages along the middle of its pin straps. VSS reads 1.45% at most
-(u_part0), with 1.1 mV derived and 1.8 mV measured in its pin stage. Before,
-with M7 every 5.4 um over the partitions, 6 cuts of V6 (1.37 ohm, at a cut pitch
-of 0.34 um) and the bump array starting 25 um from the south-west corner, the
-pin stage alone was 6.6 to 8.3 mV, and the spine-facing bumps sat 22.7 um from
-the straps of the southern partitions and 43 um of u_part7 lay beyond the last
-bump column, so VSS dropped 2.71% and VDD 2.36% (top_grid_1).
+Measured figures are the worst partition's node in the power check of
+top_signoff_7 (before) and top_grid_2 (after). The mesh and via stacks are the
+measured total less the derived pin stage, so they take 1.5 mV less on VDD of
+u_part4 after the M8 bias. The mesh is two-dimensional and has no closed form
+here. The bias was sized by comparing candidates from one strap in two to one
+in five in a static drop analysis of the grid stage's layout with the
+partitions' power, run outside the flow, before the power check measured the
+one chosen.
 
-With the partition's 0.49% and 0.46% (part_signoff_5), the combined drop at 1.25
-times the workload is 2.59% on VDD and 2.39% on VSS, under 3%.
+==============================  ===============  ===============
+figure                          top_signoff_7    top_grid_2
+==============================  ===============  ===============
+static drop VDD                 1.88% (u_part4)  1.39% (u_part4)
+static drop VSS                 1.83% (u_part3)  1.53% (u_part0)
+combined drop VDD               3.10%            2.49%
+combined drop VSS               2.98%            2.61%
+==============================  ===============  ===============
 
-The partition's own bench, whose workload uses every slot, gives each copy
-29.83 mW (42.6 mA, part_signoff_6), 17% more than the top's workload. The whole
-top then draws 245.2 mW, and the same grid reads 1.88% on VDD (u_part4) and
-1.83% on VSS (u_part3) in top_signoff_7, as the derivation above scales
-(11.8 mV x 42.6 / 36.3 = 13.8 mV, 1.98%). The top's share is missed, and with
-the partition's 0.596% the combined drop is 3.10% on VDD. The mesh stage is
-the one to widen: M8 and M9 carry no signals, and M9 straps of 3 um in place
-of 2 um (42.6 um of width over a partition, 65.1 um with M7) would take it from
-0.25 to 0.19 ohm, 8.3 mV at 42.6 mA, not yet tried.
+The combined drop is 1.25 times the sum of the top's and the partition's, with
+the partition's 0.596% on VDD and 0.557% on VSS (part_signoff_6). The rails still differ by about 1 mV, which was not traced to
+one stage: the two rows are mirror images except for the order of the nets in
+the M8, M9 and pin straps and for the size of the M8 bias.
+
+The partition's own drop builds up in its reserved third, next to the pin edge.
+There the cells draw through the M5 straps alone (0.312 um, a VDD and a VSS strap
+every 2.7 um) from the last M6 strap 26 um away, and the drop rises to 4.2 mV at
+the pin edge (part_signoff_6). Elsewhere it stays under 1 mV, except for up to
+2.9 mV beside the macros. Margin at the pin edge costs tracks that the design
+needs. M6 straps in the band would take the top's spine, which runs on M6 over
+that third. Wider M5 straps would take M5 tracks in the band, where the pins
+stand on M5 and every pin net leaves the edge on its own M5 or M3 track: 0.6 um
+straps would take 12 more of every 56 M5 tracks there (21%). The partition's grid
+is therefore left as it is, at 0.596%.

@@ -367,19 +367,20 @@ in control logic, and needs 26 and 14 of them caught. The draw follows the
 RTL's text alone, so a level keeps its draw when its bench changes.
 
 For the top we ran it with the default draw before the top bench's last
-changes (bench of commit 9258723) and after them (commit 1a8a474). For the
+changes (bench of commit 9258723), after them (commit 1a8a474), and on the
+current bench with the two-edge resets in the whole run top_signoff_7. For the
 partition, the top's bench first stood in with the mutant inside ``u_part0``
 (commit 1a8a474), and the partition's own bench replaced it (commits 57a9ed1,
-025b753 and 381b48f, with the same result).
+025b753 and 381b48f, with the same result, and part_signoff_6).
 
-=====================  ================  ================  ================  ===========
-level, draw            top bench before  top bench after   partition bench   bar
-=====================  ================  ================  ================  ===========
-top, all               28 of 30          29 of 30                            26
-top, control           17 of 20          18 of 20                            14
-partition, all         29 of 30          29 of 30          30 of 30          26
-partition, control     10 of 20          11 of 20          17 of 20          14
-=====================  ================  ================  ================  ===========
+=====================  ================  ================  ================  ================  ===========
+level, draw            top bench before  top bench after   top_signoff_7     partition bench   bar
+=====================  ================  ================  ================  ================  ===========
+top, all               28 of 30          29 of 30          29 of 30                            26
+top, control           17 of 20          18 of 20          17 of 20                            14
+partition, all         29 of 30          29 of 30                            30 of 30          26
+partition, control     10 of 20          11 of 20                            17 of 20          14
+=====================  ================  ================  ================  ================  ===========
 
 The top bench's last changes caught three survivors:
 
@@ -434,7 +435,10 @@ Three control mutants survive in the partition, within the bar:
   never issues one, because its queues are empty after the reset. The bench
   keeps to that.
 
-Survivors of the top bench in the top's own draw:
+Survivors of the top bench in the top's own draw (top_signoff_7: 15 over all
+modules, and 91, 94 and 109 in control logic). Mutant 109 first appears in this
+run. The RTL changed with the two-edge resets, so the draw need not be the one
+of the earlier runs:
 
 - 15, the read enable of ``u_part0``'s channel macros stuck at 1. The macros
   then read in every cycle, but the lanes accumulate and the collar compares
@@ -452,13 +456,18 @@ Survivors of the top bench in the top's own draw:
   and changes next at the end of cycle 9 with the other context's U result.
   The last product that reads an odd feed loads its operand at the end of
   cycle 8, so the register holds the right value through every use.
+- 109, the condition that takes the fail bits at the end of a run's drain
+  stuck at 1, so ``u_mbist.fail`` follows the partitions' sticky fail bits in
+  every cycle. MBIST_STAT reads its fail bits as 0 while done is 0, and done
+  rises in the drain's last cycle, after which no compare changes the sticky
+  bits until the next run clears them, and that run clears done too. The two
+  designs differ only when the run bit falls or rises again in exactly that
+  last drain cycle, which the interface leaves undefined and which the TAP
+  cannot aim at, since the run bit reaches the core through a synchronizer.
 
 Open points
 -----------
 
-- The top's mutant figures above come from the top bench before the reset
-  change (commit 1a8a474 and the short-reset additions). The mutant check has
-  not been run on the top bench with the two-edge resets.
-- The busier workload raises the partition's power from 25.385 to 29.62 mW
-  and its static drop to 0.580%, just under its share of 0.6%. The top's
-  levels check takes each copy's power from this run.
+- The busier workload raises the partition's power from 25.385 to 29.83 mW
+  and its static drop to 0.596% (part_signoff_6), just under its share of
+  0.6%. The top's levels check takes each copy's power from this run.
