@@ -151,6 +151,45 @@ foreach inst [$block getInsts] {
 pdngen
 foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
 
+# M7 SLIVERS
+# pdngen fills the room left at the core's east and west edges with M7 straps of
+# the narrower widths of the width table, 32 and 160 nm. A V7 on a 32 nm strap
+# has no enclosure across it, and at the strap's end too little along it
+# (V7.M7.EN.1), so these straps go with their vias. The full straps beside them
+# still join every M6 and M8 strap there.
+set m7_full [expr {round($m7_width * $dbu)}]
+foreach name {VDD VSS} {
+  set slivers {}
+  set vias {}
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && "M7" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+          lappend vias $box
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M7" && [$box getDX] < $m7_full} {
+        lappend slivers $box
+      }
+    }
+  }
+  foreach sliver $slivers {
+    set kept {}
+    foreach via $vias {
+      lassign [$via getViaXY] via_x via_y
+      if {$via_x >= [$sliver xMin] && $via_x <= [$sliver xMax] &&
+          $via_y >= [$sliver yMin] && $via_y <= [$sliver yMax]} {
+        odb::dbSBox_destroy $via
+      } else {
+        lappend kept $via
+      }
+    }
+    set vias $kept
+    odb::dbSBox_destroy $sliver
+  }
+  puts "$name: [llength $slivers] M7 slivers removed"
+}
+
 # M8 BIAS
 # Each row draws its weak net from bumps 40 um or more from the partitions' middles,
 # and M8 carries most of that current sideways. Over each row one M8 strap of the
@@ -184,9 +223,22 @@ foreach name {VDD VSS} {
     }
   }
 }
+# The new vias take the via that pdngen placed most often between each pair of
+# layers, the one for full straps.
 foreach box $strap_vias(VDD) {
   set via [$box getBlockVia]
-  set strap_via([[$via getBottomLayer] getName]) $via
+  dict incr via_uses [list [[$via getBottomLayer] getName] [$via getName]]
+  set via_named([$via getName]) $via
+}
+foreach bottom {M7 M8} {
+  set most 0
+  dict for {key uses} $via_uses {
+    lassign $key layer name
+    if {$layer eq $bottom && $uses > $most} {
+      set most $uses
+      set strap_via($bottom) $via_named($name)
+    }
+  }
 }
 foreach row {south north} {
   set to [dict get $weak_net $row]
