@@ -176,7 +176,12 @@ spine edge). The vias between M6 and M7 get a cut pitch of 0.08 by 0.08 um
 (21 cuts on each crossing of a partition pin), and those between M8 and M9
 0.114 um, because the default via arrays break the deck's cut spacing. M8 and M9
 straps are 2 um wide, the deck's largest width on those layers, and M7 to M9
-have 0.4 ohm a square.
+have 0.4 ohm a square. pdngen fills the room at the core's east and west edges
+with M7 straps of 32 and 160 nm, the narrower widths of the layer's width table.
+A V7 on a 32 nm strap has no enclosure across it, and where the strap ended at an
+M8 strap, too little along it (V7.M7.EN.1 at (0.91, 83.35) um, in the DRC sample
+of another seed), so the grid stage removes these straps and their vias. The
+full straps beside them join the same M6 and M8 straps.
 
 Bumps stand on a 50 um grid, VDD and VSS alternating: 7 columns and 4 rows,
 centred on the die, each bump at least 16 um inside its edges (the first at
