@@ -193,15 +193,15 @@ and ``signoff/slp_top_power.toml`` is copied from it. The grid is derived in the
 specification (Power grid and drop).
 
 ======================  ==============  ==============  ==============  ==============
-figure                  top_signoff_4   top_signoff_5   top_grid_1      top_grid_2
+figure                  top_signoff_4   top_signoff_5   top_grid_1      top_grid_3
 ======================  ==============  ==============  ==============  ==============
 M9 straps               1.6 um / 50 um  2 um / 6 um     2 um / 6 um     2 um / 6 um
 M7 over the partitions  10.8 um         5.4 um          1.8 um          1.8 um, by row
 M8 bias                 none            none            none            1 in 4 / 3
 bump array              from 25 um      from 25 um      centred         centred
-top power               \-              \-              209.7 mW        245.2 mW
-static drop VDD         9.75%           2.36%           1.59%           1.39%
-static drop VSS         13.6%           2.72%           1.45%           1.53%
+top power               \-              \-              209.7 mW        245.3 mW
+static drop VDD         9.75%           2.36%           1.59%           1.36%
+static drop VSS         13.6%           2.72%           1.45%           1.48%
 ======================  ==============  ==============  ==============  ==============
 
 A drop is quoted only from a run in which the power check counted each

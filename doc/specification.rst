@@ -490,8 +490,8 @@ Top grid
 
 The top's drop is judged at the typical corner (0.7 V), where 1.8% is 12.6 mV,
 and we aim at 1.62% (11.3 mV) on both rails, so that the partition's 0.6% and
-the chip's own share keep room within 3%. The power check gives 245.2 mW
-(top_grid_2). Each partition draws the 29.83 mW of its own workload
+the chip's own share keep room within 3%. The power check gives 245.3 mW
+(top_grid_3). Each partition draws the 29.83 mW of its own workload
 (part_signoff_6), which uses every slot, and the band the rest.
 
 ==============================  ==========  =========
@@ -499,7 +499,7 @@ load, each rail                 power       current
 ==============================  ==========  =========
 each partition                  29.83 mW    42.6 mA
 band                            6.5 mW      9.3 mA
-whole top                       245.2 mW    350 mA
+whole top                       245.3 mW    350 mA
 each bump (14 a net), average   \-          25.0 mA
 ==============================  ==========  =========
 
@@ -553,17 +553,17 @@ stage, worst partition     resistance     current     derived     measured
 before: VDD of u_part4     \-             42.6 mA     \-          13.2 mV
 pin stage                  0.76 ohm       4.3 mA      3.2 mV      \-
 mesh and via stacks        \-             42.6 mA     10.0 mV     \-
-after: VDD of u_part4      \-             42.6 mA     \-          9.75 mV
+after: VDD of u_part4      \-             42.6 mA     \-          9.53 mV
 pin stage                  0.30 ohm       4.3 mA      1.3 mV      \-
-mesh and via stacks        \-             42.6 mA     8.5 mV      \-
-after: VSS of u_part0      \-             42.6 mA     \-          10.7 mV
+mesh and via stacks        \-             42.6 mA     8.2 mV      \-
+after: VSS of u_part0      \-             42.6 mA     \-          10.3 mV
 pin stage                  0.30 ohm       4.3 mA      1.3 mV      \-
-mesh and via stacks        \-             42.6 mA     9.4 mV      \-
+mesh and via stacks        \-             42.6 mA     9.0 mV      \-
 =========================  =============  ==========  ==========  ==========
 
 Measured figures are the worst partition's node in the power check of
-top_signoff_7 (before) and top_grid_2 (after). The mesh and via stacks are the
-measured total less the derived pin stage, so they take 1.5 mV less on VDD of
+top_signoff_7 (before) and top_grid_3 (after). The mesh and via stacks are the
+measured total less the derived pin stage, so they take 1.8 mV less on VDD of
 u_part4 after the M8 bias. The mesh is two-dimensional and has no closed form
 here. The bias was sized by comparing candidates from one strap in two to one
 in five in a static drop analysis of the grid stage's layout with the
@@ -571,16 +571,16 @@ partitions' power, run outside the flow, before the power check measured the
 one chosen.
 
 ==============================  ===============  ===============
-figure                          top_signoff_7    top_grid_2
+figure                          top_signoff_7    top_grid_3
 ==============================  ===============  ===============
-static drop VDD                 1.88% (u_part4)  1.39% (u_part4)
-static drop VSS                 1.83% (u_part3)  1.53% (u_part0)
-combined drop VDD               3.10%            2.49%
-combined drop VSS               2.98%            2.61%
+static drop VDD                 1.88% (u_part4)  1.36% (u_part4)
+static drop VSS                 1.83% (u_part3)  1.48% (u_part0)
+combined drop VDD               3.10%            2.45%
+combined drop VSS               2.98%            2.54%
 ==============================  ===============  ===============
 
 The combined drop is 1.25 times the sum of the top's and the partition's, with
-the partition's 0.596% on VDD and 0.557% on VSS (part_signoff_6). The rails still differ by about 1 mV, which was not traced to
+the partition's 0.596% on VDD and 0.557% on VSS (part_signoff_6). The rails still differ by about 0.8 mV, which was not traced to
 one stage: the two rows are mirror images except for the order of the nets in
 the M8, M9 and pin straps and for the size of the M8 bias.
 

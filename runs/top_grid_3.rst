@@ -1,5 +1,5 @@
-top_grid_2: row grids, M8 bias and the partition's cuts in its abstract
-=======================================================================
+top_grid_2 and top_grid_3: row grids, M8 bias and the partition's cuts in its abstract
+=======================================================================================
 
 The partition's abstract was written again with its edge cuts, and the top was
 laid out again from placement on the new grid, at 8 threads (commits 58bf0df
@@ -92,10 +92,50 @@ The grid left the top as many M7 tracks as before: the partitions' dense parts
 keep one pair of straps every 1.8 um, at other places, and the strips at their
 edges one pair in three.
 
+Slivers and the bias vias (top_grid_3)
+--------------------------------------
+
+A second draw of DRC windows on the layout of top_grid_2 (``--only drc --seed
+2``) found one marker in a judged class:
+
+::
+
+    rule/V7.M7.EN.1: 1 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (0.91, 83.35) in slp_top; stock blocks have none
+
+pdngen fills the room at the core's east and west edges with M7 straps of the
+narrower widths of the width table, 32 and 160 nm (8 of 32 nm and 4 of 160 nm
+here; top_signoff_7 had such straps at the east edge too). At (0.91, 83.35) a
+32 nm VDD strap ends at an M8 strap, and the via there has 5 nm of M7 beyond
+its last cut. The grid stage now removes every M7 strap narrower than 544 nm,
+with its vias; the full straps beside them join the same M6 and M8 straps, and
+both nets still pass the grid stage's connectivity check.
+
+The same look at the vias showed that the M8 bias had taken a via of a 32 nm
+strap (26 cuts in one column) for its new crossings, the last one that it
+found, in place of the one of the full straps (182 cuts). It now takes the via
+that pdngen placed most often between the two layers. The layout was rebuilt
+from placement (top_grid_3, commit 567195c) and checked again in the same way:
+
+=====================  ===============  ===============  ===============
+figure                 top_signoff_7    top_grid_2       top_grid_3
+=====================  ===============  ===============  ===============
+top power              245.19 mW        245.17 mW        245.32 mW
+drop VDD               1.8831% u_part4  1.3936% u_part4  1.3614% u_part4
+drop VSS               1.8273% u_part3  1.5301% u_part0  1.4786% u_part0
+setup                  +63.7 ps         +25.2 ps         +39.8 ps
+hold                   +6.1 ps          +7.0 ps          +6.6 ps
+router's violations    0                0                0
+DRC, default draw      2 (V4.S.1-2-3)   0                0
+DRC, draw of seed 2    not run          1 (V7.M7.EN.1)   0
+=====================  ===============  ===============  ===============
+
+The two draws of top_grid_3 take 141 windows each of the die's 703, up to 282
+between them.
+
 What was not run
 ----------------
 
 The whole runs of both levels and the project's own checks follow in the next
-record. The DRC figure is the sampled one of the drc check, and the pending rows
-of both items were still in place during these runs, so each run reported them
-to be removed.
+record. The DRC figures are those of the check's sampled windows, and the
+pending rows of both items were still in place during the runs of top_grid_2,
+so each reported them to be removed; they were removed before top_grid_3.
