@@ -37,3 +37,5 @@ top_signoff_7,2026-12-23,slp_top,signoff (fail: drc; open: ir),63.7,0,6.1,0,2 (V
 release_1,2026-12-23,both,release (slp_part pass; slp_top fail: ir and drc),63.7,0,6.1,0,2 (V4.S.1-2-3 in the DRC sample),5286
 top_grid_2,2026-12-23,slp_top,power ir slack drc routing (all pass),25.2,0,7.0,0,0 (DRC sample),not reported
 top_grid_3,2026-12-23,slp_top,power ir slack drc (two draws) routing (all pass),39.8,0,6.6,0,0 (two DRC draws),not reported
+part_signoff_7,2026-12-23,slp_part,signoff (pass),25.5,0,5.1,0,0,3691
+top_signoff_8,2026-12-23,slp_top,signoff (pass),39.8,0,6.6,0,0 (DRC sample),5039
