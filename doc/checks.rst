@@ -180,7 +180,7 @@ Before the stuck run, the check follows the gate's output through buffers and
 inverters to the flops it clocks, and it reports them and the number of
 patterns whose reference capture has the gate's enable at 1. A gate that is
 missing, or that clocks no flop, stops the check as "could not run". On the
-final netlist of top_signoff_7 the scaler's gate clocks the 640 flops of
+final netlists of top_signoff_7 and top_signoff_8 the scaler's gate clocks the 640 flops of
 ``x_held`` and ``gain_held``, with no copy made by the clock tree.
 
 A gate inside the partition is given as ``slp_part:INSTANCE``. The copy then
@@ -399,9 +399,10 @@ channels        pass, 7.992, 8.424 and 7.992 um in each row of the top's floorpl
 Status
 ------
 
-``checks/run_all.py`` ran on the files of part_signoff_6 and top_signoff_7
-(commit 83aa31d): eight checks pass, two fail, and all 24 cases give their
-expected verdicts (32 passed, 2 failed).
+``checks/run_all.py`` ran on the files of part_signoff_7 and top_signoff_8, at
+the end of ``make signoff`` from a clean checkout of commit e6b8c2c: all ten
+checks pass, and all 25 cases give their expected verdicts (35 passed, 0
+failed).
 
 ==============  ==========================================================================
 check           result
@@ -409,24 +410,36 @@ check           result
 scan_shift      pass; ``slp_part`` 16 chains of 243 or 244 flops, ``slp_top`` 128 chains of
                 282 or 283 flops (36,138 in all) through the eight partitions, each with as
                 many lockup latches as tree crossings
-scan_capture    fail (a listed miss): the netlist's captures agree with the RTL's
-                prediction in the 12 patterns, but the scaler's capture gate with its
-                enable tied to 0 changes no captured bit, so the check does not see the
-                fault that it must. On the netlist of top_signoff_5 the same gate changed
-                384 bits in 3 of 12 patterns. A trial with 40 random patterns still saw no
-                change, and in one pattern 1,275 bits of flops fed by the channel stores
-                differed from the RTL's prediction, which the 12 patterns do not reach
+scan_capture    pass; 46 patterns, 1,645,224 captured bits agree with the RTL and 17,124
+                unknown in either are left out. The scaler's capture gate with its
+                enable tied to 0 changes 1,344 bits in 834 flops and 11 of the 46 patterns
+                (336 in the directed pattern that opens it), and the partition's context
+                gate tied to 0 is seen in its case
 reset_unknowns  pass, every control output known from 200 ns on
 mbist_march     pass; ``done`` first read 3,340 cycles after Update-DR in all three runs,
                 status bits [0] clean, [0, 1, 12] with one stuck bit and all 26 with a
                 stuck bit in every macro
-flat_timing     pass; setup +24.4 ps at SS in func, capture and mbist, +146.2 ps in shift,
+flat_timing     pass; setup +24.4 ps at SS in func, capture and mbist, +173.2 ps in shift,
                 hold +5.0 ps at FF, no net without parasitics
-slvt_share      pass, 9.49% of 25,204 cells in ``slp_part`` and 24.17% of 40,960 in
+slvt_share      pass, 9.49% of 25,204 cells in ``slp_part`` and 23.85% of 38,844 in
                 ``slp_top``
 utilization     pass, (2,668.7 + 819.3) / 6,465.6 um2 = 53.95%
 channels        pass, 8.208 and 8.640 um in each row
 spine_hop       pass, 1 stage in the top and 2 in the receiver, 3 cycles
-ir_combined     fail: 1.25 x (0.5960 + 1.8831)% = 3.10% on VDD, and 1.25 x (0.5571 +
-                1.8273)% = 2.98% on VSS, against 3%
+ir_combined     pass: 1.25 x (0.5960 + 1.3614)% = 2.45% on VDD, and 1.25 x (0.5571 +
+                1.4786)% = 2.54% on VSS, against 3%
 ==============  ==========================================================================
+
+Weaknesses of the scan capture check, as it stands:
+
+- The scaler's capture gate opens in few patterns: on the netlist of
+  top_signoff_8 in 3 of 46 (the directed one, random16 and random20), on that of
+  top_signoff_7 in the directed one alone.
+- A stuck enable also changes bits in later patterns, through the macros that
+  the changed response writes during shift; these bits count as seen, and the
+  check lists the changed bits by pattern so that the opening pattern's own
+  count shows.
+- The RTL takes the netlist's macro read data, so the comparison covers the
+  logic from the macros' outputs on and not the macros' contents.
+- If a rebuild split a named gate into clock-tree copies, the check would
+  report how many flops the named gate clocks, but it would not fail.

@@ -9,7 +9,7 @@ single block, feeds it from bumps over its area, and connects its stream,
 register, TAP and scan ports.
 
 Every figure below names the file or run that gave it. They come from the
-files of the last whole sign-off runs, part_signoff_6 and top_signoff_7
+files of the last whole sign-off runs, part_signoff_7 and top_signoff_8
 (``build/signoff/LEVEL/``), and from our own scripts run on those files, unless
 a figure names another run.
 
@@ -85,12 +85,17 @@ the grid's shapes.
 =======  =====================================================  ====================================
 figure   value                                                  source
 =======  =====================================================  ====================================
-power    245.2 mW at TT on the workload test, of which 8 x      top_signoff_7 and part_signoff_6,
+power    245.3 mW at TT on the workload test, of which 8 x      top_signoff_8 and part_signoff_7,
          29.83 mW in the partitions                             power checks
-current  about 350 mA in each rail at 0.70 V (245.2 mW /        derived from the power figure
+current  about 350 mA in each rail at 0.70 V (245.3 mW /        derived from the power figure
          0.70 V), about 25 mA a bump if shared evenly
-drop     1.88% on VDD and 1.83% on VSS, against the top's       top_signoff_7, drop check
-         1.8% share (open); 0.596% in a partition               part_signoff_6, drop check
+drop     1.36% on VDD and 1.48% on VSS in the top, against      top_signoff_8, drop check
+         its 1.8% share; 0.596% and 0.557% in a partition,      part_signoff_7, drop check
+         against 0.6%
+chip     1.25 x (0.596 + 1.36)% = 2.45% on VDD and 1.25 x       ``checks/ir_combined.py`` on both
+share    (0.557 + 1.48)% = 2.54% on VSS at 1.25 times the       runs
+         load, leaving 0.55% and 0.46% of the 3% for the
+         chip's own grid and package
 =======  =====================================================  ====================================
 
 The current of each bump was not measured, and neither was any transient or
@@ -117,17 +122,17 @@ ps. Skew is the spread between the earliest and latest flop of the group.
 ============  ======  ===================  ===================  ===================
 clock         flops   SS mean (skew)       TT mean (skew)       FF mean (skew)
 ============  ======  ===================  ===================  ===================
-clk, all      36,025  387.9 (44.1)         296.5 (39.9)         244.1 (37.8)
-clk, top      4,809   385.9 (20.9)         292.6 (18.5)         239.4 (17.6)
-clk, stream   219     383.4 (11.2)         291.7 (8.8)          239.5 (8.2)
-cfg_clk       75      100.3 (5.3)          78.4 (4.8)           65.7 (4.9)
-tck           48      90.2 (1.1)           70.4 (1.1)           59.0 (1.2)
+clk, all      36,025  417.4 (40.1)         318.6 (34.1)         262.1 (31.8)
+clk, top      4,809   419.4 (14.6)         317.0 (12.7)         258.5 (11.7)
+clk, stream   216     419.7 (7.2)          317.9 (6.4)          259.5 (5.9)
+cfg_clk       75      99.4 (4.7)           77.6 (3.7)           65.2 (3.2)
+tck           48      89.8 (0.7)           70.4 (0.6)           59.2 (0.6)
 ============  ======  ===================  ===================  ===================
 
 The stream flops are those that the stream ports reach through buffers,
 inverters and at most four other gates. Sign-off reports a mean clock arrival
-of 400.2 ps on ``clk`` at SS for the top's registers, and a port skew of 9.9 ps
-(top_signoff_7, clocks check). Its figure counts the driving cell that it puts
+of 434.0 ps on ``clk`` at SS for the top's port registers, and a port skew of
+6.1 ps (top_signoff_8, clocks check). Its figure counts the driving cell that it puts
 on the clock pin, which the figures above leave out.
 
 The partition alone has a tree of 184.0 ps mean and 30.1 ps skew at SS, from its
@@ -265,7 +270,7 @@ A BIST run tests all 24 macros with March C-:
 
 A run takes at least 3,200 and under 3,300 ``clk`` cycles from the run bit's
 crossing, against 20,000 allowed. The RTL bench measured 3,355 cycles
-(top_signoff_7 bench). On the final netlist ``done`` was first read 3,340
+(top_signoff_8 bench). On the final netlist ``done`` was first read 3,340
 ``clk`` cycles after Update-DR and still 0 at 3,213, with polls about 128
 cycles apart (``checks/mbist_march.py``). At 0.941 ns that is 3.14 us, or
 about 157 ``tck`` cycles. The same check set exactly the one fail bit of a
@@ -316,7 +321,6 @@ Not measured
   written.
 - Production scan patterns and their fault coverage.
 
-The top's sign-off (top_signoff_7) is not signed off: its static drop is
-1.88% on VDD and 1.83% on VSS against its 1.8% share, and the DRC sample holds
-two V4 spacing markers at partition pins. A fix of either changes the hand-off
-files.
+Both levels are signed off (part_signoff_7 and top_signoff_8, and the release
+runs of release_2). The hand-off files above are those of these runs, made at
+commit e6b8c2c.

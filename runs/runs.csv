@@ -39,3 +39,4 @@ top_grid_2,2026-12-23,slp_top,power ir slack drc routing (all pass),25.2,0,7.0,0
 top_grid_3,2026-12-23,slp_top,power ir slack drc (two draws) routing (all pass),39.8,0,6.6,0,0 (two DRC draws),not reported
 part_signoff_7,2026-12-23,slp_part,signoff (pass),25.5,0,5.1,0,0,3691
 top_signoff_8,2026-12-23,slp_top,signoff (pass),39.8,0,6.6,0,0 (DRC sample),5039
+release_2,2026-12-23,both,release (slp_part pass; slp_top pass),39.8,0,6.6,0,0 (DRC sample),5039

@@ -11,19 +11,15 @@ BIST controller, and places eight copies of the hardened partition `slp_part`,
 each with four complex multiply-accumulate lanes, the projection, the iterate
 update and three SRAM macros.
 
-![slp_top after routing, supply grid and fill left out (run top_signoff_7)](doc/images/slp_top.png)
+![slp_top after routing, supply grid and fill left out (run top_signoff_8)](doc/images/slp_top.png)
 
-**The design is not signed off.** Both levels are routed to GDS with scan
-chains and clock trees. The partition's last whole sign-off run
-(part_signoff_6) is SIGNOFF PASS. The top's (top_signoff_7) is SIGNOFF FAIL with
-27 checks passing. Its static drop is 1.88% on VDD and 1.83% on VSS against
-the top's share of 1.8%: the partition's own bench draws 29.8 mW a copy, 17%
-more than the top's workload, and the grid that read 1.59% and 1.45% at 210 mW
-reads that at 245 mW. Its DRC sample found two V4 spacing markers where top
-vias meet the partition's own at its pins, since the abstract carries no cuts.
-Both stand in `signoff/pending`. Of the project's own checks, the combined drop
-and the scan capture check fail (Own checks, Status). The release runs of both
-levels are recorded in `runs/release_1.rst`.
+**The design is signed off.** Both levels are routed to GDS with scan chains
+and clock trees, and the sign-off command passes on both: the whole runs
+part_signoff_7 and top_signoff_8, made by `make signoff` from a clean checkout
+of commit e6b8c2c, are SIGNOFF PASS, and so are the release runs of both
+levels (`runs/release_2.rst`). All ten of the project's own checks pass on the
+final files, and each is still seen to fail on its bad cases. Nothing is open,
+so there is no `signoff/pending`. Release 1.0 is made (Release 1.0 below).
 
 **RTL freeze** is declared at commit 8986187, the last commit that changed
 `rtl/` before it. Four RTL changes followed, each with its reason:
@@ -46,46 +42,60 @@ area).
 
 ## Targets and results
 
+Sign-off figures are those of the release runs (release_2) at commit 74708b6,
+which read the layouts that `make signoff` built from commit e6b8c2c; the
+whole runs part_signoff_7 and top_signoff_8 gave the same figures. The project's
+own checks ran at the end of that `make signoff`.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| vector interval (bench) | 128 cycles | 128 | top_signoff_7 bench, 83aa31d |
-| latency, last input to last output beat | 320 cycles | 300 | top_signoff_7 bench, 83aa31d |
-| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL); 3,340 (final netlist) | top_signoff_7 bench; own checks on top_signoff_7, 83aa31d |
-| partition cells | 34,000 (planned 17,000) | 17,009 | part_signoff_6, 83aa31d |
-| top cells, own logic | 28,000 (planned 14,000) | 13,912 | top_signoff_7, 83aa31d |
-| SLVT share | 32% | 9.5% part, 24.2% top (final netlists) | own checks on part_signoff_6 and top_signoff_7, 83aa31d |
-| partition starting utilization | 54% | 53.95% | own checks on the partition floorplan, 83aa31d |
-| channels between partitions | 12 um | 8.2 to 8.6 um | own checks on top_signoff_7, 83aa31d |
-| scan chains | 300 flops, balanced within 2 | 128 chains of 282 to 283, flushed through the final netlists | own checks on top_signoff_7, 83aa31d |
-| spine hop | 4 cycles | 3 (partitions 0-3), 4 (4-7) | RTL assertions in every bench run; own check on top_signoff_7, 83aa31d |
-| die area | 68,413 um2 | 6,640.7 um2 partition, 68,403 um2 top | part_signoff_6, top_signoff_7, 83aa31d |
-| partition setup and hold, all modes and corners | 0 ps | +25.5 ps, +5.1 ps | part_signoff_6, 83aa31d |
-| partition static drop | 0.6% | 0.596% | part_signoff_6, 83aa31d |
-| partition routing, DRC, LVS, equivalence, rtl, crossings, gate-level bench | pass | pass | part_signoff_6, 83aa31d |
-| partition coverage, lines and branches (own bench) | 90% | 96.7%, 95.7% | part_signoff_6, 83aa31d |
-| mutants caught, partition | 26 of 30, 14 of 20 | 30, 17 | part_signoff_6, 83aa31d |
-| top setup and hold, all modes and corners | 0 ps | +63.7 ps, +6.1 ps | top_signoff_7, 83aa31d |
-| flat setup and hold across the hierarchy | 0 ps | +24.4 ps, +5.0 ps | own checks on part_signoff_6 and top_signoff_7, 83aa31d |
-| top static drop | 1.8% | 1.88% VDD, 1.83% VSS (open) | top_signoff_7, 83aa31d |
-| combined drop at 1.25 times the load | 3% | 3.10% VDD (fails), 2.98% VSS | own checks on part_signoff_6 and top_signoff_7, 83aa31d |
-| top routing check, DRC (sampled windows), LVS | pass | pass, 2 V4 spacing markers at partition pins (fails), pass | top_signoff_7, 83aa31d |
-| top equivalence, rtl, crossings, gate-level bench, clocks, constraints | pass | pass | top_signoff_7, 83aa31d |
-| RTL coverage of the top bench, lines and branches | 90% | 99.8%, 98.0% | top_signoff_7, 83aa31d |
-| mutants caught, top | 26 of 30, 14 of 20 | 29, 17 | top_signoff_7, 83aa31d |
-| scan capture on the final top netlist | pass, fails with a clock gate's enable stuck | agrees with the RTL; the stuck enable is not seen (fails) | own checks on top_signoff_7, 83aa31d |
+| vector interval (bench) | 128 cycles | 128 | release_2, 74708b6 |
+| latency, last input to last output beat | 320 cycles | 300 | release_2, 74708b6 |
+| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL); 3,340 (final netlist) | release_2, 74708b6; own checks on top_signoff_8, e6b8c2c |
+| partition cells | 34,000 (planned 17,000) | 17,009 | release_2, 74708b6 |
+| top cells, own logic | 28,000 (planned 14,000) | 13,912 | release_2, 74708b6 |
+| SLVT share | 32% | 9.5% part, 23.9% top (final netlists) | own checks on top_signoff_8, e6b8c2c |
+| partition starting utilization | 54% | 53.95% | own checks on top_signoff_8, e6b8c2c |
+| channels between partitions | 12 um | 8.2 to 8.6 um | own checks on top_signoff_8, e6b8c2c |
+| scan chains | 300 flops, balanced within 2 | 128 chains of 282 to 283, flushed through the final netlists | own checks on top_signoff_8, e6b8c2c |
+| scan capture on the final top netlist | pass, and fails with a clock gate's enable stuck | agrees with the RTL in 46 patterns; both stuck gates seen | own checks on top_signoff_8, e6b8c2c |
+| spine hop | 4 cycles | 3 (partitions 0-3), 4 (4-7) | RTL assertions in every bench run; own checks on top_signoff_8, e6b8c2c |
+| die area | 68,413 um2 | 6,640.7 um2 partition, 68,403 um2 top | release_2, 74708b6 |
+| partition setup and hold, all modes and corners | 0 ps | +25.5 ps, +5.1 ps | release_2, 74708b6 |
+| partition static drop | 0.6% | 0.596% VDD, 0.557% VSS | release_2, 74708b6 |
+| partition routing, DRC, LVS, equivalence, rtl, crossings, gate-level bench | pass | pass | release_2, 74708b6 |
+| partition coverage, lines and branches (own bench) | 90% | 96.7%, 95.7% | release_2, 74708b6 |
+| mutants caught, partition | 26 of 30, 14 of 20 | 30, 17 | release_2, 74708b6 |
+| top setup and hold, all modes and corners | 0 ps | +39.8 ps, +6.6 ps | release_2, 74708b6 |
+| flat setup and hold across the hierarchy | 0 ps | +24.4 ps, +5.0 ps | own checks on top_signoff_8, e6b8c2c |
+| top static drop | 1.8% | 1.36% VDD, 1.48% VSS | release_2, 74708b6 |
+| combined drop at 1.25 times the load | 3% | 2.45% VDD, 2.54% VSS | own checks on top_signoff_8, e6b8c2c |
+| top routing check, DRC (sampled windows), LVS | pass | pass, pass (0 markers), pass | release_2, 74708b6 |
+| top equivalence, rtl, crossings, gate-level bench, clocks, constraints | pass | pass | release_2, 74708b6 |
+| RTL coverage of the top bench, lines and branches | 90% | 99.8%, 98.0% | release_2, 74708b6 |
+| mutants caught, top | 26 of 30, 14 of 20 | 29, 17 | release_2, 74708b6 |
 
 The run records are in `runs/`, and `runs/runs.csv` has one row a run.
 
-## Release
+## Release 1.0
 
-Release 1.0 is not made, because the top is not signed off. The sign-off
-command's release runs of both levels, on the layouts of part_signoff_6 and
-top_signoff_7, are recorded with their verdicts in `runs/release_1.rst`: the
-partition passes, the top does not. A release is rebuilt from a clean checkout
-with `make signoff`, then `signoff run signoff/slp_part.toml --release` and
-`signoff run signoff/slp_top.toml --release`, each with an out folder of its
-own; the chip top's files are in `build/handoff/` and are listed in
-`doc/integration.rst`.
+Release 1.0 is commit 74708b6. Its design, constraints and flow are those of
+commit e6b8c2c; the commits between them add run records only. The release
+runs of both levels on that commit are SIGNOFF PASS (`runs/release_2.rst`).
+To rebuild it from a clean checkout of 74708b6, with `build/` empty:
+
+```
+make THREADS=8 signoff
+signoff run signoff/slp_part.toml --release -j 8 --out build/release/slp_part
+signoff run signoff/slp_top.toml --release -j 8 --out build/release/slp_top
+```
+
+`make signoff` builds both levels, runs the whole sign-off of each and the
+project's own checks, and writes the chip top's files into `build/handoff/`
+(listed in `doc/integration.rst`). At 8 threads the layouts repeat exactly: the
+clean build of top_signoff_8 gave the final DEFs and GDS of the working build
+bit for bit. The release runs need the lock folder beside the checkout, as the
+sign-off command's lock check compares it.
 
 ## Test
 
@@ -102,8 +112,8 @@ It ends with a line `N passed, N failed`.
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on the partition and then the top, writes the chip top's views
 from those runs into `build/handoff/` (`make handoff-final`), and runs the
-project's own checks (`checks/run_all.py`). It runs outside CI and took about
-an hour and a half on this machine. `make pins` and `make clock-trees` write the pin lists, the scan chain
+project's own checks (`checks/run_all.py`). It runs outside CI and took 53
+minutes at 8 threads (top_signoff_8). `make pins` and `make clock-trees` write the pin lists, the scan chain
 table and the clock tree report into `doc/` from the same final files.
 
 ## Tools
@@ -124,5 +134,5 @@ listed in `tools/README.rst`.
 | `flow/`, `scripts/` | layout scripts and settings, floorplan check |
 | `checks/` | the project's own sign-off checks |
 | `tools/` | tool commands, synthesis script and equivalence set-up |
-| `signoff/`, `design.json`, `designs/` | sign-off configuration and open items |
+| `signoff/`, `design.json`, `designs/` | sign-off configuration, limits and bump feed points |
 | `runs/` | run table and records |
