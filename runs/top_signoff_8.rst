@@ -21,9 +21,10 @@ slp_top    SIGNOFF PASS: 28 checks pass; lock, frozen, antenna, rebuilt,
            faults and record not applicable
 =========  ===================================================================
 
-The clone had no lock folder beside it, so the lock check had nothing to
-compare, and with ``--record`` the record check writes the figures instead of
-comparing them. Both are compared in the release runs (``runs/release_2.rst``).
+In the clean clone the lock check had nothing to compare, and with
+``--record`` the record check writes the figures instead of comparing them.
+Both are compared in the release runs (``runs/release_2.rst``). The excerpts
+leave out the lock check's line.
 
 ::
 
