@@ -79,8 +79,9 @@ The run records are in `runs/`, and `runs/runs.csv` has one row a run.
 
 ## Release 1.0
 
-Release 1.0 is commit 74708b6. Its design, constraints and flow are those of
-commit e6b8c2c; the commits between them add run records only. The release
+Release 1.0 is commit 74708b6 (tag `release-1.0`). Its design, constraints
+and flow are those of commit e6b8c2c; the commits between them add run records
+and documents only. The release
 runs of both levels on that commit are SIGNOFF PASS (`runs/release_2.rst`).
 To rebuild it from a clean checkout of 74708b6, with `build/` empty:
 
@@ -94,8 +95,7 @@ signoff run signoff/slp_top.toml --release -j 8 --out build/release/slp_top
 project's own checks, and writes the chip top's files into `build/handoff/`
 (listed in `doc/integration.rst`). At 8 threads the layouts repeat exactly: the
 clean build of top_signoff_8 gave the final DEFs and GDS of the working build
-bit for bit. The release runs need the lock folder beside the checkout, as the
-sign-off command's lock check compares it.
+bit for bit.
 
 ## Test
 
