@@ -5,7 +5,7 @@ release_2: release runs of both levels
 and then ``signoff run signoff/slp_top.toml --release -j 8 --out
 build/release/slp_top``, at commit 74708b6, on the build that ``make signoff``
 made from a clean checkout of e6b8c2c for part_signoff_7 and top_signoff_8
-(74708b6 adds only run records to e6b8c2c). While the top's release ran, ``make
+(the commits from e6b8c2c to 74708b6 add run records and documents only). While the top's release ran, ``make
 ci`` passed on a clean clone of 74708b6 with an empty home folder (8 passed, 0
 failed, 754 s). Excerpts: ``runs/excerpts/release_2_part.txt`` and
 ``runs/excerpts/release_2_top.txt``.
