@@ -26,7 +26,7 @@ SIGNOFF_JOBS        ?= 4
 SLVT_LIMIT_PCT       = 32
 
 .PHONY: all model-test bench bench-part synth-part synth-top equivalence-part early early-top \
-  lock-design-bench ci signoff check-power-sources pins clock-trees FORCE
+  lock-design-bench ci signoff check-power-sources pins check-pins spares-report clock-trees FORCE
 
 all: synth-part synth-top
 
@@ -119,7 +119,8 @@ lock-design-bench:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after a failure, and the summary is the last line.
-CI_STEPS = model-test lock-design-bench synth-part synth-top place-part equivalence-part early check-floorplan
+CI_STEPS = model-test lock-design-bench synth-part synth-top place-part equivalence-part early check-floorplan \
+  check-pins
 
 ci:
 	@mkdir -p build/con
@@ -141,6 +142,19 @@ pins:
 	$(PYTHON) scripts/pin_order.py
 	$(PYTHON) scripts/scan_chains.py
 
+# The partition's placed pins against the released pin list, and two copies with a
+# pin moved, which must fail. The final pins of both levels are compared in signoff.
+check-pins: build/slp_part/pnr/3_2_scan.odb
+	$(PYTHON) tests/cases/pins/run_cases.py
+
+# SPARE CELLS
+# Spares by type, clusters, area and reach of each level's routed layout.
+spares-report:
+	$(PYTHON) checks/spares.py --level slp_part --def build/route/slp_part/final.def \
+	  --report build/route/slp_part/reports/spares.rpt
+	$(PYTHON) checks/spares.py --level slp_top --def build/route/slp_top/final.def \
+	  --report build/route/slp_top/reports/spares.rpt
+
 # CLOCK TREES
 # Insertion delay and skew of every tree at SS, TT and FF on the final netlists and
 # parasitics, the top timed flat, into doc/reports/.
@@ -157,10 +171,12 @@ signoff:
 	$(MAKE) route-part gds-part views-part handoff
 	$(MAKE) place-top
 	$(MAKE) route-top gds-top handoff
+	$(MAKE) spares-report
 	$(MAKE) check-power-sources
 	$(MAKE) signoff-part
 	$(MAKE) signoff-top
 	$(MAKE) handoff-final
+	$(PYTHON) scripts/pin_order.py --compare doc/pins
 	$(PYTHON) checks/run_all.py
 
 # The bump feeds that sign-off reads are a committed copy of the grid stage's

@@ -12,7 +12,7 @@ sys.path.insert(0, str(ROOT / "tests" / "cases" / "checks"))
 import run_cases  # noqa: E402
 
 CHECKS = ["scan_shift", "scan_capture", "reset_unknowns", "mbist_march", "flat_timing", "slvt_share", "utilization",
-          "channels", "spine_hop", "ir_combined"]
+          "channels", "spine_hop", "ir_combined", "spares"]
 TIMEOUT_S = 4 * 3600
 
 

@@ -122,25 +122,77 @@ def write(level, source, out):
           f"into {out}")
 
 
+# COMPARISON
+# Edge, order, name, direction, layer and shape of every pin against a pin list
+# that was written earlier, so that a release keeps the pins of the one before.
+COMPARED = ["edge", "order", "pin", "direction", "use", "layer", "x_um", "y_um", "width_um", "height_um", "shapes"]
+
+
+def compare(level, source, reference):
+    die, units, rows = pins(source)
+    rows = ordered(rows)
+    lines = pathlib.Path(reference).read_text().splitlines()
+    header = next((line for line in lines if line.startswith("# die ")), None)
+    expected = list(csv.DictReader(line for line in lines if not line.startswith("#")))
+    if header is None or not expected or list(expected[0]) != COMPARED:
+        raise Unreadable(f"{reference} has no die line, no pins or other columns")
+    differences = []
+    shown_die = f"# die {die[2] / units:.3f} x {die[3] / units:.3f} um"
+    if not header.startswith(shown_die):
+        differences.append(f"die {shown_die[6:]} against {header[6:].split(';')[0]}")
+    found = [{**row, "order": str(row.get("order", "")),
+              **{key: f"{row[key]:.3f}" for key in ("x_um", "y_um", "width_um", "height_um")},
+              "shapes": str(row["shapes"])} for row in rows]
+    by_name = {row["pin"]: row for row in found}
+    for row in expected:
+        now = by_name.pop(row["pin"], None)
+        if now is None:
+            differences.append(f"pin {row['pin']} is gone")
+            continue
+        changed = [key for key in COMPARED if now[key] != row[key]]
+        if changed:
+            differences.append(f"pin {row['pin']}: " + ", ".join(f"{key} {row[key]} -> {now[key]}" for key in changed))
+    differences += [f"pin {name} is new" for name in sorted(by_name)]
+    shown = pathlib.Path(reference)
+    shown = shown.relative_to(ROOT) if shown.is_relative_to(ROOT) else shown
+    if differences:
+        print(f"{level}: {len(differences)} difference(s) against {shown}")
+        for line in differences[:20]:
+            print(f"  {line}")
+        return 1
+    print(f"{level}: {len(expected)} pins, edges, order and shapes as in {shown}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Each pin's edge, layer, position and order from a level's final DEF.")
     parser.add_argument("--level", choices=LEVELS, nargs="+", default=list(LEVELS))
     parser.add_argument("--def", dest="def_file", help="a DEF in place of the final one (one level only)")
     parser.add_argument("--out", default="doc/pins", help="folder of the LEVEL_pins.csv files")
+    parser.add_argument("--compare", metavar="FOLDER",
+                        help="compare with the LEVEL_pins.csv files in FOLDER instead of writing them")
     args = parser.parse_args()
     if args.def_file and len(args.level) != 1:
         parser.error("--def goes with one --level")
+    status = 0
     for level in args.level:
         source = pathlib.Path(args.def_file).resolve() if args.def_file else default_def(level)
         if not source.exists():
             print(f"{level}: final DEF not found: {source}", file=sys.stderr)
             return 2
         try:
-            write(level, source, ROOT / args.out / f"{level}_pins.csv")
+            if args.compare:
+                reference = pathlib.Path(args.compare) / f"{level}_pins.csv"
+                if not reference.exists():
+                    print(f"{level}: no pin list {reference}", file=sys.stderr)
+                    return 2
+                status = max(status, compare(level, source, reference))
+            else:
+                write(level, source, ROOT / args.out / f"{level}_pins.csv")
         except Unreadable as reason:
             print(f"{level}: {source}: {reason}", file=sys.stderr)
             return 2
-    return 0
+    return status
 
 
 if __name__ == "__main__":

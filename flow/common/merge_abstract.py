@@ -77,7 +77,8 @@ def fold_pins(head, layers):
 def close_slivers(layers, drawn, limit=0.05):
     """Stretch small obstructions across gaps under limit to a large one of their layer.
 
-    The interior of the abstract is closed by large shapes from 1 um inside the edges,
+    The interior of the abstract is closed by large shapes from 1 um inside the edges
+    (the first of them can be as thin as 0.1 um where the closing is cut in strips),
     and a wire that ends a few nanometres short of that line leaves an end-of-line
     spacing to a shape that is not in the layout. A gap narrower than a wire and its
     two spacings carries nothing, so closing it costs the top no track."""
@@ -86,7 +87,8 @@ def close_slivers(layers, drawn, limit=0.05):
         if layer in drawn:
             continue
         boxes = [rect(line) for line in lines]
-        large = [box for box in boxes if min(box[2] - box[0], box[3] - box[1]) >= 0.2]
+        large = [box for box in boxes if min(box[2] - box[0], box[3] - box[1]) >= 0.2
+                 or (min(box[2] - box[0], box[3] - box[1]) >= 0.1 and max(box[2] - box[0], box[3] - box[1]) >= 1.0)]
         for index, box in enumerate(boxes):
             if box in large:
                 continue

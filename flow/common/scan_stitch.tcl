@@ -45,8 +45,9 @@ proc clock_root {net} {
 # Each flop's tree is its clock port and edge. A chain that changes tree gets a
 # lockup latch, open while the launching clock is low.
 set flops {}
+# Spare flops stay out of the chains: their clock pins are tied until an ECO uses them.
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} { continue }
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} { continue }
   lassign [clock_root [[$inst findITerm CLK] getNet]] root inverted
   set falling [expr {[string match SDFL* [[$inst getMaster] getName]] != $inverted}]
   dict set tree $inst "$root [expr {$falling ? {fall} : {rise}}]"

@@ -98,10 +98,6 @@ for {set column 0} {$column < 3} {incr column} {
     soft_blockage $left $bottom $right $top
   }
 }
-soft_blockage 0 $band_top $edge_margin $height
-soft_blockage [expr {$width - $edge_margin}] $band_top $width $height
-soft_blockage 0 0 $edge_margin $band_bottom
-soft_blockage [expr {$width - $edge_margin}] 0 $width $band_bottom
 
 # SPINE REGISTERS
 # The register of partition k sits in the band at its own column, on the half next
@@ -166,6 +162,30 @@ place_pins -hor_layers $side_layers -ver_layers $edge_layers
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The rows along the west and east edges beside the partitions are twelve sites
+# long, too short for a spare cluster with its flop. They go, with their end caps,
+# so that no cell is placed out of reach of a whole cluster.
+set dropped {}
+foreach row [$::block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= [dbu $edge_margin] || [$box xMin] >= [dbu [expr {$width - $edge_margin}]]} {
+    lappend dropped [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbRow_destroy $row
+  }
+}
+foreach inst [$::block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} { continue }
+  set cell [$inst getBBox]
+  foreach box $dropped {
+    lassign $box xl yl xh yh
+    if {[$cell xMin] >= $xl && [$cell xMax] <= $xh && [$cell yMin] >= $yl && [$cell yMax] <= $yh} {
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+puts "Edge rows removed: [llength $dropped]"
 
 report_design_area
 write_db $::env(DB_OUT)

@@ -68,6 +68,12 @@ RUNS = [
      "pass", ""),
     ("spine_hop three spine stages", ["checks/spine_hop.py", "--part", "tests/cases/checks/hop/part.v", "--top",
                                       "tests/cases/checks/hop/top_three_spine_stages.v"], "fail", "takes 5 cycles"),
+    ("spares", ["checks/spares.py"], "pass", ""),
+    ("spares cluster without its flop", ["checks/spares.py", "--level", "slp_part", "--def",
+                                         "build/checks/cases/spares/part_without_flop.def"],
+     "fail", "cluster c12 holds 15 cells, not the mix of 16 (missing ['SDFHx1_ASAP7_75t_L'])"),
+    ("spares reach over a 10 um limit", ["checks/spares.py", "--level", "slp_part", "--limit", "10"], "fail",
+     "from the nearest full cluster (limit 10.0 um)"),
     ("ir_combined", ["checks/ir_combined.py", "--part-report", "tests/cases/checks/ir/part_report.json", "--top-report",
                      "tests/cases/checks/ir/top_report.json"], "pass", ""),
     ("ir_combined partition over its share", ["checks/ir_combined.py", "--part-report",
@@ -82,7 +88,8 @@ def prepare():
     steps = [[spef, "slp_top", WORK / "timing" / "top.spef", f"{SCAN}/top.v", f"{SCAN}/part.v"],
              [spef, "slp_part", WORK / "timing" / "part.spef", f"{SCAN}/part.v"],
              [spef, "slp_part", WORK / "timing" / "part_short.spef", f"{SCAN}/part.v", "--leave-out", "q1"],
-             [CASES / "layout" / "make_cases.py", WORK / "layout"]]
+             [CASES / "layout" / "make_cases.py", WORK / "layout"],
+             [CASES / "spares" / "make_cases.py", WORK / "spares" / "part_without_flop.def"]]
     (WORK / "timing").mkdir(parents=True, exist_ok=True)
     for step in steps:
         subprocess.run([sys.executable, *map(str, step)], cwd=ROOT, check=True)
