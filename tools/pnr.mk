@@ -88,7 +88,11 @@ $(PART_PNR)/2_pdn.odb: $(PART_PNR)/1_2_scan.odb $(call sums,$(PART_PNR),flow/par
     flow/settings/part_pdn.tcl)
 	$(call part_stage,flow/part/pdn.tcl,2_pdn,power_grid)
 
-$(PART_PNR)/3_1_global.odb: $(PART_PNR)/2_pdn.odb $(call sums,$(PART_PNR),$(PART_SDC) \
+$(PART_PNR)/2_2_spares.odb: $(PART_PNR)/2_pdn.odb $(call sums,$(PART_PNR),flow/common/spares.tcl \
+    flow/settings/part_spares.tcl)
+	$(call part_stage,flow/common/spares.tcl,2_2_spares,power_grid,SETTINGS=flow/settings/part_spares.tcl)
+
+$(PART_PNR)/3_1_global.odb: $(PART_PNR)/2_2_spares.odb $(call sums,$(PART_PNR),$(PART_SDC) \
     flow/part/global_place.tcl flow/settings/part_place.tcl)
 	$(call part_stage,flow/part/global_place.tcl,3_1_global,)
 
@@ -144,7 +148,11 @@ $(TOP_PNR)/2_pdn.odb: $(TOP_PNR)/1_2_scan.odb $(call sums,$(TOP_PNR),flow/top/pd
     flow/settings/top_pdn.tcl)
 	$(call top_stage,flow/top/pdn.tcl,2_pdn,power_grid)
 
-$(TOP_PNR)/3_1_global.odb: $(TOP_PNR)/2_pdn.odb $(call sums,$(TOP_PNR),$(TOP_SDC) \
+$(TOP_PNR)/2_2_spares.odb: $(TOP_PNR)/2_pdn.odb $(call sums,$(TOP_PNR),flow/common/spares.tcl \
+    flow/settings/top_spares.tcl)
+	$(call top_stage,flow/common/spares.tcl,2_2_spares,power_grid,SETTINGS=flow/settings/top_spares.tcl)
+
+$(TOP_PNR)/3_1_global.odb: $(TOP_PNR)/2_2_spares.odb $(call sums,$(TOP_PNR),$(TOP_SDC) \
     flow/top/global_place.tcl flow/settings/top_place.tcl)
 	$(call top_stage,flow/top/global_place.tcl,3_1_global,)
 
