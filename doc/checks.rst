@@ -35,7 +35,7 @@ input             file                                              read by
 ================  ================================================  ======================================
 final netlist     ``build/signoff/LEVEL/layout/final.v``            scan, capture, reset, March, timing,
                                                                     SLVT, hop
-final layout      ``build/signoff/LEVEL/layout/final.def``          channels
+final layout      ``build/signoff/LEVEL/layout/final.def``          channels, spares
 parasitics        ``build/signoff/LEVEL/parasitics/{SS,FF}.spef``   timing; TT too for the clock trees
                                                                     (``scripts/clock_trees.py``)
 sign-off report   ``build/signoff/LEVEL/report.json``               drop
@@ -277,6 +277,10 @@ spine_hop      final netlists of both levels               register stages from 
                                                            register at most 4 cycles
 ir_combined    ``report.json`` of both levels              1.25 x (partition drop + top drop) at most
                                                            3%, for each supply net
+spares         final DEF of each level                     every cluster holds the level's whole mix,
+                                                           inputs tied in the cluster, outputs open,
+                                                           spares fixed, every logic cell within 20
+                                                           um of a whole cluster
 =============  ==========================================  ===========================================
 
 The spine hop is counted from the netlists. In the partition, every spine
@@ -336,7 +340,20 @@ utilization     a floorplan at 60%                         starting utilization 
 channels        one 15 um channel in each row              channel between u_part1 and u_part2 is 15
 spine_hop       a spine slice three registers deep         the spine hop takes 5 cycles
 ir_combined     partition drop of 0.75%                    VDD: combined drop 3.0625 %
+spares          the final partition DEF without the spare  cluster c12 holds 15 cells, not the mix
+                flop of cluster c12                        of 16 (missing ['SDFHx1_ASAP7_75t_L'])
+spares          the final partition DEF against a 10 um    ... lies 13.01 um from the nearest full
+                reach                                      cluster (limit 10.0 um)
 ==============  =========================================  =========================================
+
+The pin lists of 1.0 in ``doc/pins/`` are the reference for every later
+release. ``scripts/pin_order.py --compare doc/pins`` compares a level's pins
+(edge, order along it, layer and shape) with them, and ``make signoff`` runs it
+on both final DEFs. Its cases in ``tests/cases/pins/run_cases.py`` (``make
+check-pins``, in CI) compare the partition's placed DEF, which must pass, and two
+copies of it, one with ``seq_radius[2]`` moved by 0.216 um and one with
+``seq_radius[17]`` and ``seq_radius[18]`` swapped, which must fail (``x_um 1.881
+-> 2.097`` and ``order 4 -> 5``).
 
 The good cases are small hand-made netlists: a partition with two chains
 (lockup latches at both ends, a gated flop and an inverter) and a top with four

@@ -111,7 +111,12 @@ wire's end along the wire, on its own track or on the tracks beside it.
 - Obstructions of the abstract that stop less than 50 nm short of its closed
   interior, 1 um inside the edges, are stretched to meet it. Such a gap holds no
   wire, and the top's checks read it as an end-of-line spacing to a shape that
-  the layout does not have.
+  the layout does not have. The closed interior can start with a strip only
+  0.11 um deep where its closing is cut into pieces, so a shape at least
+  0.1 um deep and 1 um long counts as the interior too. With the spares in
+  place the partition's wiring next to the edge changed, and the top's router
+  then reported 17 such markers on M3 at two places of each copy until this
+  was added.
 
 =========================================  ===============  ===============
 top routing check, rebuild_4               before           after
@@ -261,6 +266,7 @@ stage               work
 1_1_floorplan       die, macros or partitions, pins, keep-outs, taps
 1_2_scan            scan flop swap
 2_pdn               power grid
+2_2_spares          spare-cell clusters, fixed, with their ties
 3_1_global          timing-driven global placement
 3_2_scan            scan stitch, and a check that every endpoint is timed
 3_place             repair of slew, load and fanout, legalization, reports,
@@ -293,6 +299,30 @@ scan ports at the core clock. In shift mode these paths have the 10 ns period.
 from the west end ``scan_en`` missed its budget into ``u_part3`` and
 ``u_part7`` by 25 ps. The worst register path at the top ends in the mapper's
 queue count (-2.3 ps).
+
+Spare cells
+-----------
+
+``flow/common/spares.tcl`` places the clusters that the specification sets out
+(Floorplan, Spare cells), with ``flow/settings/part_spares.tcl`` and
+``top_spares.tcl`` giving each level's mix and grid. The top's grid follows from
+the partitions' places in the database: one row of clusters along the middle of
+the band and three in each half channel. Each cluster stands in one row, at
+the free stretch nearest to its grid point. Two of the partition's 25 moved off
+their points because macros lie there (c17 by 7.2 um, c22 by 10.5 um), and the
+top's channel clusters sit in the middle of each channel.
+
+The top's rows along the west and east die edges beside the partitions were 12
+sites long, and they held 88 repeaters of the scan inputs of the fourth column
+(up to 96 um from any cluster). Those rows are removed in the floorplan stage,
+with their end caps, and the repeaters now stand in the channel and the edge
+strips along the north and south edges.
+
+``checks/spares.py`` reads a level's routed DEF and checks that every cluster
+holds exactly the settings' mix, that every spare input is on its cluster's
+tie-low net and every output is open, that the spares are fixed, and that every
+logic cell lies within 20 um of a whole cluster. It writes the report that
+``make spares-report`` leaves in each level's ``reports/spares.rpt``.
 
 Views for the top
 -----------------

@@ -470,6 +470,77 @@ margin of 0.54 um on every side:
   channels of 8.48 um, under the 12 um limit.
 - Die area: 369.846 x 184.95 um = 68,403 um2.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a logic change after the base layers are
+frozen can be made in metal alone. They stand in clusters on a regular grid, and
+every placed logic cell lies within 20 um (Manhattan, from its centre to the
+cluster's outline) of a cluster that holds every spare type.
+
+==============  ==========================================  ===================
+                partition                                   top
+==============  ==========================================  ===================
+grid            5 x 5 over the core, 16.80 x 15.39 um       21 along the band
+                pitch, the reserved third included          (17.56 um), 3 in
+                                                            each half channel
+                                                            (26.55 um)
+clusters        25                                          39
+each cluster    NAND2x2, NOR2x1, INVx2 and XOR2x2 twice;    one of each of the
+                BUFx2, BUFx4, AOI21x1, OAI21x1, XNOR2x2,    ten types
+                SDFHx1 once
+spares          350 (2.1% of the 17,012 synthesized cells)  390 (2.8% of 13,920)
+ties            one TIELOx1 and one TIEHIx1 a cluster       the same
+==============  ==========================================  ===================
+
+The mix follows the logic of each level. The partition's datapath is
+arithmetic (full adders, XOR and AND-OR cells), so it has XOR2 twice and the
+two-input gates and inverters that any small fix needs. The top's own logic is
+mostly registers, multiplexers and repeaters, so one of each type serves. Both
+drive strengths of buffer repair a slow or heavily loaded net. The spare flop is
+the kit's scan flop, SDFHx1, which has only an inverted output and no
+asynchronous reset, like every flop of the design. A change that needs a reset
+builds the design's synchronous one: the reset gates D through a spare NOR2 or
+AOI21 (for example ``D = NOR2(rst, not data)``), with the level's synchronized
+reset (``rst_sync`` in a partition) as its input.
+
+The top needs more spares than 2% because its own area is split into the band
+and six half channels, each of which needs clusters of its own to keep the 20
+um reach. The rows along the west and east die edges beside the partitions are
+only twelve sites long, too short for a cluster with its flop, so the floorplan
+removes them. The band, the channels and the strips along the north and south
+edges still hold every cell that the top needs there.
+
+Every spare input, the flop's clock, scan enable and scan input included, is tied
+to its cluster's tie-low cell, and every output is left open. The tie-high cell
+is spare as well, a constant 1 for a change that needs one. Spare flops are not
+on any clock tree and draw no clock power, and they are not in any scan chain. An
+ECO that uses one moves its clock pin to the nearest leaf net of its level's
+tree (the leaf buffers' nets of the core clock) and keeps its scan pins tied
+low, so that the flop stays out of the chains and the chain lengths, balance and
+lockup latches stay those of the release. Where the new register must be
+scanned, it goes into the shortest chain of the same clock tree between two of
+its flops (partition chains are 243 or 244 flops long and may differ by one, the
+limit is 300), so that no lockup latch is needed, and the chain tables and
+patterns are written again.
+
+The spares are placed by their own stage after the power grid and before global
+placement, at grid points that the stage finds free by querying rows, taps,
+macros with their halos and blockages. Placed first, they keep exact grid
+positions, and global placement, legalization, the clock tree and repair treat
+them as fixed cells. Placed after detailed placement, they would need free sites
+at every grid point of a core that is by then 61% full, and pushing logic aside
+there would disturb a placement whose timing is met. The spare gates and tie
+cells carry dont_touch, so that repair does not buffer or resize them. The flops
+do not, because the clock tree builder stops on a flop that carries it.
+
+The partition's outline, pins and pin order and the top's die are those of
+release 1.0, and the pin lists of both levels are compared with those of 1.0 at
+every sign-off. Starting utilization is still measured on the logic alone (the
+partition's 53.95% against 54%). Spares take the place of filler cells and are
+not counted in it. They take 1.3% of the partition's standard-cell area and
+1.1% of the top's.
+
 Power grid and drop
 -------------------
 
