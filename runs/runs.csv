@@ -40,3 +40,4 @@ top_grid_3,2026-12-23,slp_top,power ir slack drc (two draws) routing (all pass),
 part_signoff_7,2026-12-23,slp_part,signoff (pass),25.5,0,5.1,0,0,3691
 top_signoff_8,2026-12-23,slp_top,signoff (pass),39.8,0,6.6,0,0 (DRC sample),5039
 release_2,2026-12-23,both,release (slp_part pass; slp_top pass),39.8,0,6.6,0,0 (DRC sample),5039
+spares_1,2026-12-23,both,signoff (all pass but record; levels at the top),44.1 / 10.5,0,4.8 / 6.2,0,0 (DRC sample),3667 / 5288
