@@ -98,6 +98,10 @@ for {set column 0} {$column < 3} {incr column} {
     soft_blockage $left $bottom $right $top
   }
 }
+soft_blockage 0 $band_top $edge_margin $height
+soft_blockage [expr {$width - $edge_margin}] $band_top $width $height
+soft_blockage 0 0 $edge_margin $band_bottom
+soft_blockage [expr {$width - $edge_margin}] 0 $width $band_bottom
 
 # SPINE REGISTERS
 # The register of partition k sits in the band at its own column, on the half next
