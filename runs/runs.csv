@@ -41,3 +41,5 @@ part_signoff_7,2026-12-23,slp_part,signoff (pass),25.5,0,5.1,0,0,3691
 top_signoff_8,2026-12-23,slp_top,signoff (pass),39.8,0,6.6,0,0 (DRC sample),5039
 release_2,2026-12-23,both,release (slp_part pass; slp_top pass),39.8,0,6.6,0,0 (DRC sample),5039
 spares_1,2026-12-23,both,signoff (all pass but record; levels at the top),44.1 / 10.5,0,4.8 / 6.2,0,0 (DRC sample),3667 / 5288
+rebuild_5,2026-12-23,both,signoff (both pass; top pins differ from 1.0),44.1 / 10.5,0,4.8 / 6.2,0,0 (DRC sample),3667 / 5288
+top_pins_1,2026-12-23,slp_top,slack only (route margins 5/4; run stopped after timing),1.6,0,0.5,0,not run,not reported

@@ -12,15 +12,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("log", help="the console output of signoff run")
     parser.add_argument("out", help="the excerpt to write")
+    parser.add_argument("--root", default=str(ROOT), help="the checkout that made the run, if not this one")
     args = parser.parse_args()
+    root = pathlib.Path(args.root).resolve()
     text = pathlib.Path(args.log).read_text(errors="replace")
     if "SIGNOFF " not in text:
         print(f"{args.log} holds no verdict line", file=sys.stderr)
         return 2
     # The build folder is a link to a cache folder, so both spellings are replaced.
-    for absolute in sorted({os.path.realpath(ROOT / "build"), str(ROOT / "build")}, key=len, reverse=True):
+    for absolute in sorted({os.path.realpath(root / "build"), str(root / "build")}, key=len, reverse=True):
         text = text.replace(absolute, "build")
-    text = text.replace(str(ROOT) + "/", "")
+    text = text.replace(str(root) + "/", "")
     # The make lines around the run are left out.
     lines = [line for line in text.splitlines() if not line.startswith(("make", "done", "signoff run "))]
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
