@@ -45,7 +45,8 @@ LATE_TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC_FILE=$(TOP_SD
   LIBS_FF="$(call late_cells,FF) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_FF.lib"
 
 .PHONY: cts-part route-part gds-part views-part eco-part cts-top route-top gds-top views-top eco-top \
-  handoff handoff-final signoff-part signoff-top signoff-part-only signoff-top-only
+  handoff handoff-final signoff-part signoff-top signoff-part-only signoff-top-only metal-eco-part metal-eco-top \
+  metal-eco-cases
 
 # PARTITION
 cts-part: $(ROUTE_PART)/4_cts.odb
@@ -129,6 +130,74 @@ eco-top: $(ROUTE_TOP)/final.odb flow/common/eco.tcl
 	env $(LATE_TOP_ENV) DB_IN=$< RESULTS=$(ROUTE_TOP) REPORTS=$(ROUTE_TOP)/reports DESIGN_NAME=slp_top \
 	  SPEF_SS=build/signoff/slp_top/parasitics/SS.spef SPEF_FF=build/signoff/slp_top/parasitics/FF.spef \
 	  $(LAYPNR) -exit flow/common/eco.tcl > $(ROUTE_TOP)/logs/7_eco.log 2>&1
+
+# METAL-ONLY ECO
+# A change list on a routed level, with its spare cells and no cell added, moved or
+# resized. The slack of the start is taken in a session of its own, because
+# extraction leaves the router's patches out of the database.
+ECO_CHANGES ?=
+ECO_PART    ?= build/eco/slp_part
+ECO_TOP     ?= build/eco/slp_top
+
+eco_stage = test -n "$(ECO_CHANGES)" || { echo "ECO_CHANGES is not set"; exit 1; }; \
+  mkdir -p $(2)/logs $(2)/reports && rm -f $(2)/final.* && \
+  env $(1) DB_IN=$(3) SLACK_OUT=$(2)/reports/slack_start.txt \
+    $(LAYPNR) -exit flow/common/extracted_slack.tcl > $(2)/logs/8_slack_start.log 2>&1 \
+    || { tail -20 $(2)/logs/8_slack_start.log; exit 1; }; \
+  env $(1) DB_IN=$(3) ECO_CHANGES=$(ECO_CHANGES) ECO_SETTINGS=$(4) RESULTS=$(2) REPORTS=$(2)/reports \
+    SLACK_START=$(2)/reports/slack_start.txt \
+    $(LAYPNR) -exit flow/common/metal_eco.tcl > $(2)/logs/8_metal_eco.log 2>&1 \
+    || { tail -20 $(2)/logs/8_metal_eco.log; exit 1; }; \
+  sed -n '/^ECO cells used/,$$p' $(2)/logs/8_metal_eco.log
+
+# Parasitics at each corner: env, folder, a block's Liberty without its corner, level.
+eco_spef = $(foreach corner,SS TT FF,env $(1) LIBS="$(call late_cells,$(corner)) $(LATE_MACRO_LIBS) $(if $(3),$(3)$(corner).lib)" \
+  DB_IN=$(2)/final.odb SPEF_OUT=$(2)/$(4)_$(corner).spef $(LAYPNR) -exit flow/common/spef.tcl \
+  > $(2)/logs/spef_$(corner).log 2>&1 || exit 1;)
+
+metal-eco-part: ECO_START ?= $(ROUTE_PART)/final.odb
+metal-eco-part:
+	$(call eco_stage,$(LATE_PART_ENV),$(ECO_PART),$(ECO_START),flow/settings/part_eco.tcl)
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $(ECO_PART)/final.def --top slp_part \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LATE_LEFS)) $(addprefix --gds ,$(LATE_CELL_GDS)) \
+	  --empty 'fake(ram|regfile).*' -o $(ECO_PART)/slp_part.gds
+	$(call eco_spef,$(LATE_PART_ENV),$(ECO_PART),,slp_part)
+	mkdir -p $(ECO_PART)/views
+	$(foreach corner,SS TT FF,env $(LATE_PART_ENV) VIEW_CORNER=$(corner) DESIGN_NAME=slp_part \
+	  LIBS="$(call late_cells,$(corner)) $(LATE_MACRO_LIBS)" DB_IN=$(ECO_PART)/final.odb VIEW_SDC=$(PART_VIEW_SDC) \
+	  VIEWS=$(ECO_PART)/views WRITE_LEF=$(if $(filter TT,$(corner)),1,0) \
+	  $(LAYPNR) -exit flow/common/views.tcl > $(ECO_PART)/logs/views_$(corner).log 2>&1 || exit 1;)
+	$(PYTHON_EXE) flow/common/merge_abstract.py --base $(ECO_PART)/views/slp_part_edges.lef \
+	  --exact $(ECO_PART)/views/slp_part_exact.lef --layer M6 --gds $(ECO_PART)/slp_part.gds \
+	  $(foreach cut,$(PART_EDGE_CUTS),--cut $(cut)) -o $(ECO_PART)/views/slp_part.lef
+
+metal-eco-top: ECO_START ?= $(ROUTE_TOP)/final.odb
+metal-eco-top: $(HANDOFF)/slp_part_SS.lib $(HANDOFF)/slp_part_FF.lib $(HANDOFF)/slp_part.gds $(HANDOFF)/slp_part.lef
+	$(call eco_stage,$(LATE_TOP_ENV),$(ECO_TOP),$(ECO_START),flow/settings/top_eco.tcl)
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $(ECO_TOP)/final.def --top slp_top \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LATE_LEFS) $(HANDOFF)/slp_part.lef) \
+	  $(addprefix --gds ,$(LATE_CELL_GDS)) --block slp_part=$(HANDOFF)/slp_part.gds \
+	  --empty 'fake(ram|regfile).*' -o $(ECO_TOP)/slp_top.gds
+	$(call eco_spef,$(LATE_TOP_ENV),$(ECO_TOP),$(HANDOFF)/slp_part_,slp_top)
+
+# Each bad change list must stop the stage with the refusal named in its first
+# line, before anything is written.
+ECO_CASES ?= $(wildcard tests/cases/eco/refused_*.eco)
+
+metal-eco-cases: ECO_START ?= $(ROUTE_PART)/final.odb
+metal-eco-cases:
+	@mkdir -p $(ECO_PART)/cases
+	@failed=0; for case in $(ECO_CASES); do \
+	  name=$$(basename $$case .eco); expected=$$(sed -n '1s/^# refused: //p' $$case); \
+	  env $(LATE_PART_ENV) DB_IN=$(ECO_START) ECO_CHANGES=$$case ECO_SETTINGS=flow/settings/part_eco.tcl \
+	    RESULTS=$(ECO_PART)/cases/$$name REPORTS=$(ECO_PART)/cases/$$name SLACK_START=/dev/null \
+	    $(LAYPNR) -exit flow/common/metal_eco.tcl > $(ECO_PART)/cases/$$name.log 2>&1; status=$$?; \
+	  if [ -z "$$expected" ]; then echo "$$name: no expected refusal in its first line"; failed=1; \
+	  elif [ $$status -ne 0 ] && grep -qxF "ECO refused: $$expected" $(ECO_PART)/cases/$$name.log \
+	    && [ ! -e $(ECO_PART)/cases/$$name/final.odb ]; then echo "$$name: refused as expected"; \
+	  else echo "$$name: FAILED (exit $$status), expected: $$expected"; grep 'ECO refused' $(ECO_PART)/cases/$$name.log; failed=1; fi; \
+	done; \
+	[ -n "$(ECO_CASES)" ] || { echo "no cases"; failed=1; }; exit $$failed
 
 # HAND-OFF
 # The partition's views are taken by the top's stages, and every level's GDS,
