@@ -1,0 +1,193 @@
+include = "signoff/slp_part.limits.toml"
+design = "designs/slp_part.json"
+
+# A metal-only ECO on the release's routed partition. synth is the netlist of
+# the patched RTL, and the layout is that of the ECO stage.
+[files]
+synth = "build/slp_part/synth.v"
+def = "build/eco/slp_part/final.def"
+gds = "build/eco/slp_part/slp_part.gds"
+
+[frozen]
+start = "build/route/slp_part/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# POWER
+# The workload run shifts the scan chains before its first reset, so its
+# power counts from the function on.
+[power]
+workload = "test=workload"
+from_ns = "function_ns"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/slp_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slp_part_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/slp_part_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/slp_part_mbist.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+# The top's share of each core period at the partition's edge, derived from the
+# top's floorplan and spine in the timing notes.
+[[timing.port]]
+name = "rst_sync"
+input_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "spine_*"
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "seq_*"
+input_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "sym_*"
+input_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "chan_*"
+input_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# TEST
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops and stitched by the layout flow; the RTL ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "spine_x_in[0]",
+  "spine_x_in[14]",
+  "spine_x_in[28]",
+  "spine_x_in[42]",
+  "spine_x_in[56]",
+  "spine_x_in[70]",
+  "spine_x_in[84]",
+  "spine_x_in[98]",
+  "spine_x_in[112]",
+  "spine_x_in[126]",
+  "spine_x_in[140]",
+  "spine_x_in[154]",
+  "spine_x_in[168]",
+  "spine_x_in[182]",
+  "spine_x_in[196]",
+  "spine_x_in[210]",
+  "spine_x_in[224]",
+  "spine_x_in[238]",
+  "spine_x_in[252]",
+  "spine_x_in[266]",
+  "spine_x_in[280]",
+  "spine_x_in[294]",
+  "spine_x_in[308]",
+  "spine_x_in[322]",
+  "spine_x_in[336]",
+  "spine_x_in[350]",
+  "spine_x_in[364]",
+  "spine_x_in[378]",
+  "spine_x_in[392]",
+  "spine_x_in[406]",
+  "spine_x_in[420]",
+  "spine_x_in[434]",
+  "spine_e_in[0]",
+  "spine_e_in[14]",
+  "spine_e_in[28]",
+  "spine_e_in[42]",
+  "spine_e_in[56]",
+  "spine_e_in[70]",
+  "spine_e_in[84]",
+  "spine_e_in[98]",
+  "spine_e_in[112]",
+  "spine_e_in[126]",
+  "spine_e_in[140]",
+  "spine_e_in[154]",
+  "spine_e_in[168]",
+  "spine_e_in[182]",
+  "spine_e_in[196]",
+  "spine_e_in[210]",
+  "spine_e_in[224]",
+  "spine_e_in[238]",
+  "spine_e_in[252]",
+  "spine_e_in[266]",
+  "spine_e_in[280]",
+  "spine_e_in[294]",
+  "spine_e_in[308]",
+  "spine_e_in[322]",
+  "spine_e_in[336]",
+  "spine_e_in[350]",
+  "spine_e_in[364]",
+  "spine_e_in[378]",
+  "spine_e_in[392]",
+  "spine_e_in[406]",
+  "spine_e_in[420]",
+  "spine_e_in[434]",
+  "test_mode",
+]
+reason = "bit 0 of each 14-bit spine value is below the 12-bit operand, whose rounding adds 2 before the shift, so it reaches no logic; the partition has no reset synchronizer, and its clock gates take scan_en, so test_mode is kept only as a port of the plan"
