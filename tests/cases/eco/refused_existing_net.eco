@@ -1,0 +1,2 @@
+# refused: line 2: net spare_c00_lo exists
+net spare_c00_lo

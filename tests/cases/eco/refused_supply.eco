@@ -1,0 +1,2 @@
+# refused: line 2: VDD is a supply net
+connect spare_c00_nand2x2_0/A VDD
