@@ -16,7 +16,7 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 set out [open $::env(SLACK_OUT) w]
 foreach corner {ss ff} {
   foreach {check delay} {setup max hold min} {
-    set path [lindex [find_timing_paths -path_delay $delay -corner $corner] 0]
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
     if {$path eq ""} { error "no $check path at $corner" }
     set line [format "%s %s %.1f %s" $corner $check [get_property $path slack] \
       [get_full_name [get_property $path endpoint]]]

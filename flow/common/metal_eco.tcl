@@ -292,7 +292,7 @@ puts "ECO nets rerouted: [llength $rerouted]"
 puts [format "%-6s %-6s %10s %10s" corner check before after]
 foreach corner {ss ff} {
   foreach {check delay} {setup max hold min} {
-    set path [lindex [find_timing_paths -path_delay $delay -corner $corner] 0]
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
     set after [get_property $path slack]
     puts [format "%-6s %-6s %10.1f %10.1f  %s" $corner $check [dict get $before "$corner $check"] $after \
       [get_full_name [get_property $path endpoint]]]
