@@ -345,3 +345,76 @@ flops, within two flops of each other, lockups between trees and at partition
 edges, no chain ending on a synchronizer's first stage). Its cases in
 ``tests/cases/floorplan`` include a rotated macro and a pin off the spine edge,
 which it must fail. CI runs the partition through stitching and this check.
+
+Metal-only ECO
+--------------
+
+``flow/common/metal_eco.tcl`` makes a logic change on a routed level with its
+spare cells alone, so that only metal and vias change. It reads the level's
+routed database and a change list, makes the connections, reroutes the nets
+they touched and writes the same files as the finish stage. The make targets
+are ``metal-eco-part`` and ``metal-eco-top``, with ``ECO_CHANGES`` naming the
+list and ``ECO_START`` the routed database (by default the level's
+``final.odb``). They write into ``build/eco/LEVEL/``.
+
+Change list
+~~~~~~~~~~~
+
+A change list is a text file with one entry a line. Words are separated by
+blanks as in a Tcl list, and a line that starts with ``#`` is a comment. Pins
+are written ``INSTANCE/PIN``, with the names of the routed database (a register
+keeps its ``$_DFF_P_`` kind, for example).
+
+==============================  ===========================================================
+entry                           effect
+==============================  ===========================================================
+``net NAME``                    creates a signal net
+``connect INST/PIN NET``        moves a spare cell's pin off its net, usually the
+                                cluster's tie-low net, onto NET
+``disconnect INST/PIN``         takes a spare cell's pin off its net
+``cut NET TO LOAD ...``         moves the named input pins of NET onto the net TO
+==============================  ===========================================================
+
+Only ``cut`` moves a pin of a cell that is not a spare, and only the pins that
+it names. The entries are applied in order, and the stage stops with
+``ECO refused:`` and the line number, before anything is written, if an entry
+
+- is of another kind, such as a resize or a move,
+- names a pin or net that does not exist, a supply net, or a net that ``net``
+  would create again,
+- connects a pin of a cell that is not a spare,
+- gives a net a second driver, or cuts a pin that is not an input of NET.
+
+After the edits the stage compares the database with its start. Every cell
+must have the same master, place, orientation and status, none may be added or
+removed, every pin of a cell that is not a spare must be on its old net unless a
+``cut`` names it, no spare input may be left open, and a new net must have a
+driver and a load. The same cell check runs again after routing. The cases in
+``tests/cases/eco`` each break one of these rules, and ``make metal-eco-cases``
+fails unless every one of them is refused with its own message.
+
+Routing and fill
+~~~~~~~~~~~~~~~~
+
+The wires of every net that gained or lost a pin are taken off, and those nets
+are routed again between ``global_route -start_incremental`` and
+``-end_incremental``, then in detail, with the layers and adjustments of the
+level's route stage (``flow/settings/part_eco.tcl``, ``top_eco.tcl``). A net
+left without pins is removed. The other nets keep their wires, but the router
+may move them to make way.
+
+Fill stays in place. The fillers have no signal pin and no obstruction on a
+routing layer, only the M1 supply rails that every cell has, so the router
+works around them, and the stage neither removes nor places fill. The cell check after routing confirms that every filler is
+where it was, and the frozen check of sign-off (``base_layers``) compares the
+ECO's DEF with the release's.
+
+Antenna diodes would be new cells, so a violation that the router leaves stops
+the stage, and so does a marker of the router or of ``check_drc``. The stage
+reports the spares used and the nets rerouted (``reports/metal_eco.rpt``) and
+the worst setup and hold slack at SS and FF, with extracted parasitics, before
+and after the change. The slack before is taken from the start in a session of
+its own, because extraction leaves the router's patches out of the database.
+After the stage, the make target streams the GDS, writes the parasitics of each
+corner, and for the partition writes the timing views and abstract as the
+route stage does.
