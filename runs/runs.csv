@@ -43,3 +43,5 @@ release_2,2026-12-23,both,release (slp_part pass; slp_top pass),39.8,0,6.6,0,0 (
 spares_1,2026-12-23,both,signoff (all pass but record; levels at the top),44.1 / 10.5,0,4.8 / 6.2,0,0 (DRC sample),3667 / 5288
 rebuild_5,2026-12-23,both,signoff (both pass; top pins differ from 1.0),44.1 / 10.5,0,4.8 / 6.2,0,0 (DRC sample),3667 / 5288
 top_pins_1,2026-12-23,slp_top,slack only (route margins 5/4; run stopped after timing),1.6,0,0.5,0,not run,not reported
+eco_trial_part_1,2026-12-23,slp_part,metal-only ECO sign-off items (fail: equiv undecided on 38 lane 0 product registers; frozen rtl slack routing drc lvs pass),44.1,0,4.7,not reported,0,not reported
+eco_trial_top_1,2026-12-23,slp_top,metal-only ECO sign-off items (all seven pass),10.5,0,6.2,not reported,0 (DRC sample),not reported
