@@ -312,6 +312,79 @@ by at most 8.7 ps in the first value of any arc, and its clock-to-output arcs
 are 3.3 ps faster on average (our comparison on the files of part_signoff_5, before the partition's last layout change). The pin lists, the chain table and the clock tree report
 are in ``doc/``.
 
+Metal-only changes
+------------------
+
+Both levels carry clusters of spare cells, fixed and tied, so that a logic
+change can be made after the release in metal and vias alone. Each cluster has
+gates, one scan flop (SDFHx1) and a tie-low cell whose net ties every spare
+input of the cluster, and a tie-high cell whose output is open. The
+partition's 25 clusters lie on a 5 x 5 grid over its core, and the top's lie
+along the band and in the channels. We make such a change in five steps.
+
+1. Write the change as an RTL patch and synthesize the patched RTL
+   (``make synth-part`` or ``synth-top``). Its netlist is what sign-off's
+   equivalence check compares the layout with.
+2. Choose the cluster nearest to the cells that the change touches. Register
+   and gate names of the routed netlist are those of the release's synthesis,
+   so the nets to join are found there. The placement stage lists each
+   cluster's place in ``build/LEVEL/pnr/reports/spares_placed.rpt``.
+3. Write the change list (Uvularia-SLP floorplan, Metal-only ECO). It creates
+   the new nets, connects the spares' pins and cuts the named loads of an old
+   net over to a new one. Any other edit is refused.
+4. Run ``make metal-eco-part`` or ``metal-eco-top`` with ``ECO_CHANGES`` set
+   to the list. The stage prints the spares used, the nets rerouted and the
+   worst slack at SS and FF before and after, and writes the level's files into
+   ``build/eco/LEVEL/``.
+5. Run the ECO variant of sign-off, ``signoff/slp_part_eco.toml`` or
+   ``slp_top_eco.toml``, whole or with ``--only
+   frozen,equiv,rtl,slack,routing,drc,lvs``. Its frozen check compares the
+   layout with the release's routed DEF and passes only if every cell and
+   filler stands where it stood, with the pins, their order and the outline
+   unchanged.
+
+A change in the partition also changes its GDS and views. Its abstract carries
+the partition's wiring as obstructions, so the top takes the new views
+(``make handoff``) and is checked against them, even where the top's own metal
+does not change.
+
+A spare flop has no reset and no true output, and it is in no scan chain.
+
+- Clock. Its CLK is connected to the nearest leaf net of the tree that clocks
+  the RTL register's neighbours, behind the same clock gate if the register
+  has one. The leaf then drives one more sink, and the slack check of
+  sign-off judges its timing with the rest.
+- Reset. A synchronous reset is a gate on D from the level's synchronized
+  reset, for example ``D = NOR2(QN of the old source, rst)`` where the source
+  has only an inverted output. The trials took ``rst`` from a leaf of the
+  partition's reset tree and, at the top, from a leaf of the inverted core reset
+  through a spare inverter. An asynchronous reset cannot be built, since no
+  scan flop of the kit has one.
+- Scan. SE and SI stay on the cluster's tie-low net, so the flop captures its
+  functional D in every mode and is neither loaded nor observed by the chains.
+  Its faults are then left out of any scan test. A flop that must enter a
+  chain is put after the last flop of a chain on the same clock tree, ahead of
+  any lockup latch at the chain's end, so that no new latch is needed. Its SI
+  takes that flop's QN, its SE the nearest leaf of the ``scan_en`` tree, and its
+  QN drives what that flop's QN drove in the chain.
+  The chain grows by one flop, which keeps the chains within two flops of each
+  other only where that chain was one of the shorter ones (the top's 128 chains
+  held 282 and 283 flops in top_signoff_8), and its polarity at the output
+  turns over, so the chain table and the patterns must be written again.
+
+The spare keeps its own name in the netlist (``spare_c08_sdfhx1_0`` for the
+RTL's ``u_collar.clear_hold`` in the partition's trial). Sign-off's equivalence
+and RTL checks paired it with the RTL register and proved it without a rename.
+A wrongly wired spare shows in their notes as a register without a partner.
+
+The patched RTL's synthesis can build logic that the change does not touch in
+another way than the release's synthesis did. In the partition's trial it
+rebuilt lane 0's multipliers, and the equivalence check then left 38 of their
+registers undecided and failed, although the rtl check proved the ECO's own
+registers. Such a change is not signed off until those registers are proved.
+The trials of both levels are recorded in runs eco_trial_part_1 and
+eco_trial_top_1.
+
 Not measured
 ------------
 
