@@ -101,28 +101,28 @@ The 38 undecided registers of equiv are all ``product_iq`` bits of lane 0's
 multipliers, which the change does not touch. The patched RTL's synthesis
 built those products differently from the release's: the cone of
 ``product_iq[10]`` has 173 cells there against 167 in the release's netlist,
-which the layout carries. The release's own equivalence check proved all 3,902
+which the layout carries. The equivalence check of spares_1 proved all 3,902
 registers, because there both netlists have the same products. Two attempts
 did not help and are not kept:
 
-- synthesis of the patched RTL with ``synthesize -like`` and the choices file
-  of a new run of the release's synthesis, which gave the release's netlist
-  byte for byte: 68 of 73 operators followed the file, and equiv still left
-  the same 38 registers undecided;
+- a synthesis of the patched RTL that follows the operator choices of the
+  release's synthesis, taken from a new run of it that gave the release's
+  netlist byte for byte: 68 of 73 operators followed them, and equiv still
+  left the same 38 registers undecided;
 - the mask written on the fail bits' update instead of the compare terms: the
   cone of ``product_iq[10]`` again came out at 172 cells, so equiv was not run
   on it.
 
 We wrote no except entry, since the check names no wrong register but cannot
 decide them. A proof of the ECO's netlist against the patched RTL with the
-project's equivalence set-up (``tools/eqcheck/run.sh``, the patched synthesis's
-stages as hints) did not decide either, which the set-up counts as a fail:
-
-::
-
-    diagnosis: registers without partner (none found): golden _794_[0], golden _794_[14], ... and 151 more
-    diagnosis: 96 points rest on registers without partner and were not compared in full
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted 98 compare points are not decided
+project's equivalence set-up (tools notes, Equivalence), with the patched
+synthesis's stages as hints, did not decide either, which the set-up counts as
+a fail. It found no partner for 183 registers of its reference, and listed 607
+points, mostly spine outputs, that differ once the registers are paired by
+name or behaviour. Sign-off's rtl check proved all 115 outputs of the same
+netlist equal to the patched RTL, so we take those points to follow from the
+unpaired registers, but we did not show it. The excerpt is in
+``tools/excerpts/eco_trial_part_1.txt``.
 
 It ran 33 minutes of its 40-minute budget. The ECO's own registers are
 therefore proved only by the rtl check. That the rest of the partition is the
