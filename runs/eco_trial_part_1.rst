@@ -121,10 +121,16 @@ a fail. It found no partner for 183 registers of its reference, and listed 607
 points, mostly spine outputs, that differ once the registers are paired by
 name or behaviour. Sign-off's rtl check proved all 115 outputs of the same
 netlist equal to the patched RTL, so we take those points to follow from the
-unpaired registers, but we did not show it. The excerpt is in
+unpaired registers, but we did not show it. Run again with the stages of the
+release's synthesis as hints, it was inconclusive in the same way (105 points
+undecided, the same 183 registers without partner). As a control, the same
+set-up proved spares_1's routed netlist equal to the unpatched RTL, with the
+release's stages, in under a minute. So the set-up works on a routed netlist,
+and what stops it here is the ECO's netlist against the patched RTL, for a
+reason we did not find. The excerpts are in
 ``tools/excerpts/eco_trial_part_1.txt``.
 
-It ran 33 minutes of its 40-minute budget. The ECO's own registers are
+The first run took 33 minutes of its 40-minute budget. The ECO's own registers are
 therefore proved only by the rtl check. That the rest of the partition is the
 release's rests on the stage's own check that no pin of another cell moved
 but the three that the list names, and for the products on the rtl check's
