@@ -9,7 +9,7 @@ single block, feeds it from bumps over its area, and connects its stream,
 register, TAP and scan ports.
 
 Every figure below names the file or run that gave it. They come from the
-files of the last whole sign-off runs, part_signoff_7 and top_signoff_8
+files of the last whole sign-off runs, part_signoff_8 and top_signoff_9
 (``build/signoff/LEVEL/``), and from our own scripts run on those files, unless
 a figure names another run.
 
@@ -85,16 +85,16 @@ the grid's shapes.
 =======  =====================================================  ====================================
 figure   value                                                  source
 =======  =====================================================  ====================================
-power    245.3 mW at TT on the workload test, of which 8 x      top_signoff_8 and part_signoff_7,
-         29.83 mW in the partitions                             power checks
-current  about 350 mA in each rail at 0.70 V (245.3 mW /        derived from the power figure
+power    244.3 mW at TT on the workload test, of which 8 x      top_signoff_9 and part_signoff_8,
+         29.71 mW in the partitions                             power checks
+current  about 349 mA in each rail at 0.70 V (244.3 mW /        derived from the power figure
          0.70 V), about 25 mA a bump if shared evenly
-drop     1.36% on VDD and 1.48% on VSS in the top, against      top_signoff_8, drop check
-         its 1.8% share; 0.596% and 0.557% in a partition,      part_signoff_7, drop check
+drop     1.36% on VDD and 1.47% on VSS in the top, against      top_signoff_9, drop check
+         its 1.8% share; 0.571% and 0.537% in a partition,      part_signoff_8, drop check
          against 0.6%
-chip     1.25 x (0.596 + 1.36)% = 2.45% on VDD and 1.25 x       ``checks/ir_combined.py`` on both
-share    (0.557 + 1.48)% = 2.54% on VSS at 1.25 times the       runs
-         load, leaving 0.55% and 0.46% of the 3% for the
+chip     1.25 x (0.571 + 1.356)% = 2.41% on VDD and 1.25 x      ``checks/ir_combined.py`` on both
+share    (0.537 + 1.473)% = 2.51% on VSS at 1.25 times the      runs
+         load, leaving 0.59% and 0.49% of the 3% for the
          chip's own grid and package
 =======  =====================================================  ====================================
 
@@ -122,20 +122,20 @@ ps. Skew is the spread between the earliest and latest flop of the group.
 ============  ======  ===================  ===================  ===================
 clock         flops   SS mean (skew)       TT mean (skew)       FF mean (skew)
 ============  ======  ===================  ===================  ===================
-clk, all      36,025  417.4 (40.1)         318.6 (34.1)         262.1 (31.8)
-clk, top      4,809   419.4 (14.6)         317.0 (12.7)         258.5 (11.7)
-clk, stream   216     419.7 (7.2)          317.9 (6.4)          259.5 (5.9)
-cfg_clk       75      99.4 (4.7)           77.6 (3.7)           65.2 (3.2)
-tck           48      89.8 (0.7)           70.4 (0.6)           59.2 (0.6)
+clk, all      36,025  362.2 (55.9)         275.2 (49.4)         226.1 (45.1)
+clk, top      4,809   364.5 (25.2)         274.5 (21.3)         223.2 (20.6)
+clk, stream   219     358.0 (14.3)         269.9 (10.9)         219.7 (10.8)
+cfg_clk       75      102.5 (3.6)          80.5 (3.0)           67.7 (2.9)
+tck           48      91.8 (1.1)           71.8 (1.2)           60.2 (1.2)
 ============  ======  ===================  ===================  ===================
 
 The stream flops are those that the stream ports reach through buffers,
 inverters and at most four other gates. Sign-off reports a mean clock arrival
-of 434.0 ps on ``clk`` at SS for the top's port registers, and a port skew of
-6.1 ps (top_signoff_8, clocks check). Its figure counts the driving cell that it puts
+of 379.1 ps on ``clk`` at SS for the top's port registers, and a port skew of
+11.9 ps (top_signoff_9, clocks check). Its figure counts the driving cell that it puts
 on the clock pin, which the figures above leave out.
 
-The partition alone has a tree of 184.0 ps mean and 30.1 ps skew at SS, from its
+The partition alone has a tree of 172.0 ps mean and 30.7 ps skew at SS, from its
 clock pin (the same report). The hand-off Liberty of the top carries the
 insertion delays in its arcs, so the chip top balances its own tree to the
 block's clock pins and does not add them again.
@@ -270,7 +270,7 @@ A BIST run tests all 24 macros with March C-:
 
 A run takes at least 3,200 and under 3,300 ``clk`` cycles from the run bit's
 crossing, against 20,000 allowed. The RTL bench measured 3,355 cycles
-(top_signoff_8 bench). On the final netlist ``done`` was first read 3,340
+(top_signoff_9 bench). On the final netlist ``done`` was first read 3,340
 ``clk`` cycles after Update-DR and still 0 at 3,213, with polls about 128
 cycles apart (``checks/mbist_march.py``). At 0.941 ns that is 3.14 us, or
 about 157 ``tck`` cycles. The same check set exactly the one fail bit of a
@@ -369,7 +369,7 @@ A spare flop has no reset and no true output, and it is in no scan chain.
   QN drives what that flop's QN drove in the chain.
   The chain grows by one flop, which keeps the chains within two flops of each
   other only where that chain was one of the shorter ones (the top's 128 chains
-  held 282 and 283 flops in top_signoff_8), and its polarity at the output
+  held 282 and 283 flops in top_signoff_9), and its polarity at the output
   turns over, so the chain table and the patterns must be written again.
 
 The spare keeps its own name in the netlist (``spare_c08_sdfhx1_0`` for the
@@ -394,6 +394,7 @@ Not measured
   written.
 - Production scan patterns and their fault coverage.
 
-Both levels are signed off (part_signoff_7 and top_signoff_8, and the release
-runs of release_2). The hand-off files above are those of these runs, made at
-commit e6b8c2c.
+Both levels are signed off as release 1.1 (part_signoff_8 and top_signoff_9,
+and the release runs of release_3). The hand-off files above are those of these
+runs, made at commit a091b23. Release 1.0 (commit 74708b6) had no spare cells;
+its pins and outline are those of 1.1.

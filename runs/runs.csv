@@ -45,3 +45,5 @@ rebuild_5,2026-12-23,both,signoff (both pass; top pins differ from 1.0),44.1 / 1
 top_pins_1,2026-12-23,slp_top,slack only (route margins 5/4; run stopped after timing),1.6,0,0.5,0,not run,not reported
 eco_trial_part_1,2026-12-23,slp_part,metal-only ECO sign-off items (fail: equiv undecided on 38 lane 0 product registers; frozen rtl slack routing drc lvs pass),44.1,0,4.7,not reported,0,not reported
 eco_trial_top_1,2026-12-23,slp_top,metal-only ECO sign-off items (all seven pass),10.5,0,6.2,not reported,0 (DRC sample),not reported
+part_signoff_8,2026-12-23,slp_part,signoff (pass),44.1,0,4.8,0,0,3667
+top_signoff_9,2026-12-23,slp_top,signoff (pass),1.6,0,0.5,0,0 (DRC sample),5298

@@ -3,6 +3,7 @@
 import argparse
 import os
 import pathlib
+import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -23,8 +24,11 @@ def main():
     for absolute in sorted({os.path.realpath(root / "build"), str(root / "build")}, key=len, reverse=True):
         text = text.replace(absolute, "build")
     text = text.replace(str(root) + "/", "")
-    # The make lines around the run are left out.
-    lines = [line for line in text.splitlines() if not line.startswith(("make", "done", "signoff run "))]
+    # The make lines around the run are left out, and so is the lock check's line
+    # when a clean clone had no lock to compare, since it names a folder outside
+    # the project.
+    lines = [line for line in text.splitlines() if not line.startswith(("make", "done", "signoff run "))
+             and not re.match(r"N/A\s+lock\s", line)]
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
     left = [line for line in lines if "/var/" in line or "/work/" in line or "/tmp/" in line]
     if left:

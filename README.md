@@ -11,15 +11,19 @@ BIST controller, and places eight copies of the hardened partition `slp_part`,
 each with four complex multiply-accumulate lanes, the projection, the iterate
 update and three SRAM macros.
 
-![slp_top after routing, supply grid and fill left out (run top_signoff_8)](doc/images/slp_top.png)
+![slp_top after routing, supply grid and fill left out (run top_signoff_9)](doc/images/slp_top.png)
 
-**The design is signed off.** Both levels are routed to GDS with scan chains
-and clock trees, and the sign-off command passes on both: the whole runs
-part_signoff_7 and top_signoff_8, made by `make signoff` from a clean checkout
-of commit e6b8c2c, are SIGNOFF PASS, and so are the release runs of both
-levels (`runs/release_2.rst`). All ten of the project's own checks pass on the
-final files, and each is still seen to fail on its bad cases. Nothing is open,
-so there is no `signoff/pending`. Release 1.0 is made (Release 1.0 below).
+**The design is signed off, as release 1.1.** Both levels are routed to GDS
+with scan chains, clock trees and spare cells for metal-only changes, and the
+sign-off command passes on both: the whole runs part_signoff_8 and
+top_signoff_9, made by `make signoff` from a clean checkout of commit a091b23,
+are SIGNOFF PASS, and so are the release runs of both levels
+(`runs/release_3.rst`). All eleven of the project's own checks pass on the
+final files, and each is still seen to fail on its bad cases. Nothing of the
+sign-off is open, so there is no `signoff/pending`. The metal-only ECO stage
+has been tried once on each level: the top's trial passes every item that it
+was run for, and the partition's trial fails the equivalence check (Metal-only
+ECO below).
 
 **RTL freeze** is declared at commit 8986187, the last commit that changed
 `rtl/` before it. Four RTL changes followed, each with its reason:
@@ -42,60 +46,105 @@ area).
 
 ## Targets and results
 
-Sign-off figures are those of the release runs (release_2) at commit 74708b6,
-which read the layouts that `make signoff` built from commit e6b8c2c; the
-whole runs part_signoff_7 and top_signoff_8 gave the same figures. The project's
-own checks ran at the end of that `make signoff`.
+Sign-off figures are those of the release runs (release_3) at commit eb6f982,
+which read the layouts that `make signoff` built from commit a091b23; the
+whole runs part_signoff_8 and top_signoff_9 gave the same figures. The
+project's own checks ran at the end of that `make signoff`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| vector interval (bench) | 128 cycles | 128 | release_2, 74708b6 |
-| latency, last input to last output beat | 320 cycles | 300 | release_2, 74708b6 |
-| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL); 3,340 (final netlist) | release_2, 74708b6; own checks on top_signoff_8, e6b8c2c |
-| partition cells | 34,000 (planned 17,000) | 17,009 | release_2, 74708b6 |
-| top cells, own logic | 28,000 (planned 14,000) | 13,912 | release_2, 74708b6 |
-| SLVT share | 32% | 9.5% part, 23.9% top (final netlists) | own checks on top_signoff_8, e6b8c2c |
-| partition starting utilization | 54% | 53.95% | own checks on top_signoff_8, e6b8c2c |
-| channels between partitions | 12 um | 8.2 to 8.6 um | own checks on top_signoff_8, e6b8c2c |
-| scan chains | 300 flops, balanced within 2 | 128 chains of 282 to 283, flushed through the final netlists | own checks on top_signoff_8, e6b8c2c |
-| scan capture on the final top netlist | pass, and fails with a clock gate's enable stuck | agrees with the RTL in 46 patterns; both stuck gates seen | own checks on top_signoff_8, e6b8c2c |
-| spine hop | 4 cycles | 3 (partitions 0-3), 4 (4-7) | RTL assertions in every bench run; own checks on top_signoff_8, e6b8c2c |
-| die area | 68,413 um2 | 6,640.7 um2 partition, 68,403 um2 top | release_2, 74708b6 |
-| partition setup and hold, all modes and corners | 0 ps | +25.5 ps, +5.1 ps | release_2, 74708b6 |
-| partition static drop | 0.6% | 0.596% VDD, 0.557% VSS | release_2, 74708b6 |
-| partition routing, DRC, LVS, equivalence, rtl, crossings, gate-level bench | pass | pass | release_2, 74708b6 |
-| partition coverage, lines and branches (own bench) | 90% | 96.7%, 95.7% | release_2, 74708b6 |
-| mutants caught, partition | 26 of 30, 14 of 20 | 30, 17 | release_2, 74708b6 |
-| top setup and hold, all modes and corners | 0 ps | +39.8 ps, +6.6 ps | release_2, 74708b6 |
-| flat setup and hold across the hierarchy | 0 ps | +24.4 ps, +5.0 ps | own checks on top_signoff_8, e6b8c2c |
-| top static drop | 1.8% | 1.36% VDD, 1.48% VSS | release_2, 74708b6 |
-| combined drop at 1.25 times the load | 3% | 2.45% VDD, 2.54% VSS | own checks on top_signoff_8, e6b8c2c |
-| top routing check, DRC (sampled windows), LVS | pass | pass, pass (0 markers), pass | release_2, 74708b6 |
-| top equivalence, rtl, crossings, gate-level bench, clocks, constraints | pass | pass | release_2, 74708b6 |
-| RTL coverage of the top bench, lines and branches | 90% | 99.8%, 98.0% | release_2, 74708b6 |
-| mutants caught, top | 26 of 30, 14 of 20 | 29, 17 | release_2, 74708b6 |
+| vector interval (bench) | 128 cycles | 128 | release_3, eb6f982 |
+| latency, last input to last output beat | 320 cycles | 300 | release_3, eb6f982 |
+| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL); 3,340 (final netlist) | release_3, eb6f982; own checks on top_signoff_9, a091b23 |
+| partition cells | 34,000 (planned 17,000) | 17,009 | release_3, eb6f982 |
+| top cells, own logic | 28,000 (planned 14,000) | 13,912 | release_3, eb6f982 |
+| spare cells | about 2% of the synthesized cells, every logic cell within 20 um of a whole cluster | 350 in 25 clusters (partition), 390 in 39 (top); reach 13.0 and 17.0 um | own checks on top_signoff_9, a091b23 |
+| SLVT share | 32% | 12.7% part, 22.4% top (final netlists) | own checks on top_signoff_9, a091b23 |
+| partition starting utilization | 54% | 53.95% (spares not counted) | own checks on top_signoff_9, a091b23 |
+| channels between partitions | 12 um | 8.2 to 8.6 um | own checks on top_signoff_9, a091b23 |
+| pins and pin order of both levels | those of 1.0 | 1,199 and 448 pins as in 1.0 | `make signoff` of top_signoff_9, a091b23 |
+| scan chains | 300 flops, balanced within 2 | 128 chains of 282 to 283, flushed through the final netlists | own checks on top_signoff_9, a091b23 |
+| scan capture on the final top netlist | pass, and fails with a clock gate's enable stuck | agrees with the RTL in 46 patterns; both stuck gates seen | own checks on top_signoff_9, a091b23 |
+| spine hop | 4 cycles | 3 (partitions 0-3), 4 (4-7) | RTL assertions in every bench run; own checks on top_signoff_9, a091b23 |
+| die area | 68,413 um2 | 6,640.7 um2 partition, 68,403 um2 top | release_3, eb6f982 |
+| partition setup and hold, all modes and corners | 0 ps | +44.1 ps, +4.8 ps | release_3, eb6f982 |
+| partition static drop | 0.6% | 0.571% VDD, 0.537% VSS | release_3, eb6f982 |
+| partition routing, DRC, LVS, equivalence, rtl, crossings, gate-level bench | pass | pass | release_3, eb6f982 |
+| partition coverage, lines and branches (own bench) | 90% | 96.7%, 95.7% | release_3, eb6f982 |
+| mutants caught, partition | 26 of 30, 14 of 20 | 30, 17 | release_3, eb6f982 |
+| top setup and hold, all modes and corners | 0 ps | +1.6 ps, +0.5 ps | release_3, eb6f982 |
+| flat setup and hold across the hierarchy | 0 ps | +1.5 ps, +0.6 ps | own checks on top_signoff_9, a091b23 |
+| top static drop | 1.8% | 1.36% VDD, 1.47% VSS | release_3, eb6f982 |
+| combined drop at 1.25 times the load | 3% | 2.41% VDD, 2.51% VSS | own checks on top_signoff_9, a091b23 |
+| top routing check, DRC (sampled windows), LVS | pass | pass, pass (0 markers), pass | release_3, eb6f982 |
+| top equivalence, rtl, crossings, gate-level bench, clocks, constraints | pass | pass | release_3, eb6f982 |
+| RTL coverage of the top bench, lines and branches | 90% | 99.8%, 98.0% | release_3, eb6f982 |
+| mutants caught, top | 26 of 30, 14 of 20 | 29, 17 | release_3, eb6f982 |
+
+The top's setup margin fell from +39.8 ps in 1.0 to +1.6 ps (output scaler,
+`u_scaler.operand_gain` to `u_scaler.partial`) and its hold margin from
++6.6 to +0.5 ps (`u_scaler.gain_held` to `u_config.gains` at FF). Both are
+positive at sign-off and in the flat check, but thin: a later change to the top
+should expect to repair them (`runs/rebuild_5.rst`).
 
 The run records are in `runs/`, and `runs/runs.csv` has one row a run.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 74708b6 (tag `release-1.0`). Its design, constraints
-and flow are those of commit e6b8c2c; the commits between them add run records
-and documents only. The release
-runs of both levels on that commit are SIGNOFF PASS (`runs/release_2.rst`).
-To rebuild it from a clean checkout of 74708b6, with `build/` empty:
+Releases are named by their commit. The repository holds no release tags.
+
+### Release 1.1
+
+Release 1.1 is commit eb6f982. Its design, constraints and flow are those of
+commit a091b23. The commits between them add run records, documents, the
+excerpt script and the metal-only ECO stage with its make targets, sign-off
+variants and cases, none of which the build reads. It adds spare cells to both
+levels (specification, Floorplan, Spare cells): 25 clusters in the partition
+and 39 at the top, placed before global placement and fixed. The RTL, the
+partition's outline, pins and pin order, and the top's die and pins are those
+of 1.0. The release runs of both levels on eb6f982 are SIGNOFF PASS
+(`runs/release_3.rst`). To rebuild it from a clean checkout of eb6f982, with
+`build/` empty:
 
 ```
-make THREADS=8 signoff
+make THREADS=8 SIGNOFF_FLAGS=--record signoff
 signoff run signoff/slp_part.toml --release -j 8 --out build/release/slp_part
 signoff run signoff/slp_top.toml --release -j 8 --out build/release/slp_top
 ```
 
-`make signoff` builds both levels, runs the whole sign-off of each and the
-project's own checks, and writes the chip top's files into `build/handoff/`
-(listed in `doc/integration.rst`). At 8 threads the layouts repeat exactly: the
-clean build of top_signoff_8 gave the final DEFs and GDS of the working build
-bit for bit.
+`make signoff` builds both levels, runs the whole sign-off of each, writes the
+chip top's files into `build/handoff/` (listed in `doc/integration.rst`),
+compares both levels' pins with `doc/pins/`, and runs the project's own checks.
+It took 63 minutes at 8 threads (top_signoff_9). At 8 threads the layouts
+repeat exactly: the clean build gave the final DEFs and GDS of the working
+build bit for bit.
+
+### Release 1.0
+
+Release 1.0 is commit 74708b6, without spare cells. Its design, constraints
+and flow are those of commit e6b8c2c, and its release runs are SIGNOFF PASS
+(`runs/release_2.rst`). It is rebuilt the same way from a clean checkout of
+74708b6.
+
+### Metal-only ECO
+
+`make metal-eco-part` and `make metal-eco-top` take a level's routed database
+and a change list of spare connections and cuts (`ECO_CHANGES`), refuse any
+change that would add, move or resize a cell, reroute the touched nets with the
+fill left in place, and write the layout, GDS, parasitics and views into
+`build/eco/LEVEL/`. `signoff/slp_part_eco.toml` and `slp_top_eco.toml` judge
+the result, with `[frozen]` keeping base layers, pins, pin order and outline of
+the release's routed DEF. The floorplan and integration notes give the change
+list and the procedure. The trials, each an RTL patch and a change list in
+`tests/cases/eco/`, applied in a scratch copy and never on this branch:
+
+- top (`runs/eco_trial_top_2.rst`, on release 1.1's routed top): frozen,
+  equiv, rtl, slack, routing, drc and lvs pass;
+- partition (`runs/eco_trial_part_1.rst`, on the partition of spares_1, which
+  1.1 carries unchanged): frozen, rtl, slack, routing, drc and lvs pass, and
+  equiv fails with 38 lane 0 product registers undecided, which the change
+  does not touch. The patched RTL's synthesis built those multipliers
+  differently from the released netlist. This item is open.
 
 ## Test
 
@@ -112,8 +161,8 @@ It ends with a line `N passed, N failed`.
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on the partition and then the top, writes the chip top's views
 from those runs into `build/handoff/` (`make handoff-final`), and runs the
-project's own checks (`checks/run_all.py`). It runs outside CI and took 53
-minutes at 8 threads (top_signoff_8). `make pins` and `make clock-trees` write the pin lists, the scan chain
+project's own checks (`checks/run_all.py`). It runs outside CI and took 63
+minutes at 8 threads (top_signoff_9). `make pins` and `make clock-trees` write the pin lists, the scan chain
 table and the clock tree report into `doc/` from the same final files.
 
 ## Tools
