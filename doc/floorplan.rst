@@ -309,7 +309,7 @@ Spare cells
 the partitions' places in the database: one row of clusters along the middle of
 the band and three in each half channel. Each cluster stands in one row, at
 the free stretch nearest to its grid point. Two of the partition's 25 moved off
-their points because macros lie there (c17 by 7.2 um, c22 by 10.5 um), and the
+their points because macros lie there (the middles of c17 and c22 by 7.0 and 14.0 um), and the
 top's channel clusters sit in the middle of each channel.
 
 The top's rows along the west and east die edges beside the partitions were 12

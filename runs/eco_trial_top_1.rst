@@ -13,7 +13,8 @@ hand-off views of spares_1 were copied into its build folder, and then:
     signoff run signoff/slp_top_eco.toml --only frozen,equiv,rtl,slack,routing,drc,lvs \
       -j 4 --out build/signoff/slp_top_eco
 
-The stage took 107 s at 4 threads, GDS and parasitics included, of which the
+The change list of this trial is the one of commit d81606e. The file now holds
+the list for release 1.1's top (eco_trial_top_2). The stage took 107 s at 4 threads, GDS and parasitics included, of which the
 detailed route was 8.5 s. All seven sign-off items pass (SIGNOFF
 PARTIAL, since the others were left out), in 33 minutes.
 
@@ -111,4 +112,4 @@ Not done
 
 - The whole sign-off run of the ECO, and DRC on the windows that this draw
   left out.
-- The trial on the top that release 1.1 will carry.
+- The trial on the top that release 1.1 carries (made in eco_trial_top_2).

@@ -47,3 +47,5 @@ eco_trial_part_1,2026-12-23,slp_part,metal-only ECO sign-off items (fail: equiv 
 eco_trial_top_1,2026-12-23,slp_top,metal-only ECO sign-off items (all seven pass),10.5,0,6.2,not reported,0 (DRC sample),not reported
 part_signoff_8,2026-12-23,slp_part,signoff (pass),44.1,0,4.8,0,0,3667
 top_signoff_9,2026-12-23,slp_top,signoff (pass),1.6,0,0.5,0,0 (DRC sample),5298
+release_3,2026-12-23,both,release (slp_part pass; slp_top pass),1.6,0,0.5,0,0 (DRC sample),5298
+eco_trial_top_2,2026-12-23,slp_top,metal-only ECO sign-off items on release 1.1 (all seven pass),1.6,0,0.5,not reported,0 (DRC sample),not reported
