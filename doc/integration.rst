@@ -357,8 +357,9 @@ A spare flop has no reset and no true output, and it is in no scan chain.
 - Reset. A synchronous reset is a gate on D from the level's synchronized
   reset, for example ``D = NOR2(QN of the old source, rst)`` where the source
   has only an inverted output. The trials took ``rst`` from a leaf of the
-  partition's reset tree and, at the top, from a leaf of the inverted core reset
-  through a spare inverter. An asynchronous reset cannot be built, since no
+  partition's reset tree and, on release 1.1's top, from a leaf of the core's
+  reset tree (on the earlier top of spares_1, from a leaf of the inverted core
+  reset through a spare inverter). An asynchronous reset cannot be built, since no
   scan flop of the kit has one.
 - Scan. SE and SI stay on the cluster's tie-low net, so the flop captures its
   functional D in every mode and is neither loaded nor observed by the chains.
@@ -382,8 +383,8 @@ another way than the release's synthesis did. In the partition's trial it
 rebuilt lane 0's multipliers, and the equivalence check then left 38 of their
 registers undecided and failed, although the rtl check proved the ECO's own
 registers. Such a change is not signed off until those registers are proved.
-The trials of both levels are recorded in runs eco_trial_part_1 and
-eco_trial_top_1.
+The trials of both levels are recorded in runs eco_trial_part_1,
+eco_trial_top_1 and eco_trial_top_2 (the last on release 1.1's top).
 
 Not measured
 ------------

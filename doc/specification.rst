@@ -519,10 +519,11 @@ ECO that uses one moves its clock pin to the nearest leaf net of its level's
 tree (the leaf buffers' nets of the core clock) and keeps its scan pins tied
 low, so that the flop stays out of the chains and the chain lengths, balance and
 lockup latches stay those of the release. Where the new register must be
-scanned, it goes into the shortest chain of the same clock tree between two of
-its flops (partition chains are 243 or 244 flops long and may differ by one, the
-limit is 300), so that no lockup latch is needed, and the chain tables and
-patterns are written again.
+scanned, it goes into one of the shorter chains of the same clock tree, after
+its last flop and ahead of any lockup latch at its end, so that no new latch is
+needed and the chains stay within two flops of each other and under 300. The
+chain tables and patterns are then written again (integration notes,
+Metal-only changes).
 
 The spares are placed by their own stage after the power grid and before global
 placement, at grid points that the stage finds free by querying rows, taps,
