@@ -25,6 +25,32 @@ report_wns
 report_worst_slack -min
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEWS)/${design}_$corner.lib
 
+# CLOCK LATENCY
+# The model's clock-tree-path arcs give only the earliest and the latest clock pin,
+# macros included. The top's tree plan aligns this block's flops with its own
+# registers, so the mean latency of the flops, early and late, goes beside the model
+# as a Tcl file that the top's clock tree stage reads.
+set early {}
+set late {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
+  set min [get_property $pin arrival_min_rise]
+  set max [get_property $pin arrival_max_rise]
+  if {![string is double -strict $min] || [string match *inf* $min$max]} {
+    error "clock pin [get_full_name $pin] has no arrival"
+  }
+  lappend early $min
+  lappend late $max
+}
+if {![llength $early]} { error "no flop clock pins found for the latency file" }
+proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
+set stream [open $::env(VIEWS)/${design}_${corner}_clock.tcl w]
+puts $stream "# Clock latency of ${design}'s [llength $early] flops at $corner, in ps from its clock port,"
+puts $stream "# written by flow/common/views.tcl from the routed block with its extracted parasitics."
+puts $stream [format "set block_clock(%s,%s) {flops %d early_min %.2f early_mean %.2f late_mean %.2f late_max %.2f}" \
+  $design $corner [llength $early] [tcl::mathfunc::min {*}$early] [mean $early] [mean $late] [tcl::mathfunc::max {*}$late]]
+close $stream
+
 # ABSTRACT
 # Obstructions only keep the block's own router out, such as the partition's M6
 # band and the pin layers' keep-out along the pin edge. Written into the abstract
