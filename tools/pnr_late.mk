@@ -98,9 +98,11 @@ cts-top: $(ROUTE_TOP)/4_cts.odb
 route-top: $(ROUTE_TOP)/final.def
 gds-top: $(ROUTE_TOP)/slp_top.gds $(ROUTE_TOP)/slp_top.png
 
-$(ROUTE_TOP)/4_cts.odb: $(TOP_PLACED) flow/top/cts.tcl $(HANDOFF)/slp_part_SS.lib $(HANDOFF)/slp_part_FF.lib
+$(ROUTE_TOP)/4_cts.odb: $(TOP_PLACED) flow/top/cts.tcl $(HANDOFF)/slp_part_SS.lib $(HANDOFF)/slp_part_FF.lib \
+  $(HANDOFF)/slp_part_SS_clock.tcl
 	mkdir -p $(@D)/logs $(@D)/reports
-	env $(LATE_TOP_ENV) DB_IN=$< DB_OUT=$@ $(LAYPNR) -exit flow/top/cts.tcl > $(@D)/logs/4_cts.log 2>&1
+	env $(LATE_TOP_ENV) DB_IN=$< DB_OUT=$@ PART_CLOCK=$(HANDOFF)/slp_part_SS_clock.tcl \
+	  $(LAYPNR) -exit flow/top/cts.tcl > $(@D)/logs/4_cts.log 2>&1
 
 $(ROUTE_TOP)/5_route.odb: $(ROUTE_TOP)/4_cts.odb flow/top/route.tcl
 	env $(LATE_TOP_ENV) DB_IN=$< DB_GLOBAL=$(@D)/5_1_grt.odb DB_OUT=$@ REPORTS=$(@D)/reports \
@@ -206,7 +208,8 @@ handoff: views-part gds-part
 	mkdir -p $(HANDOFF)
 	cp $(ROUTE_PART)/slp_part.gds $(ROUTE_PART)/views/slp_part.lef $(HANDOFF)/
 	for corner in SS TT FF; do \
-	  cp $(ROUTE_PART)/views/slp_part_$$corner.lib $(ROUTE_PART)/views/slp_part_$$corner.spef $(HANDOFF)/; \
+	  cp $(ROUTE_PART)/views/slp_part_$$corner.lib $(ROUTE_PART)/views/slp_part_$$corner.spef \
+	    $(ROUTE_PART)/views/slp_part_$${corner}_clock.tcl $(HANDOFF)/; \
 	done
 	cp $(ROUTE_PART)/$(PART_STAGE).v $(HANDOFF)/slp_part.v
 	$(foreach mode,$(PART_MODES),$(call late_sdc,$(LATE_PART_ENV),$(ROUTE_PART)/$(PART_STAGE).odb,slp_part,$(mode)))
