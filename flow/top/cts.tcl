@@ -12,8 +12,87 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 set_wire_rc -clock -layer M5
 
 # TREE
+# The tree is built for balance alone (-no_timing). Built for timing, it spent skew
+# on setup: the clock gates' branches (the scaler's gain_held and x_held, the output
+# FIFO) came 6 to 8 ps after the registers that feed them, and the partitions' clock
+# pins 22 ps apart, and the hold repair then padded those paths with buffers that
+# later changes to the tree left with over 40 ps of slack.
 repair_clock_inverters
-clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -no_timing
+
+# PARTITION CLOCK PINS
+# The tree builder balances a partition's clock pin by the clock-tree-path arcs of
+# its timing model, which give only the earliest and the latest clock pin inside,
+# macros included: the partitions' flops came out 16 to 29 ps before the top's
+# registers, and 22 ps apart. Each partition's views carry the mean latency of its
+# flops, and each clock pin gets delay cells while its late arrival at SS plus that
+# latency falls short of the mean late arrival at the top's registers plus
+# align_offset. Each step tries every cell of the list and keeps the one that
+# leaves the pin nearest the aim, and none if no cell brings it nearer. With both
+# corners loaded, a pin's latest arrival is that of SS.
+# The block's flops spread from 6 ps before their mean to 25 ps after it, the
+# top's registers some 12 ps either side of theirs, so the skew over all flops is
+# least with the block's mean 6 to 10 ps before the top's; further before, hold
+# from the partitions into the spine suffers. Aims of 0, -6 and -10 ps read 39.4,
+# 36.5 and 44.6 ps of skew and +10.0, +6.5 and +1.1 ps of hold at FF after routing
+# (runs/tree_1.rst).
+source $::env(PART_CLOCK)
+set block_late [dict get $block_clock(slp_part,SS) late_mean]
+set align_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set align_offset -6.0
+proc flops_off {pin} {
+  global top_mean block_late align_offset
+  return [expr {[get_property $pin arrival_max_rise] + $block_late - $top_mean - $align_offset}]
+}
+# Inserts one delay cell before a partition's clock pin and returns the new instance.
+proc add_delay_cell {name cell index} {
+  set before [get_cells -quiet clkalign_${name}*]
+  insert_buffer -load_pins $name/clk -buffer_cell $cell -buffer_name clkalign_${name}_$index \
+    -net_name clkalign_${name}_$index
+  set added {}
+  foreach instance [get_cells -quiet clkalign_${name}*] {
+    if {[lsearch -exact $before $instance] < 0} { lappend added $instance }
+  }
+  if {[llength $added] != 1} { error "delay cell for $name not found after insert_buffer" }
+  estimate_parasitics -placement
+  return [lindex $added 0]
+}
+estimate_parasitics -placement
+set top_late {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "slp_part"} { continue }
+  lappend top_late [get_property $pin arrival_max_rise]
+}
+set top_mean [expr {[tcl::mathop::+ {*}$top_late] / double([llength $top_late])}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set name [$inst getName]
+  set pin [get_pins $name/clk]
+  set cells {}
+  set off [flops_off $pin]
+  set first $off
+  while {[llength $cells] < 6 && $off < 0} {
+    set best {}
+    set best_off $off
+    foreach cell $align_cells {
+      set instance [add_delay_cell $name $cell [llength $cells]]
+      set after [flops_off $pin]
+      remove_buffers $instance
+      estimate_parasitics -placement
+      if {abs($after) < abs($best_off)} {
+        set best $cell
+        set best_off $after
+      }
+    }
+    if {$best eq ""} { break }
+    # Repairs size and remove cells put in by hand unless these are dont_touch.
+    set_dont_touch [add_delay_cell $name $best [llength $cells]]
+    lappend cells [string map {_ASAP7_75t_L ""} $best]
+    set off [flops_off $pin]
+  }
+  puts [format "Partition %s: flops %.1f ps from the top's mean at SS, %.1f after delay cells {%s}" \
+    $name $first $off $cells]
+}
 
 # SMALL CLOCKS
 # A clock of ten registers or fewer can be left without any tree cell, and its port
@@ -37,13 +116,21 @@ foreach clock [all_clocks] {
 }
 
 # TIMING REPAIR
+# Hold repair pads only the ends that miss its margin (-hold_missed_only). Without
+# it the repair also padded ends that met, and in 1.1 2,888 hold buffers sat on
+# paths with 40 ps or more of hold slack at both corners. The margin covers what
+# sign-off's extraction reads worse than the estimates: with 4 and 12 ps, hold came
+# out at +2.1 and +8.5 ps at FF; 15 ps took 4,141 hold buffers against 2,669 with 12,
+# since the output FIFO's scan shift paths lie just there. Setup repair aims 60 ps past the clock, since the
+# scaler's product sums lost 20 to 30 ps of the aim in routing: with 30 ps the
+# worst setup slack came out at +22 to +27 ps, with 60 ps at +32 and +44 ps.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 4
+repair_timing -setup -setup_margin 60
+repair_timing -hold -hold_margin 12 -hold_missed_only
 
 # PORT BUFFERS
 # Sign-off wants a buffer of its own between every switching port and the logic.

@@ -29,10 +29,11 @@ report_tns
 report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
+# Margins and -hold_missed_only as in the clock tree stage, for the same reasons.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 4
+repair_timing -setup -setup_margin 60
+repair_timing -hold -hold_margin 12 -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
 check_placement -verbose
