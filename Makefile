@@ -25,7 +25,7 @@ SIGNOFF_FUNCTION    ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS        ?= 4
 SLVT_LIMIT_PCT       = 32
 
-.PHONY: all model-test bench bench-part synth-part synth-top equivalence-part early early-top \
+.PHONY: tree-report all model-test bench bench-part synth-part synth-top equivalence-part early early-top \
   lock-design-bench ci signoff check-power-sources pins check-pins spares-report clock-trees FORCE
 
 all: synth-part synth-top
@@ -149,6 +149,13 @@ check-pins: build/slp_part/pnr/3_2_scan.odb
 
 # SPARE CELLS
 # Spares by type, clusters, area and reach of each level's routed layout.
+# The top's clock tree, its hold buffers by start and end group and its worst
+# scaler paths, from the routed top and the hand-off views, with a picture; it fails
+# above 1.0's 3,379 hold buffers.
+tree-report:
+	$(PYTHON_EXE) scripts/top_tree.py --build 1.2=build --max-hold 3379 \
+	  --out doc/reports/top_tree.txt --picture doc/images/top_tree.png
+
 spares-report:
 	$(PYTHON) checks/spares.py --level slp_part --def build/route/slp_part/final.def \
 	  --report build/route/slp_part/reports/spares.rpt
@@ -172,6 +179,7 @@ signoff:
 	$(MAKE) place-top
 	$(MAKE) route-top gds-top handoff
 	$(MAKE) spares-report
+	$(MAKE) tree-report
 	$(MAKE) check-power-sources
 	$(MAKE) signoff-part
 	$(MAKE) signoff-top
