@@ -308,6 +308,7 @@ def main():
     parser.add_argument("--out", help="the report file; the standard output if not given")
     parser.add_argument("--picture", help="a PNG of the last build's top with tree cells and hold buffers marked")
     parser.add_argument("--max-hold", type=int, help="fail if the last build has more hold buffers than this")
+    parser.add_argument("--note", action="append", default=[], help="a line for the report's header, such as what a build is")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
     folder = common.work_folder("top_tree")
@@ -330,6 +331,7 @@ def main():
              "# scripts/top_tree.py from the routed tops of these builds, with the partitions as their",
              "# timing views and the route stage's parasitics of each corner:",
              *[f"#   {item}" for item in args.build],
+             *[f"# {note}" for note in args.note],
              "", "## Clock tree of clk (SS, func): buffers and inverters, clock gates, levels and wire",
              f"{'build':<6} {'buffers':>7} {'gates':>5} {'levels':>6} {'wire um':>9}   buffers by level"]
     lines += [tree_rows(n, builds[n][("SS", "func")]) for n in names]
