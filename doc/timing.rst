@@ -166,3 +166,44 @@ cell on ``clk`` counts that cell (about 25 ps) into every arc. The views are
 therefore written from ``constraints/slp_part_views.sdc`` and the
 ``slp_part_MODE_views.sdc`` files, which read the same body without
 ``set_driving_cell``.
+
+Beside each timing model the partition's views carry the mean clock latency of
+its flops at each corner, early and late (``slp_part_CORNER_clock.tcl``, written
+by ``flow/common/views.tcl`` with the model, one corner a session). The model's
+clock-tree-path arcs give only its earliest and latest clock pin, macros
+included, and the top's clock tree plan needs the flops' mean.
+
+Top clock tree
+--------------
+
+The top's clock tree stage (``flow/top/cts.tcl``) builds the tree of ``clk``
+for balance alone, not for timing. Built for timing in 1.1, the tree put the
+scaler's gated registers ``gain_held`` and ``x_held`` 11 to 12 ps after the
+config and spine registers that feed them, and the partitions' clock pins 24 ps
+apart, and the hold repair filled those paths with buffers (``runs/tree_1.rst``).
+
+The tree builder balances a partition's clock pin by the model's arcs, which
+left the partitions' flops 16 to 29 ps before the top's registers. After the
+tree, each partition's clock pin therefore gets delay cells, one at a time and
+each chosen from six buffer sizes, while its late arrival at SS plus the
+partition's mean flop latency from the views falls short of the mean late
+arrival at the top's registers less 6 ps. A cell that would not bring the pin
+nearer is not kept, so a pin stays within about half a cell of its aim. The
+partition's flops spread from 6 ps before their mean to 25 ps after it, so the
+skew over all flops is least with their mean a little before the top's. The
+cells are ``dont_touch``. The stage prints, for each partition, where its flops
+stood before and after, and which cells it got.
+
+The hold repair of the clock tree and route stages pads only ends that miss its
+margin of 12 ps, which covers what sign-off's extraction reads worse than the
+router's estimates; without that restriction it also padded ends that already
+met, and 2,888 of 1.1's 5,059 hold buffers sat on paths with 40 ps or more of
+hold slack. The setup repair aims 60 ps past the clock, since the scaler's
+product sums lose 20 to 30 ps of the aim in routing.
+
+``make tree-report`` (run by ``make signoff``) writes ``doc/reports/top_tree.txt``
+and ``doc/images/top_tree.png`` from the routed top: the tree by level, each
+partition's clock pin, the clock arrival of each register group, the hold
+buffers by the start and end of the worst hold path through each and by their
+slack, the cell area, and the worst scaler paths. It fails when the top has
+more than 1.0's 3,379 hold buffers.
