@@ -15,16 +15,16 @@ slp_part,wire_length_um,126060
 slp_top,bench_interval_cycles,128
 slp_top,bench_latency_cycles,300
 slp_top,bench_mbist_cycles,3355
-slp_top,cell_area_um2,5298.15
+slp_top,cell_area_um2,4986.2
 slp_top,core_area_um2,67805
 slp_top,die_area_um2,68403
 slp_top,excepted_endpoints,6752
 slp_top,exceptions,22
-slp_top,hold_slack_ns,0.000502
+slp_top,hold_slack_ns,0.007042
 slp_top,max_delays_ns,18.9412
 slp_top,period_ns,0.941176
-slp_top,power_mw,244.259
-slp_top,setup_slack_ns,0.001566
+slp_top,power_mw,244.155
+slp_top,setup_slack_ns,0.051379
 slp_top,synth_cells,13912
 slp_top,timed_endpoints,73060
-slp_top,wire_length_um,701582
+slp_top,wire_length_um,693375
