@@ -416,8 +416,8 @@ channels        pass, 7.992, 8.424 and 7.992 um in each row of the top's floorpl
 Status
 ------
 
-``checks/run_all.py`` ran on the files of part_signoff_8 and top_signoff_9, at
-the end of ``make signoff`` from a clean checkout of commit a091b23: all eleven
+``checks/run_all.py`` ran on the files of part_signoff_9 and top_signoff_10, at
+the end of ``make signoff`` from a clean checkout of commit fdee70a: all eleven
 checks pass, and all 28 cases give their expected verdicts (39 passed, 0
 failed).
 
@@ -435,18 +435,18 @@ reset_unknowns  pass, every control output known from 200 ns on
 mbist_march     pass; ``done`` first read 3,340 cycles after Update-DR in all three runs,
                 status bits [0] clean, [0, 1, 12] with one stuck bit and all 26 with a
                 stuck bit in every macro
-flat_timing     pass; setup +1.5 ps at SS in func, capture and mbist, +157.9 ps in shift,
-                hold +0.6 ps at FF, no net without parasitics
-slvt_share      pass, 12.71% of 24,617 cells in ``slp_part`` and 22.38% of 41,842 in
+flat_timing     pass; setup +41.3 ps at SS in func, capture and mbist, +200.0 ps in shift,
+                hold +4.8 ps at FF (inside ``u_part7``), no net without parasitics
+slvt_share      pass, 12.71% of 24,617 cells in ``slp_part`` and 29.08% of 37,402 in
                 ``slp_top``
 utilization     pass, (2,668.7 + 819.3) / 6,465.6 um2 = 53.95%
 channels        pass, 8.208 and 8.640 um in each row
 spine_hop       pass, 1 stage in the top and 2 in the receiver, 3 cycles
-ir_combined     pass: 1.25 x (0.5706 + 1.3561)% = 2.41% on VDD, and 1.25 x (0.5373 +
-                1.4729)% = 2.51% on VSS, against 3%
+ir_combined     pass: 1.25 x (0.5706 + 1.3560)% = 2.41% on VDD, and 1.25 x (0.5373 +
+                1.4727)% = 2.51% on VSS, against 3%
 spares          pass; ``slp_part`` 25 whole clusters, 350 spares and 50 ties, 1.31% of the
                 cell area, reach 13.01 um; ``slp_top`` 39 clusters, 390 spares and 78 ties,
-                1.08%, reach 17.04 um
+                1.15%, reach 17.09 um
 ==============  ==========================================================================
 
 The pin comparison in the same ``make signoff`` found both levels' pins, order
@@ -456,8 +456,8 @@ of commit 4d23e10, had stopped there on 384 of the top's pins (rebuild_5).
 Weaknesses of the scan capture check, as it stands:
 
 - The scaler's capture gate opens in few patterns: on the netlist of
-  top_signoff_9 in 3 of 46 (capture, random8 and random19), on that of
-  top_signoff_8 in 3 as well, and on that of top_signoff_7 in the directed one
+  top_signoff_10 in 3 of 46 (capture, random8 and random19), as on those of
+  top_signoff_9 and top_signoff_8, and on that of top_signoff_7 in the directed one
   alone.
 - A stuck enable also changes bits in later patterns, through the macros that
   the changed response writes during shift; these bits count as seen, and the

@@ -122,23 +122,33 @@ ps. Skew is the spread between the earliest and latest flop of the group.
 ============  ======  ===================  ===================  ===================
 clock         flops   SS mean (skew)       TT mean (skew)       FF mean (skew)
 ============  ======  ===================  ===================  ===================
-clk, all      36,025  362.2 (55.9)         275.2 (49.4)         226.1 (45.1)
-clk, top      4,809   364.5 (25.2)         274.5 (21.3)         223.2 (20.6)
-clk, stream   219     358.0 (14.3)         269.9 (10.9)         219.7 (10.8)
-cfg_clk       75      102.5 (3.6)          80.5 (3.0)           67.7 (2.9)
-tck           48      91.8 (1.1)           71.8 (1.2)           60.2 (1.2)
+clk, all      36,025  385.3 (36.6)         293.7 (31.0)         241.7 (29.3)
+clk, top      4,809   386.7 (19.3)         292.4 (16.6)         238.3 (15.2)
+clk, stream   219     381.5 (6.7)          289.0 (5.4)          236.0 (5.4)
+cfg_clk       75      100.3 (3.2)          78.4 (2.9)           65.8 (2.9)
+tck           48      90.3 (1.1)           70.5 (1.2)           59.1 (1.3)
 ============  ======  ===================  ===================  ===================
 
 The stream flops are those that the stream ports reach through buffers,
 inverters and at most four other gates. Sign-off reports a mean clock arrival
-of 379.1 ps on ``clk`` at SS for the top's port registers, and a port skew of
-11.9 ps (top_signoff_9, clocks check). Its figure counts the driving cell that it puts
-on the clock pin, which the figures above leave out.
+of 401.3 ps on ``clk`` at SS for the top's 339 port registers, and a port skew
+of 9.2 ps (top_signoff_10, clocks check). Its figure counts the driving cell that
+it puts on the clock pin, which the figures above leave out.
 
 The partition alone has a tree of 172.0 ps mean and 30.7 ps skew at SS, from its
 clock pin (the same report). The hand-off Liberty of the top carries the
 insertion delays in its arcs, so the chip top balances its own tree to the
 block's clock pins and does not add them again.
+
+Beside each of its timing models the partition's hand-off carries
+``slp_part_CORNER_clock.tcl``, the mean clock latency of its 3,902 flops, early
+and late (at SS 158.0 and 187.7 ps from its clock pin). Its model's
+clock-tree-path arcs give only the earliest and the latest clock pin inside,
+macros included (at SS 167.6 and 212.1 ps at a 22 ps slew), and a tree builder
+that balances by them leaves the block's flops early. The top's clock tree stage
+reads the file and delays each partition's clock pin until the flops' mean
+stands 6 ps before that of the top's registers (timing notes, Top clock tree);
+a chip top that places the block can do the same.
 
 Port budgets
 ------------
@@ -357,7 +367,7 @@ A spare flop has no reset and no true output, and it is in no scan chain.
 - Reset. A synchronous reset is a gate on D from the level's synchronized
   reset, for example ``D = NOR2(QN of the old source, rst)`` where the source
   has only an inverted output. The trials took ``rst`` from a leaf of the
-  partition's reset tree and, on release 1.1's top, from a leaf of the core's
+  partition's reset tree and, on releases 1.1 and 1.2's tops, from a leaf of the core's
   reset tree (on the earlier top of spares_1, from a leaf of the inverted core
   reset through a spare inverter). An asynchronous reset cannot be built, since no
   scan flop of the kit has one.
@@ -395,7 +405,9 @@ Not measured
   written.
 - Production scan patterns and their fault coverage.
 
-Both levels are signed off as release 1.1 (part_signoff_8 and top_signoff_9,
-and the release runs of release_3). The hand-off files above are those of these
-runs, made at commit a091b23. Release 1.0 (commit 74708b6) had no spare cells;
-its pins and outline are those of 1.1.
+Both levels are signed off as release 1.2 (part_signoff_9 and top_signoff_10,
+and the release runs of release_4). The hand-off files above are those of these
+runs, made at commit fdee70a. The partition's layout, pins and outline are those
+of release 1.1 (commit eb6f982), and so are the top's pins and die; 1.2 changed
+the top's clock tree and repair and added the clock latency files. Release 1.0
+(commit 74708b6) had no spare cells; its pins and outline are those of 1.1.
