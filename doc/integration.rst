@@ -394,7 +394,8 @@ rebuilt lane 0's multipliers, and the equivalence check then left 38 of their
 registers undecided and failed, although the rtl check proved the ECO's own
 registers. Such a change is not signed off until those registers are proved.
 The trials of both levels are recorded in runs eco_trial_part_1,
-eco_trial_top_1 and eco_trial_top_2 (the last on release 1.1's top).
+eco_trial_top_1, eco_trial_top_2 (on release 1.1's top) and eco_trial_top_3 (on
+release 1.2's top).
 
 Not measured
 ------------
