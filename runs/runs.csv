@@ -53,3 +53,4 @@ tree_1,2026-12-23,slp_top,route (trials A to Y; W kept: own timing after routing
 part_signoff_9,2026-12-23,slp_part,signoff (pass),44.1,0,4.8,0,0,3667
 top_signoff_10,2026-12-23,slp_top,signoff (pass),51.4,0,7.0,0,0 (DRC sample),4986
 eco_trial_top_3,2026-12-23,slp_top,metal-only ECO sign-off items on release 1.2 (all seven pass),51.4,0,7.0,not reported,0 (DRC sample),not reported
+release_4,2026-12-24,both,release (slp_part pass; slp_top pass),51.4,0,7.0,0,0 (DRC sample),4986
