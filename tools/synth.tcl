@@ -1,9 +1,21 @@
-# gatesyn tools/synth.tcl TOP OUT_DIR SDC RTL_FILES..
+# gatesyn tools/synth.tcl TOP OUT_DIR SDC UNITS BORDERS RTL_FILES..
 # Run from the project root. The top level takes slp_part as a black box, whose
 # timing comes from the partition's views after layout.
-lassign $argv top out_dir sdc
-set rtl_files [lrange $argv 3 end]
+# UNITS is a file that lists the modules whose borders stay (one a line, # for
+# comments). BORDERS is "-" for a release build, or the borders.txt of the release's
+# build for an ECO build: each unit then keeps the times and loads at its ports that
+# the release's build had, so that a patch to one unit rebuilds that unit alone.
+lassign $argv top out_dir sdc units_file borders
+set rtl_files [lrange $argv 5 end]
 file mkdir $out_dir
+set units {}
+set stream [open $units_file]
+foreach line [split [read $stream] \n] {
+    set line [string trim [regsub {#.*} $line {}]]
+    if {$line ne ""} { lappend units $line }
+}
+close $stream
+if {![llength $units]} { error "no units listed in $units_file" }
 
 # LIBRARIES
 # SS corner. LVT comes first, so that it gives the flops and clock buffers.
@@ -33,6 +45,9 @@ set read_options [list -top $top]
 if {$top eq "slp_top"} {
     lappend read_options -blackbox slp_part
 }
+# Each unit is built once with the ports of its text, and nothing passes its
+# borders, so that the netlist of one unit does not follow the logic of another.
+set_keep_hierarchy -ports {*}$units
 read_rtl {*}$read_options {*}$rtl_files
 
 # Registers keep their names and stay even where constant or equal from reset,
@@ -46,11 +61,16 @@ set_thread_count 4
 read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+# Effort high wins back most of the area that the kept borders cost at medium.
+set options [list -effort high -stages $out_dir/stages]
+if {$borders ne "-"} { lappend options -borders $borders }
+synthesize {*}$options
 
 # RESULTS
-write_netlist $out_dir/synth.v
+# One flat module, with each cell's name led by the path of its unit.
+write_netlist -flat -paths $out_dir/synth.v
 report_results > $out_dir/results.txt
+report_borders > $out_dir/borders.txt
 report_cell_usage > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 report_self_check > $out_dir/self_check.txt

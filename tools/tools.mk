@@ -9,8 +9,9 @@ EQ_FILES      = $(EQ_SCRIPT) tools/eqcheck/job.yaml.in tools/eqcheck/strip_ports
 tool_versions = $(SYNTHESIZER) --version; $(EQUIVALENCE) --version; $(SIMULATOR) --version
 
 # SYNTHESIS
-# $(call synthesize,TOP,OUT_DIR,SDC,RTL_FILES)
-synthesize = mkdir -p $(2) && $(SYNTHESIZER) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
+# $(call synthesize,TOP,OUT_DIR,SDC,UNITS,BORDERS,RTL_FILES): BORDERS is - for a
+# release build, or the release build's borders.txt for an ECO build.
+synthesize = mkdir -p $(2) && $(SYNTHESIZER) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5) $(6) > $(2)/synth.log 2>&1 \
   || { tail -20 $(2)/synth.log; exit 1; }; grep -E 'FLOW-040|PROOF-001' $(2)/synth.log
 
 # EQUIVALENCE
