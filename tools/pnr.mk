@@ -78,7 +78,7 @@ placed-views-part: $(PART_VIEWS)/slp_part.lef
 picture-part: $(PART_PNR)/3_place.png
 
 $(PART_PNR)/1_1_floorplan.odb: $(call sums,$(PART_PNR),$(PART_NETLIST) $(PART_SDC) \
-    flow/part/floorplan.tcl flow/settings/part_floorplan.tcl)
+    flow/part/floorplan.tcl flow/settings/part_floorplan.tcl flow/common/released_pins.tcl doc/pins/slp_part_pins.csv)
 	$(call part_stage,flow/part/floorplan.tcl,1_1_floorplan,)
 
 $(PART_PNR)/1_2_scan.odb: $(PART_PNR)/1_1_floorplan.odb $(call sums,$(PART_PNR),flow/common/scan_swap.tcl)
@@ -138,7 +138,7 @@ place-top: $(TOP_PNR)/3_place.odb
 picture-top: $(TOP_PNR)/3_place.png
 
 $(TOP_PNR)/1_1_floorplan.odb: $(TOP_PART_VIEWS)/slp_part.lef $(call sums,$(TOP_PNR),$(TOP_NETLIST) $(TOP_SDC) \
-    flow/top/floorplan.tcl flow/settings/top_floorplan.tcl)
+    flow/top/floorplan.tcl flow/settings/top_floorplan.tcl flow/common/released_pins.tcl doc/pins/slp_top_pins.csv)
 	$(call top_stage,flow/top/floorplan.tcl,1_1_floorplan,)
 
 $(TOP_PNR)/1_2_scan.odb: $(TOP_PNR)/1_1_floorplan.odb $(call sums,$(TOP_PNR),flow/common/scan_swap.tcl)

@@ -173,14 +173,23 @@ metal-eco-part:
 	  --exact $(ECO_PART)/views/slp_part_exact.lef --layer M6 --gds $(ECO_PART)/slp_part.gds \
 	  $(foreach cut,$(PART_EDGE_CUTS),--cut $(cut)) -o $(ECO_PART)/views/slp_part.lef
 
+# The top's ECO takes the partition ECO's views and GDS, so that the two ECOs make
+# one chip.
+ECO_BLOCK = $(ECO_PART)/views/slp_part
+ECO_TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC_FILE=$(TOP_SDC) \
+  LIBS_SS="$(call late_cells,SS) $(LATE_MACRO_LIBS) $(ECO_BLOCK)_SS.lib" \
+  LIBS_FF="$(call late_cells,FF) $(LATE_MACRO_LIBS) $(ECO_BLOCK)_FF.lib"
+
 metal-eco-top: ECO_START ?= $(ROUTE_TOP)/final.odb
-metal-eco-top: $(HANDOFF)/slp_part_SS.lib $(HANDOFF)/slp_part_FF.lib $(HANDOFF)/slp_part.gds $(HANDOFF)/slp_part.lef
-	$(call eco_stage,$(LATE_TOP_ENV),$(ECO_TOP),$(ECO_START),flow/settings/top_eco.tcl)
+metal-eco-top:
+	for view in $(ECO_BLOCK)_SS.lib $(ECO_BLOCK)_TT.lib $(ECO_BLOCK)_FF.lib $(ECO_BLOCK).lef $(ECO_PART)/slp_part.gds; do \
+	  test -s $$view || { echo "the partition's ECO has no $$view"; exit 1; }; done
+	$(call eco_stage,$(ECO_TOP_ENV),$(ECO_TOP),$(ECO_START),flow/settings/top_eco.tcl)
 	$(PYTHON_EXE) flow/common/stream_gds.py --def $(ECO_TOP)/final.def --top slp_top \
-	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LATE_LEFS) $(HANDOFF)/slp_part.lef) \
-	  $(addprefix --gds ,$(LATE_CELL_GDS)) --block slp_part=$(HANDOFF)/slp_part.gds \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LATE_LEFS) $(ECO_BLOCK).lef) \
+	  $(addprefix --gds ,$(LATE_CELL_GDS)) --block slp_part=$(ECO_PART)/slp_part.gds \
 	  --empty 'fake(ram|regfile).*' -o $(ECO_TOP)/slp_top.gds
-	$(call eco_spef,$(LATE_TOP_ENV),$(ECO_TOP),$(HANDOFF)/slp_part_,slp_top)
+	$(call eco_spef,$(ECO_TOP_ENV),$(ECO_TOP),$(ECO_BLOCK)_,slp_top)
 
 # Each bad change list must stop the stage with the refusal named in its first
 # line, before anything is written.
