@@ -139,8 +139,8 @@ def blocks(design, lef):
 # CHECKS
 def check_settings(level, settings, design, lef, options):
     if level == "part":
-        if abs(float(settings["utilization"]) - UTILIZATION) > 1e-6:
-            raise Failure(f"utilization setting {settings['utilization']}, not {UTILIZATION}")
+        if not (settings.get("core_rows", "").isdigit() and settings.get("core_sites", "").isdigit()):
+            raise Failure("the outline's rows and sites are not set")
         if set(settings["pin_layers"].strip("{}").split()) != PART_PIN_LAYERS:
             raise Failure(f"pin layers {settings['pin_layers']}, not M3 and M5")
         if abs(float(settings["reserved_share"]) - RESERVED_SHARE) > 1e-6:

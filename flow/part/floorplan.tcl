@@ -13,20 +13,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # DIE
-# The core holds the synthesized cells and the macros at the starting utilization,
-# in whole rows and sites, so that nothing is lost to snapping.
+# The outline is the released one, whatever the netlist's area, and the starting
+# utilization is printed for the floorplan check.
 set site [[$db findMaster $tap_cell] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_area [expr {$cell_area / $utilization}]
-set rows [expr {round(sqrt($core_area * $aspect_ratio) / $row_height)}]
-set sites [expr {round(sqrt($core_area / $aspect_ratio) / $site_width)}]
-initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site [$site getName]
+initialize_floorplan -rows $core_rows -sites $core_sites -core_space $core_margin -site [$site getName]
+set core_area [expr {[[$block getCoreArea] area] / double($dbu * $dbu)}]
+puts [format "Starting utilization: %.1f um2 of cells and macros in %.1f um2 of core, %.2f%%" \
+  $cell_area $core_area [expr {100.0 * $cell_area / $core_area}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 align_tracks
 set_routing_layers -signal $min_layer-$max_layer
@@ -86,53 +85,10 @@ foreach inst [concat $queue $channels] {
 }
 
 # PINS
-# Every pin is on the south edge, the one that faces the spine. The slices of x and e
-# come in the order of the lanes that multiply them, lane l taking elements 2l, 2l+1,
-# 2l+8 and 2l+9, and the outputs sit between lanes 1 and 2.
-proc element_pins {elements} {
-  set pins {}
-  foreach element $elements {
-    foreach bus {spine_x_in spine_e_in} {
-      for {set bit [expr {28 * $element}]} {$bit < 28 * ($element + 1)} {incr bit} {
-        lappend pins "$bus\[$bit\]"
-      }
-    }
-  }
-  return $pins
-}
-proc ports_matching {patterns} {
-  set pins {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] { lappend pins [get_full_name $port] }
-  }
-  return $pins
-}
-
-set groups {}
-lappend groups [ports_matching {seq_* sym_*}]
-lappend groups [element_pins {0 1 8 9}]
-lappend groups [element_pins {2 3 10 11}]
-lappend groups [ports_matching {spine_x_out* spine_e_out*}]
-lappend groups [element_pins {4 5 12 13}]
-lappend groups [element_pins {6 7 14 15}]
-lappend groups [ports_matching {chan_* bist_* scan_* clk rst_sync test_mode}]
-
-set placed 0
-foreach group $groups { incr placed [llength $group] }
-if {$placed != [llength [get_ports *]]} {
-  error "Pin groups hold $placed of [llength [get_ports *]] ports"
-}
-
-# Each group gets a stretch of the edge in proportion to its pins.
-set edge_start [expr {$core_left + 1.0}]
-set edge_length [expr {$core_right - $core_left - 2.0}]
-set start $edge_start
-foreach group $groups {
-  set end [expr {$start + $edge_length * [llength $group] / double($placed)}]
-  set_io_pin_constraint -pin_names $group -region [format "%s:%.3f-%.3f" $pin_edge $start $end]
-  set start $end
-}
-place_pins -hor_layers M4 -ver_layers $pin_layers
+# Every pin is on the south edge, the one that faces the spine, where the released
+# pin list has it (floorplan notes, Pins).
+source [file join [file dirname [info script]] .. common released_pins.tcl]
+place_released_pins $pin_list
 
 # M6 KEEP-OUT
 # The top runs its spine on M6 over the third of the height next to the pin edge,

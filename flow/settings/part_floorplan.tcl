@@ -1,6 +1,7 @@
 set design slp_part
-set utilization 0.54
-set aspect_ratio [expr {86.0 / 94.0}]  ;# height over width
+set core_rows 285                      ;# the outline of release 1.0, 54% starting utilization then
+set core_sites 1556
+set pin_list doc/pins/slp_part_pins.csv
 set core_margin 0.54                   ;# two rows, ten sites
 set macro_halo 2.0
 set pin_layers {M3 M5}

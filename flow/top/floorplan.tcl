@@ -135,33 +135,10 @@ puts "Spine registers held at their columns: $spine_count cells"
 # stream leaves at the east end, and the register port, TAP and test controls sit
 # on the south edge at the mouth of the channel between u_part5 and u_part6, which
 # halves scan_en's way to the farthest partition. Each partition's scan pins are
-# on the die edge above or below it.
-proc ports_matching {patterns} {
-  set pins {}
-  foreach pattern $patterns {
-    foreach port [get_ports -quiet $pattern] { lappend pins [get_full_name $port] }
-  }
-  return $pins
-}
-set band_range [format "%.3f-%.3f" [expr {$band_bottom + 1.0}] [expr {$band_top - 1.0}]]
-set_io_pin_constraint -pin_names [ports_matching {s_axis_* clk rst_n}] \
-  -region left:$band_range
-set_io_pin_constraint -pin_names [ports_matching {m_axis_*}] -region right:$band_range
-set mouth_left [lindex [dict get $columns 5] 1]
-set mouth_right [lindex [dict get $columns 6] 0]
-set_io_pin_constraint -pin_names [ports_matching {cfg_* tck trst_n tms tdi tdo scan_en test_mode}] \
-  -region [format "bottom:%.3f-%.3f" $mouth_left $mouth_right]
-foreach index [dict keys $columns] {
-  lassign [dict get $columns $index] left right
-  set first [expr {16 * $index}]
-  set pins {}
-  for {set chain $first} {$chain < $first + 16} {incr chain} {
-    lappend pins "scan_in\[$chain\]" "scan_out\[$chain\]"
-  }
-  set edge [expr {$index < 4 ? "top" : "bottom"}]
-  set_io_pin_constraint -pin_names $pins -region [format "%s:%.3f-%.3f" $edge $left $right]
-}
-place_pins -hor_layers $side_layers -ver_layers $edge_layers
+# on the die edge above or below it. The pins stand where the released pin list has
+# them (floorplan notes, Pins).
+source [file join [file dirname [info script]] .. common released_pins.tcl]
+place_released_pins $pin_list
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
