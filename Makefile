@@ -63,16 +63,16 @@ bench-part:
 
 # SYNTHESIS
 build/slp_part/synth.stamp: FORCE
-	$(call stamp,$(PART_FILES) constraints/slp_part.sdc tools/synth.tcl tools/tools.mk)
+	$(call stamp,$(PART_FILES) constraints/slp_part.sdc designs/slp_part.units tools/synth.tcl tools/tools.mk)
 
 build/slp_part/synth.v: build/slp_part/synth.stamp
-	$(call synthesize,slp_part,build/slp_part,constraints/slp_part.sdc,$(PART_FILES))
+	$(call synthesize,slp_part,build/slp_part,constraints/slp_part.sdc,designs/slp_part.units,-,$(PART_FILES))
 
 build/slp_top/synth.stamp: FORCE
-	$(call stamp,$(TOP_FILES) constraints/slp_top.sdc tools/synth.tcl tools/tools.mk)
+	$(call stamp,$(TOP_FILES) constraints/slp_top.sdc designs/slp_top.units tools/synth.tcl tools/tools.mk)
 
 build/slp_top/synth.v: build/slp_top/synth.stamp
-	$(call synthesize,slp_top,build/slp_top,constraints/slp_top.sdc,$(TOP_FILES))
+	$(call synthesize,slp_top,build/slp_top,constraints/slp_top.sdc,designs/slp_top.units,-,$(TOP_FILES))
 
 synth-part: build/slp_part/synth.v
 	$(call slvt_share,build/slp_part/cells.txt,$(SLVT_LIMIT_PCT))
@@ -186,6 +186,56 @@ signoff:
 	$(MAKE) handoff-final
 	$(PYTHON) scripts/pin_order.py --compare doc/pins
 	$(PYTHON) checks/run_all.py
+	$(MAKE) signoff-eco-part
+	$(MAKE) signoff-eco-top
+
+# METAL-ONLY ECOS
+# Each level's ECO is a set of patches in eco/ and a change list. make applies the
+# patches to a copy under build/eco, synthesizes the copy with the release's unit
+# borders, checks that only the patched units changed, runs the metal-only stage on
+# the release's routed database and signs the result off against the release's
+# slack. The top's ECO holds the partition's patch and is laid out on the partition
+# ECO's views, so that the two make one chip.
+ECO_PART_PATCHES = eco/slp_part.rtl.patch eco/slp_part.test.patch
+ECO_TOP_PATCHES  = eco/slp_part.rtl.patch eco/slp_top.rtl.patch eco/slp_top.test.patch
+ECO_PART_UNITS   = u_collar
+ECO_TOP_UNITS    = u_out_fifo
+ECO_SLACK_PS     = 2
+
+.PHONY: eco-part eco-top signoff-eco-part signoff-eco-top
+
+build/eco/slp_part/src.stamp: FORCE
+	$(call stamp,$(ECO_PART_PATCHES) $(PART_FILES) $(PART_BENCH_FILES) designs/slp_part.json scripts/eco_copy.py)
+
+build/eco/slp_top/src.stamp: FORCE
+	$(call stamp,$(ECO_TOP_PATCHES) $(TOP_FILES) $(BENCH_FILES) design.json scripts/eco_copy.py)
+
+build/eco/%/design.json: build/eco/%/src.stamp
+	$(PYTHON) scripts/eco_copy.py --design $(if $(filter slp_top,$*),design.json,designs/$*.json) --out $(@D) \
+	  $(addprefix --patch ,$(if $(filter slp_top,$*),$(ECO_TOP_PATCHES),$(ECO_PART_PATCHES)))
+
+build/eco/%/synth/synth.v: build/eco/%/design.json build/%/synth.v
+	$(call synthesize,$*,$(@D),constraints/$*.sdc,designs/$*.units,build/$*/borders.txt,$$(cat build/eco/$*/files.txt))
+
+build/eco/%/units.txt: build/eco/%/synth/synth.v scripts/eco_units.py
+	$(PYTHON) scripts/eco_units.py --base build/$*/synth.v --eco $< \
+	  --changed $(if $(filter slp_top,$*),$(ECO_TOP_UNITS),$(ECO_PART_UNITS)) --report $@.new && mv $@.new $@
+
+# The goals need the release's whole run of the level.
+build/eco/%/base_slack.toml: build/signoff/%/report.json scripts/eco_goals.py
+	$(PYTHON) scripts/eco_goals.py --base $< --tolerance-ps $(ECO_SLACK_PS) --out $@
+
+eco-part: build/eco/slp_part/units.txt
+	$(MAKE) metal-eco-part ECO_CHANGES=eco/slp_part.eco
+
+eco-top: build/eco/slp_top/units.txt
+	$(MAKE) metal-eco-top ECO_CHANGES=eco/slp_top.eco
+
+signoff-eco-part: eco-part build/eco/slp_part/base_slack.toml
+	$(SIGNOFF) run signoff/slp_part_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/slp_part_eco
+
+signoff-eco-top: eco-top build/eco/slp_top/base_slack.toml
+	$(SIGNOFF) run signoff/slp_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/slp_top_eco
 
 # The bump feeds that sign-off reads are a committed copy of the grid stage's
 # report, so a grid that moves them stops the run until the copy follows.

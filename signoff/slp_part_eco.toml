@@ -1,10 +1,11 @@
-include = "signoff/slp_part.limits.toml"
-design = "designs/slp_part.json"
+# A metal-only ECO on the release's routed partition: the design file and the
+# netlist are those of the patched copy under build/eco, the layout is that of the
+# ECO stage, and the goals hold each slack within 2 ps of the release's run.
+include = ["signoff/slp_part.limits.toml", "build/eco/slp_part/base_slack.toml"]
+design = "build/eco/slp_part/design.json"
 
-# A metal-only ECO on the release's routed partition. synth is the netlist of
-# the patched RTL, and the layout is that of the ECO stage.
 [files]
-synth = "build/slp_part/synth.v"
+synth = "build/eco/slp_part/synth/synth.v"
 def = "build/eco/slp_part/final.def"
 gds = "build/eco/slp_part/slp_part.gds"
 

@@ -1,10 +1,13 @@
-include = ["signoff/slp_top.limits.toml", "signoff/slp_top_power.toml"]
-design = "design.json"
+# A metal-only ECO on the release's routed top, over the partition's ECO: the design
+# file and the netlist are those of the patched copy under build/eco, which holds
+# the partition's patch too, the layout is that of the ECO stage, the partition is
+# its ECO's layout and views, and the goals hold each slack within 2 ps of the
+# release's run.
+include = ["signoff/slp_top.limits.toml", "signoff/slp_top_power.toml", "build/eco/slp_top/base_slack.toml"]
+design = "build/eco/slp_top/design.json"
 
-# A metal-only ECO on the release's routed top. synth is the netlist of the
-# patched RTL, and the layout is that of the ECO stage.
 [files]
-synth = "build/slp_top/synth.v"
+synth = "build/eco/slp_top/synth/synth.v"
 def = "build/eco/slp_top/final.def"
 gds = "build/eco/slp_top/slp_top.gds"
 
@@ -23,9 +26,10 @@ model = ["models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "slp_part"
-lef = "build/handoff/slp_part.lef"
-gds = "build/route/slp_part/slp_part.gds"
-lib = { slow = "build/handoff/slp_part_SS.lib", typical = "build/handoff/slp_part_TT.lib", fast = "build/handoff/slp_part_FF.lib" }
+lef = "build/eco/slp_part/views/slp_part.lef"
+gds = "build/eco/slp_part/slp_part.gds"
+lib = { slow = "build/eco/slp_part/views/slp_part_SS.lib", typical = "build/eco/slp_part/views/slp_part_TT.lib", fast = "build/eco/slp_part/views/slp_part_FF.lib" }
+report = "build/signoff/slp_part_eco/report.json"
 
 # MODES
 [[mode]]
