@@ -202,7 +202,8 @@ ECO_PART_UNITS   = u_collar
 ECO_TOP_UNITS    = u_out_fifo
 ECO_SLACK_PS     = 2
 
-.PHONY: eco-part eco-top signoff-eco-part signoff-eco-top
+.PHONY: change-part change-top signoff-eco-part signoff-eco-top
+.PRECIOUS: build/eco/%/design.json build/eco/%/synth/synth.v
 
 build/eco/slp_part/src.stamp: FORCE
 	$(call stamp,$(ECO_PART_PATCHES) $(PART_FILES) $(PART_BENCH_FILES) designs/slp_part.json scripts/eco_copy.py)
@@ -225,16 +226,16 @@ build/eco/%/units.txt: build/eco/%/synth/synth.v scripts/eco_units.py
 build/eco/%/base_slack.toml: build/signoff/%/report.json scripts/eco_goals.py
 	$(PYTHON) scripts/eco_goals.py --base $< --tolerance-ps $(ECO_SLACK_PS) --out $@
 
-eco-part: build/eco/slp_part/units.txt
+change-part: build/eco/slp_part/units.txt
 	$(MAKE) metal-eco-part ECO_CHANGES=eco/slp_part.eco
 
-eco-top: build/eco/slp_top/units.txt
+change-top: build/eco/slp_top/units.txt
 	$(MAKE) metal-eco-top ECO_CHANGES=eco/slp_top.eco
 
-signoff-eco-part: eco-part build/eco/slp_part/base_slack.toml
+signoff-eco-part: change-part build/eco/slp_part/base_slack.toml
 	$(SIGNOFF) run signoff/slp_part_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/slp_part_eco
 
-signoff-eco-top: eco-top build/eco/slp_top/base_slack.toml
+signoff-eco-top: change-top build/eco/slp_top/base_slack.toml
 	$(SIGNOFF) run signoff/slp_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/slp_top_eco
 
 # The bump feeds that sign-off reads are a committed copy of the grid stage's
