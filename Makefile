@@ -215,7 +215,7 @@ build/eco/%/design.json: build/eco/%/src.stamp
 	$(PYTHON) scripts/eco_copy.py --design $(if $(filter slp_top,$*),design.json,designs/$*.json) --out $(@D) \
 	  $(addprefix --patch ,$(if $(filter slp_top,$*),$(ECO_TOP_PATCHES),$(ECO_PART_PATCHES)))
 
-build/eco/%/synth/synth.v: build/eco/%/design.json build/%/synth.v
+build/eco/%/synth/synth.v: build/eco/%/design.json build/%/synth.v constraints/%.sdc designs/%.units $(SYNTH_SCRIPT)
 	$(call synthesize,$*,$(@D),constraints/$*.sdc,designs/$*.units,build/$*/borders.txt,$$(cat build/eco/$*/files.txt))
 
 build/eco/%/units.txt: build/eco/%/synth/synth.v scripts/eco_units.py
