@@ -18,6 +18,14 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3-M5 0.25
 set_global_routing_layer_adjustment M6 0.3
 
+# PIN EDGE
+# Below 0.3 um every track of the pin layers but the pins' own is blocked after
+# global routing, so the pin nets turn on M2 and M4 in the strip along the pin
+# edge. The global route keeps less of those layers there for other nets.
+set die_width [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set_global_routing_region_adjustment [list 0 0 $die_width 0.57] -layer M2 -adjustment 0.7
+set_global_routing_region_adjustment [list 0 0 $die_width 0.57] -layer M4 -adjustment 0.7
+
 # GLOBAL ROUTE
 # An overflow stops the stage here, before any repair is spent on a route that
 # cannot be built.
@@ -93,5 +101,32 @@ foreach layer_name [dict keys $pin_tracks] {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
+# Shorts that the router leaves between pin nets are knots of a few nets: their
+# wires are taken off and the nets routed again, while that clears markers.
+proc marker_nets {report} {
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set nets $name 1 }
+  }
+  close $stream
+  return [dict keys $nets]
+}
+set report $::env(REPORTS)/route_drc.rpt
+set reroute_rounds 3
+detailed_route -output_drc $report -verbose 1
+set nets [marker_nets $report]
+for {set round 1} {$round <= $reroute_rounds && [llength $nets]} {incr round} {
+  puts "Reroute round $round: [llength $nets] nets in markers: $nets"
+  global_route -start_incremental
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report -verbose 1
+  set left [marker_nets $report]
+  if {[llength $left] >= [llength $nets]} { set nets $left; break }
+  set nets $left
+}
 write_db $::env(DB_OUT)
