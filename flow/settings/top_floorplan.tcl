@@ -11,6 +11,5 @@ set max_layer M7
 set side_layers {M4 M6}                ;# pins on the west and east ends of the band
 set edge_layers {M5 M7}                ;# pins on the north and south edges
 set pin_list doc/pins/slp_top_pins.csv
-set spine_pattern {^g_column\\?\[([0-9]+)\\?\]\.u_spine\.}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25

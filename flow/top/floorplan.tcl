@@ -80,7 +80,6 @@ foreach inst $parts {
 
 set band_bottom [lindex [dict get $columns 4] 3]
 set band_top [lindex [dict get $columns 0] 2]
-set band_middle [expr {($band_bottom + $band_top) / 2.0}]
 puts [format "Spine band from y = %.2f to %.2f um" $band_bottom $band_top]
 
 # CHANNELS AND EDGES
@@ -102,33 +101,6 @@ soft_blockage 0 $band_top $edge_margin $height
 soft_blockage [expr {$width - $edge_margin}] $band_top $width $height
 soft_blockage 0 0 $edge_margin $band_bottom
 soft_blockage [expr {$width - $edge_margin}] 0 $width $band_bottom
-
-# SPINE REGISTERS
-# The register of partition k sits in the band at its own column, on the half next
-# to the partition whose slices it takes.
-set regions {}
-foreach index [dict keys $columns] {
-  lassign [dict get $columns $index] left right
-  if {$index < 4} {
-    set bottom $band_middle
-    set top $band_top
-  } else {
-    set bottom $band_bottom
-    set top $band_middle
-  }
-  set region [odb::dbRegion_create $block spine_$index]
-  odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
-  dict set regions $index $region
-}
-set spine_count 0
-foreach inst [$block getInsts] {
-  if {[regexp $spine_pattern [$inst getName] -> index]} {
-    [dict get $regions $index] addInst $inst
-    incr spine_count
-  }
-}
-if {$spine_count == 0} { error "No spine register matches $spine_pattern" }
-puts "Spine registers held at their columns: $spine_count cells"
 
 # PINS
 # The symbol stream, clock and reset enter at the west end of the band, the output
