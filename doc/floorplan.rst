@@ -8,17 +8,56 @@ database, so a change to one script or setting reruns only that stage and
 those after it. Sizes below are those of runs ``part_place_1`` and
 ``top_place_1`` (see ``runs/``).
 
+Synthesis by units
+------------------
+
+Each level is synthesized unit by unit. The units are every module that the
+level's top module instantiates, and the lanes inside the MAC array
+(``designs/slp_part.units``, ``designs/slp_top.units``). Each unit is built once,
+with the ports of its text, and no logic crosses its borders. The netlist is
+written flat, with every cell's name led by its unit's path
+(``u_mac_array.g_lane[0].u_lane._0123_``), so that registers keep the names that
+the constraints, checks and scripts use. The synthesis also writes the times and
+loads at every unit's ports (``borders.txt`` beside the netlist).
+
+We build this way so that a metal-only ECO can be proved against its own
+synthesis. An ECO's synthesis reads the release's ``borders.txt``, so that a patch
+to one unit rebuilds that unit alone and every other unit comes out cell for cell
+as in the release. With the whole level flattened, a change of one register in the
+BIST collar drew the partition's cells anew: 1,448 of its 3,902 registers got
+another cone, most of them in the lanes and the projection, and the equivalence
+check could not decide 38 of the lanes' product registers against the layout
+(``runs/eco_synthesis_1.rst``).
+
+The borders cost logic that crosses units in a flat build, so the units are built
+at high effort, which wins most of it back:
+
+============================  ==============  =============  =================
+figure                        flat, medium    units, medium  units, high
+============================  ==============  =============  =================
+partition cells               17,009          17,577         17,146
+partition registers           3,902           4,036          4,036
+top cells, own logic          13,912          13,731         13,508
+============================  ==============  =============  =================
+
+The 134 added partition registers are context and control bits that no logic
+reads beyond their unit's ports, such as bit 0 of each spine element, which a
+flat build removes. They are kept and scanned like every other register.
+
 Partition
 ---------
 
 Size
 ~~~~
 
-The die is sized from the synthesized netlist at the start of the floorplan.
-The cells and the three macros are summed and divided by the starting
-utilization of 54%, and the core is cut into whole rows (0.27 um) and sites
-(0.054 um) at a height-to-width ratio of 86 to 94, the planned shape. A margin
-of two rows is left all round.
+The die of release 1.0 was sized from its synthesized netlist. The cells and
+the three macros were summed and divided by the starting utilization of 54%, and
+the core was cut into whole rows (0.27 um) and sites (0.054 um) at a
+height-to-width ratio of 86 to 94, the planned shape, with a margin of two rows
+all round. That outline, 285 rows of 1,556 sites, is held since, because the top
+and the chip are laid out against it. The floorplan prints the starting
+utilization of each new netlist, and the floorplan check holds it to 54% within 3
+points (54.4% for the netlist by units).
 
 =====================================  ==============
 quantity                               part_place_1
@@ -65,8 +104,8 @@ Pins
 ~~~~
 
 Every signal pin is on the south edge, which faces the spine, on M3 and M5.
-The edge is cut into stretches in proportion to their pin counts, west to
-east:
+Release 1.0 cut the edge into stretches in proportion to their pin counts, west
+to east, and placed the pins of each stretch by the placer's pin step:
 
 ======================================  =====  ===========================
 group                                   pins   ports
@@ -84,6 +123,16 @@ channel, BIST, scan and control         87     ``chan_*``, ``bist_*``,
 
 Lane l multiplies elements 2l, 2l+1, 2l+8 and 2l+9 in both phases, so each
 element's x and e slices (56 pins) sit in front of the lane that reads them.
+Since then the pins are frozen at that placement. The floorplan of each level
+places every signal pin where the released pin list has it
+(``doc/pins/LEVEL_pins.csv``, which ``scripts/pin_order.py`` writes from the final
+DEF), with the shape rebuilt from the die edge that it touches
+(``flow/common/released_pins.tcl``). The pin step alone moves pins whenever the
+netlist's connections change. The netlist by units reads bit 0 of each spine
+element, which no flat netlist did, and a first layout of it, with the pin step
+and an outline sized from its area, moved 1,189 of the partition's 1,197 signal
+pins and grew the die to 85.48 x 78.30 um (``runs/eco_synthesis_1.rst``).
+
 The timing-driven placer puts the context registers along this edge, with the
 lanes and the projection behind them. In part_place_1 the context registers'
 cells lie 8 um above the edge on average, and those of the MAC array and the

@@ -330,28 +330,53 @@ change can be made after the release in metal and vias alone. Each cluster has
 gates, one scan flop (SDFHx1) and a tie-low cell whose net ties every spare
 input of the cluster, and a tie-high cell whose output is open. The
 partition's 25 clusters lie on a 5 x 5 grid over its core, and the top's lie
-along the band and in the channels. We make such a change in five steps.
+along the band and in the channels.
 
-1. Write the change as an RTL patch and synthesize the patched RTL
-   (``make synth-part`` or ``synth-top``). Its netlist is what sign-off's
-   equivalence check compares the layout with.
-2. Choose the cluster nearest to the cells that the change touches. Register
-   and gate names of the routed netlist are those of the release's synthesis,
-   so the nets to join are found there. The placement stage lists each
-   cluster's place in ``build/LEVEL/pnr/reports/spares_placed.rpt``.
-3. Write the change list (Uvularia-SLP floorplan, Metal-only ECO). It creates
-   the new nets, connects the spares' pins and cuts the named loads of an old
-   net over to a new one. Any other edit is refused.
-4. Run ``make metal-eco-part`` or ``metal-eco-top`` with ``ECO_CHANGES`` set
-   to the list. The stage prints the spares used, the nets rerouted and the
-   worst slack at SS and FF before and after, and writes the level's files into
+A change is asked for as three files in ``eco/`` for each level that it touches:
+
+=========================  ====================================================
+file                       content
+=========================  ====================================================
+``LEVEL.rtl.patch``        the RTL change, for ``patch -p1``
+``LEVEL.test.patch``       a testbench case that checks the changed behaviour
+                           and fails on the unpatched RTL, with its run in the
+                           level's design file
+``LEVEL.eco``              the change list on the release's routed database
+=========================  ====================================================
+
+The Makefile names the patches of each level's copy and the units that the RTL
+patch touches (``ECO_PART_PATCHES``, ``ECO_PART_UNITS`` and the same for the
+top). The top's copy carries the partition's RTL patch too, since the top holds
+the partition's RTL, and its layout takes the partition ECO's views and GDS, so
+that the two ECOs make one chip. The benches and golden vectors of the release
+stay as they are.
+
+``make signoff-eco-part`` and ``make signoff-eco-top`` build and sign off each
+ECO, and ``make signoff`` runs both after the release's levels:
+
+1. The patches are applied to a copy of the RTL, benches and design files under
+   ``build/eco/LEVEL/src``, and ``build/eco/LEVEL/design.json`` points into it.
+2. The copy is synthesized by units with the release's unit borders
+   (``build/LEVEL/borders.txt``), so that only the patched units are built
+   again, and ``scripts/eco_units.py`` fails unless every other unit is the
+   release's cell for cell (``build/eco/LEVEL/units.txt``).
+3. The change list runs on the release's routed database (``make
+   metal-eco-part`` or ``metal-eco-top``), which writes the layout, GDS,
+   parasitics and, for the partition, the timing views into
    ``build/eco/LEVEL/``.
-5. Run the ECO variant of sign-off, ``signoff/slp_part_eco.toml`` or
-   ``slp_top_eco.toml``, whole or with ``--only
-   frozen,equiv,rtl,slack,routing,drc,lvs``. Its frozen check compares the
-   layout with the release's routed DEF and passes only if every cell and
-   filler stands where it stood, with the pins, their order and the outline
-   unchanged.
+4. ``signoff/slp_part_eco.toml`` or ``slp_top_eco.toml`` signs the ECO off with
+   every check and the same limits. Its frozen check holds the base layers,
+   pins, pin order and outline of the release's routed DEF, and its goals hold
+   setup and hold in every mode and corner within 2 ps of the release's whole
+   run (``build/eco/LEVEL/base_slack.toml``, written by
+   ``scripts/eco_goals.py``).
+
+The change list is written against the names of the release's routed netlist.
+Register and gate names there are those of the synthesis by units, with each
+gate's name led by its unit's path, so the nets to join are found in the unit
+that the RTL patch touches. The placement stage lists each cluster's place in
+``build/LEVEL/pnr/reports/spares_placed.rpt``. The change list itself is
+described in the floorplan notes (Metal-only ECO).
 
 A change in the partition also changes its GDS and views. Its abstract carries
 the partition's wiring as obstructions, so the top takes the new views
@@ -388,14 +413,10 @@ RTL's ``u_collar.clear_hold`` in the partition's trial). Sign-off's equivalence
 and RTL checks paired it with the RTL register and proved it without a rename.
 A wrongly wired spare shows in their notes as a register without a partner.
 
-The patched RTL's synthesis can build logic that the change does not touch in
-another way than the release's synthesis did. In the partition's trial it
-rebuilt lane 0's multipliers, and the equivalence check then left 38 of their
-registers undecided and failed, although the rtl check proved the ECO's own
-registers. Such a change is not signed off until those registers are proved.
-The trials of both levels are recorded in runs eco_trial_part_1,
-eco_trial_top_1, eco_trial_top_2 (on release 1.1's top) and eco_trial_top_3 (on
-release 1.2's top).
+A synthesis of the whole level as one flat design would build logic that the
+change does not touch in another way, and the equivalence check could then not
+decide it (runs eco_synthesis_1 and eco_trial_part_1). The ECOs of release 1.3
+are recorded in runs eco_part_1 and eco_top_1.
 
 Not measured
 ------------
