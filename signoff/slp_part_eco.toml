@@ -125,70 +125,6 @@ reason = "flops are swapped to scan flops and stitched by the layout flow; the R
 [[allow]]
 what = "unread_input"
 names = [
-  "spine_x_in[0]",
-  "spine_x_in[14]",
-  "spine_x_in[28]",
-  "spine_x_in[42]",
-  "spine_x_in[56]",
-  "spine_x_in[70]",
-  "spine_x_in[84]",
-  "spine_x_in[98]",
-  "spine_x_in[112]",
-  "spine_x_in[126]",
-  "spine_x_in[140]",
-  "spine_x_in[154]",
-  "spine_x_in[168]",
-  "spine_x_in[182]",
-  "spine_x_in[196]",
-  "spine_x_in[210]",
-  "spine_x_in[224]",
-  "spine_x_in[238]",
-  "spine_x_in[252]",
-  "spine_x_in[266]",
-  "spine_x_in[280]",
-  "spine_x_in[294]",
-  "spine_x_in[308]",
-  "spine_x_in[322]",
-  "spine_x_in[336]",
-  "spine_x_in[350]",
-  "spine_x_in[364]",
-  "spine_x_in[378]",
-  "spine_x_in[392]",
-  "spine_x_in[406]",
-  "spine_x_in[420]",
-  "spine_x_in[434]",
-  "spine_e_in[0]",
-  "spine_e_in[14]",
-  "spine_e_in[28]",
-  "spine_e_in[42]",
-  "spine_e_in[56]",
-  "spine_e_in[70]",
-  "spine_e_in[84]",
-  "spine_e_in[98]",
-  "spine_e_in[112]",
-  "spine_e_in[126]",
-  "spine_e_in[140]",
-  "spine_e_in[154]",
-  "spine_e_in[168]",
-  "spine_e_in[182]",
-  "spine_e_in[196]",
-  "spine_e_in[210]",
-  "spine_e_in[224]",
-  "spine_e_in[238]",
-  "spine_e_in[252]",
-  "spine_e_in[266]",
-  "spine_e_in[280]",
-  "spine_e_in[294]",
-  "spine_e_in[308]",
-  "spine_e_in[322]",
-  "spine_e_in[336]",
-  "spine_e_in[350]",
-  "spine_e_in[364]",
-  "spine_e_in[378]",
-  "spine_e_in[392]",
-  "spine_e_in[406]",
-  "spine_e_in[420]",
-  "spine_e_in[434]",
   "test_mode",
 ]
-reason = "bit 0 of each 14-bit spine value is below the 12-bit operand, whose rounding adds 2 before the shift, so it reaches no logic; the partition has no reset synchronizer, and its clock gates take scan_en, so test_mode is kept only as a port of the plan"
+reason = "the partition has no reset synchronizer, and its clock gates take scan_en, so test_mode is kept only as a port of the plan"
