@@ -1,20 +1,0 @@
-# The output's credit goes back a cycle later: credit_late in the output FIFO,
-# built from cluster c15, 6 um west of u_out_fifo.credit_return, on release 1.2's
-# routed top.
-
-# CREDIT LATE
-# The spare flop takes the old D of credit_return, which already holds the reset.
-# The clock is credit_return's own leaf of clk.
-net eco_credit_late_n
-connect spare_c15_sdfhx1_0/CLK clknet_leaf_82_clk
-connect spare_c15_sdfhx1_0/D net28679
-connect spare_c15_sdfhx1_0/QN eco_credit_late_n
-
-# CREDIT RETURN
-# credit_return now takes credit_late and not rst. net8438 is a leaf of the core's
-# reset, the output of _16534_ through buffers, 2 um from the cluster.
-net eco_credit_return_d
-connect spare_c15_nor2x1_0/A eco_credit_late_n
-connect spare_c15_nor2x1_0/B net8438
-connect spare_c15_nor2x1_0/Y eco_credit_return_d
-cut net28679 eco_credit_return_d u_out_fifo.credit_return$_DFF_P_/D
