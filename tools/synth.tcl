@@ -59,6 +59,10 @@ set_thread_count 4
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
+# A level's synthesis-only constraints, such as a larger setup uncertainty, stand
+# beside its SDC as TOP_synth.sdc.
+set overlay [file join [file dirname $sdc] ${top}_synth.sdc]
+if {[file exists $overlay]} { read_sdc $overlay }
 
 # SYNTHESIS
 # Effort high wins back most of the area that the kept borders cost at medium.
