@@ -153,7 +153,7 @@ check-pins: build/slp_part/pnr/3_2_scan.odb
 # scaler paths, from the routed top and the hand-off views, with a picture; it fails
 # above 1.0's 3,379 hold buffers.
 tree-report:
-	$(PYTHON_EXE) scripts/top_tree.py --build 1.2=build --max-hold 3379 \
+	$(PYTHON_EXE) scripts/top_tree.py --build 1.3=build --max-hold 3379 \
 	  --out doc/reports/top_tree.txt --picture doc/images/top_tree.png
 
 spares-report:
@@ -170,8 +170,9 @@ clock-trees:
 
 # SIGN-OFF
 # Every level from the sources to GDS, then the sign-off command on the
-# partition and on the top, one whole run at a time, the views for the chip top
-# from those runs, and the project's own checks.
+# partition, the top and both metal-only ECOs, one whole run at a time, the views
+# for the chip top from the release's runs, the project's own checks, and the
+# top's tree report, which fails above 1.0's 3,379 hold buffers.
 signoff:
 	$(MAKE) synth-part synth-top
 	$(MAKE) place-part
@@ -179,15 +180,15 @@ signoff:
 	$(MAKE) place-top
 	$(MAKE) route-top gds-top handoff
 	$(MAKE) spares-report
-	$(MAKE) tree-report
 	$(MAKE) check-power-sources
 	$(MAKE) signoff-part
 	$(MAKE) signoff-top
+	$(MAKE) signoff-eco-part
+	$(MAKE) signoff-eco-top
 	$(MAKE) handoff-final
 	$(PYTHON) scripts/pin_order.py --compare doc/pins
 	$(PYTHON) checks/run_all.py
-	$(MAKE) signoff-eco-part
-	$(MAKE) signoff-eco-top
+	$(MAKE) tree-report
 
 # METAL-ONLY ECOS
 # Each level's ECO is a set of patches in eco/ and a change list. make applies the

@@ -1,17 +1,17 @@
 name,figure,value
 slp_part,bench_function_ns,602.88
-slp_part,cell_area_um2,3666.81
+slp_part,cell_area_um2,3693.23
 slp_part,core_area_um2,6465.65
 slp_part,die_area_um2,6640.67
 slp_part,excepted_endpoints,0
 slp_part,exceptions,8
-slp_part,hold_slack_ns,0.00477
+slp_part,hold_slack_ns,0.003606
 slp_part,period_ns,0.941176
-slp_part,power_mw,29.7134
-slp_part,setup_slack_ns,0.044067
-slp_part,synth_cells,17009
-slp_part,timed_endpoints,33076
-slp_part,wire_length_um,126060
+slp_part,power_mw,29.6615
+slp_part,setup_slack_ns,0.033249
+slp_part,synth_cells,17146
+slp_part,timed_endpoints,34148
+slp_part,wire_length_um,129553
 slp_top,bench_interval_cycles,128
 slp_top,bench_latency_cycles,300
 slp_top,bench_mbist_cycles,3355
