@@ -13,9 +13,9 @@ SWAPPED = ("seq_radius[18]", "seq_radius[17]")
 
 
 def placement(text, pin):
-    """The PLACED point of one pin's statement."""
+    """The placed or fixed point of one pin's statement."""
     match = re.search(r"^\s*-\s+" + re.escape(pin).replace(r"\[", r"\\?\[").replace(r"\]", r"\\?\]")
-                      + r"\s+\+\s+NET\b.*?\+\s+PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M | re.S)
+                      + r"\s+\+\s+NET\b.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M | re.S)
     if not match:
         raise SystemExit(f"pin {pin} not found in {PLACED}")
     return match
