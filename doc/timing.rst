@@ -207,3 +207,16 @@ partition's clock pin, the clock arrival of each register group, the hold
 buffers by the start and end of the worst hold path through each and by their
 slack, the cell area, and the worst scaler paths. It fails when the top has
 more than 1.0's 3,379 hold buffers.
+
+Synthesis margin
+----------------
+
+Synthesis builds each unit against its own estimate of the layout and keeps no
+margin of its own beyond the SDC's uncertainty. Built by units, the top's scaler
+lost about 70 ps on its product sums from that estimate to sign-off (setup -18.7
+ps at SS in the first layout). The top is therefore synthesized with a setup
+uncertainty of 100 ps in place of 30 (``constraints/slp_top_synth.sdc``, which
+synthesis alone reads). The partition met its clock with the SDC's figure and
+takes no such file. The top's route stage repairs hold to 16 ps, since with 12 ps
+scan inputs into the output FIFO's first flops came out of detailed routing 1.6
+ps short at FF (``runs/eco_synthesis_1.rst``).

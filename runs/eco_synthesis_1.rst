@@ -103,6 +103,42 @@ fences had held nothing in any release: the scan swap re-creates every flop, so 
 spine registers had left their regions before global placement. The fences were
 removed, which leaves the top's placement as it was.
 
+The top by units
+----------------
+
+The top by units routed clean, but its first sign-off timing (``--only slack`` on
+the working build) failed: setup -18.7 ps at SS inside the scaler
+(``u_scaler.partial[2][0][6]`` to ``product[2][19]``, a data path of 899 ps of
+mostly LVT full adders against 792 ps in 1.2) and hold -3.3 ps at FF (scan path
+``u_scaler.gain_held[14]`` to ``u_config.gains[23]/SI``). The scaler unit is built
+once against an estimate, which called its sums met with 0 ps to spare. The top's
+units are now synthesized with 100 ps of setup uncertainty in place of the SDC's
+30 (``constraints/slp_top_synth.sdc``, read by synthesis alone). Setup then read
++18.9 ps and hold -1.6 ps at FF, on scan inputs into the output FIFO's first
+flops, so the top's route stage repairs hold to 16 ps in place of 12. Setup and
+hold then read +17.7 and +2.3 ps (``--only slack``), which the whole runs confirm.
+
+The top's hold buffers stayed far above 1.0's 3,379. The clock tree came out less
+even: the scaler's gated registers (gain_held, x_held, behind its capture gate)
+reached their clock 12.5 ps after the mean of the top's registers, after the config
+and spine registers that feed them, and the hold repair padded those paths (761
+buffers from config to gain_held alone, against 3 in 1.2). Three attempts on the
+clock tree stage, each through routing from the same placement:
+
+==============================================================  ============
+attempt                                                         hold buffers
+==============================================================  ============
+tree as the flow builds it                                      4,070
+the scaler's clock gate one level up the tree (flops 7.4 ps     about 5,070
+before the mean; the scan paths out of them then needed pads)
+every clock gate on the tree net within 40 um that brings its   4,445
+flops nearest the mean (the scaler's gate found none better)
+==============================================================  ============
+
+None reached the target, so the flow keeps the tree as it builds it. With the
+synthesis margin and the route's hold margin of 16 ps the top carries 5,737 hold
+buffers. The figure and its cause are listed as a miss (``tb/pending``).
+
 Not run
 -------
 
