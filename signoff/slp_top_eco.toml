@@ -188,11 +188,6 @@ what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a chain crosses clock trees or enters a partition"
 
-[[allow]]
-what = "unread_input"
-names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "no register has a field above bit 23 (CHANNEL is the widest, with I and Q in bits 23:0)"
-
 # RESET RELEASES
 # test_mode bypasses the synchronizers of rst_n and cfg_rst_n, so that the
 # tester drives the resets from their pins in shift and capture.
