@@ -1,0 +1,12 @@
+// Behavioural model of the kit's AOI22 cell, for simulation of the RTL.
+module AOI22x1_ASAP7_75t_L (
+  input  A1,
+  input  A2,
+  input  B1,
+  input  B2,
+  output Y
+);
+
+  assign Y = !((A1 & A2) | (B1 & B2));
+
+endmodule
