@@ -215,8 +215,11 @@ Synthesis builds each unit against its own estimate of the layout and keeps no
 margin of its own beyond the SDC's uncertainty. Built by units, the top's scaler
 lost about 70 ps on its product sums from that estimate to sign-off (setup -18.7
 ps at SS in the first layout). The top is therefore synthesized with a setup
-uncertainty of 100 ps in place of 30 (``constraints/slp_top_synth.sdc``, which
-synthesis alone reads). The partition met its clock with the SDC's figure and
+uncertainty of 80 ps in place of 30 (``constraints/slp_top_synth.sdc``, which
+synthesis alone reads). Each change of the top's text draws its cells anew, so
+this figure was chosen on the netlist that release 1.3 builds: 80 ps gave +11.1
+ps of setup, 100 ps -12.6 ps, and 120 ps stopped the scan stitch with chains 3
+flops apart. The partition met its clock with the SDC's figure and
 takes no such file. The top's route stage repairs hold to 16 ps, since with 12 ps
 scan inputs into the output FIFO's first flops came out of detailed routing 1.6
 ps short at FF (``runs/eco_synthesis_1.rst``).

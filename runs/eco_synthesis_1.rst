@@ -112,11 +112,24 @@ the working build) failed: setup -18.7 ps at SS inside the scaler
 mostly LVT full adders against 792 ps in 1.2) and hold -3.3 ps at FF (scan path
 ``u_scaler.gain_held[14]`` to ``u_config.gains[23]/SI``). The scaler unit is built
 once against an estimate, which called its sums met with 0 ps to spare. The top's
-units are now synthesized with 100 ps of setup uncertainty in place of the SDC's
-30 (``constraints/slp_top_synth.sdc``, read by synthesis alone). Setup then read
-+18.9 ps and hold -1.6 ps at FF, on scan inputs into the output FIFO's first
-flops, so the top's route stage repairs hold to 16 ps in place of 12. Setup and
-hold then read +17.7 and +2.3 ps (``--only slack``), which the whole runs confirm.
+units are now synthesized with more setup uncertainty than the SDC's 30 ps
+(``constraints/slp_top_synth.sdc``, read by synthesis alone). With 100 ps setup
+read +18.9 ps and hold -1.6 ps at FF, on scan inputs into the output FIFO's first
+flops, so the top's route stage repairs hold to 16 ps in place of 12; setup and
+hold then read +17.7 and +2.3 ps, as the whole run top_signoff_11 confirmed.
+
+That run failed the crossing check on the reset synchronizers. Their output is
+``test_mode ? !rst_n : !stage2``, with test_mode 0 by case analysis in func and
+mbist. Built as a unit, the multiplexer came out as an OA222 with a consensus
+term (``!rst_n | !stage2``), so the raw resets still reached 37 and 684 endpoints
+behind the synchronizers; 1.2's flat build had made an AO21 that the constant
+closes, and flattening the synchronizer into the top (trial T7) merged it into the
+register port's reset logic, which failed the same way. The multiplexer is now a
+kit cell in the RTL (AOI22 and an inverter, ``rtl/slp_reset_sync.sv``), and the
+crossing check passes. The new text drew the top's cells anew (14,383 cells against
+13,450): with 100 ps of uncertainty setup read -12.6 ps, with 80 ps +11.1 ps and
+hold +10.3 ps, and 120 ps stopped the scan stitch, whose chains came out 3 flops
+apart. The top takes 80 ps.
 
 The top's hold buffers stayed far above 1.0's 3,379. The clock tree came out less
 even: the scaler's gated registers (gain_held, x_held, behind its capture gate)
@@ -136,8 +149,9 @@ flops nearest the mean (the scaler's gate found none better)
 ==============================================================  ============
 
 None reached the target, so the flow keeps the tree as it builds it. With the
-synthesis margin and the route's hold margin of 16 ps the top carries 5,737 hold
-buffers. The figure and its cause are listed as a miss (``tb/pending``).
+synthesis margin and the route's hold margin of 16 ps the top of release 1.3
+carries 4,510 hold buffers. The figure and its cause are listed as a miss
+(``tb/pending``).
 
 Not run
 -------

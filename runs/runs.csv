@@ -54,3 +54,8 @@ part_signoff_9,2026-12-23,slp_part,signoff (pass),44.1,0,4.8,0,0,3667
 top_signoff_10,2026-12-23,slp_top,signoff (pass),51.4,0,7.0,0,0 (DRC sample),4986
 eco_trial_top_3,2026-12-23,slp_top,metal-only ECO sign-off items on release 1.2 (all seven pass),51.4,0,7.0,not reported,0 (DRC sample),not reported
 release_4,2026-12-24,both,release (slp_part pass; slp_top pass),51.4,0,7.0,0,0 (DRC sample),4986
+eco_synthesis_1,2026-12-24,both,synthesis by units and first layouts (partition routes clean after the pin-edge fix; top fails crossings),33.2,0,3.6,0,0,3693
+part_signoff_10,2026-12-24,slp_part,signoff (pass),33.2,0,3.6,0,0 (DRC sample),3693
+top_signoff_11,2026-12-24,slp_top,signoff (fail: structure and crossings),17.7,0,2.3,0,0 (DRC sample),5280
+top_signoff_12,2026-12-24,slp_top,signoff (pass),11.1,0,10.3,0,0 (DRC sample),5240
+eco_part_1,2026-12-24,slp_part,metal-only ECO signoff (pass),33.3,0,4.5,0,0 (DRC sample),3693
