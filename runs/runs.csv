@@ -59,3 +59,5 @@ part_signoff_10,2026-12-24,slp_part,signoff (pass),33.2,0,3.6,0,0 (DRC sample),3
 top_signoff_11,2026-12-24,slp_top,signoff (fail: structure and crossings),17.7,0,2.3,0,0 (DRC sample),5280
 top_signoff_12,2026-12-24,slp_top,signoff (pass),11.1,0,10.3,0,0 (DRC sample),5240
 eco_part_1,2026-12-24,slp_part,metal-only ECO signoff (pass),33.3,0,4.5,0,0 (DRC sample),3693
+eco_top_1,2026-12-24,slp_top,metal-only ECO signoff (pass),11.1,0,10.3,0,0 (DRC sample),5240
+release_5,2026-12-24,both,release (slp_part pass; slp_top pass),11.1,0,10.3,0,0 (DRC sample),5240
