@@ -40,6 +40,9 @@ partition registers           3,902           4,036          4,036
 top cells, own logic          13,912          13,731         13,508
 ============================  ==============  =============  =================
 
+Release 1.3's top, synthesized with the margin of the timing notes (Synthesis
+margin) and the reset synchronizers' kit cell, has 14,375 cells of its own.
+
 The 134 added partition registers are context and control bits that no logic
 reads beyond their unit's ports, such as bit 0 of each spine element, which a
 flat build removes. They are kept and scanned like every other register.
