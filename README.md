@@ -75,9 +75,10 @@ was to keep.
 | partition coverage, lines and branches (own bench) | 90% | 96.7%, 95.7% | release_5, 2bc597e |
 | top setup and hold, all modes and corners | 0 ps (1.2 goal: at least +25 and +5 ps) | +11.1 ps (SS), +10.3 ps (FF; +31.1 ps at SS) | release_5, 2bc597e |
 | flat setup and hold across the hierarchy | 0 ps (1.2 goal: at least +20 and +4 ps) | +9.8 ps, +4.6 ps | own checks, 2bc597e |
-| top hold buffers (`scripts/top_tree.py`) | 1.2 goal: at most 1.0's 3,379 | 4,510 | top_signoff_12, 2bc597e |
+| top hold buffers (`scripts/top_tree.py`) | 1.2 goal: at most 1.0's 3,379 | 4,510 (`make tree-report` fails) | `make tree-report` on release 1.3's files |
 | top cell area | 1.2 goal: at most 5,096.3 um2 | 5,239.5 um2 | release_5, 2bc597e |
 | top power at TT on the workload | 1.2 goal: at most 244.26 mW | 243.87 mW | release_5, 2bc597e |
+| skew of `clk` over all flops at SS (`doc/reports/clock_trees.txt`) | 1.2 goal: at most 40.1 ps | 39.6 ps | `make clock-trees` on release 1.3's files |
 | top static drop | 1.8% | 1.47% | release_5, 2bc597e |
 | combined drop at 1.25 times the load | 3% | 2.36% VDD, 2.49% VSS | own checks, 2bc597e |
 | top routing check, DRC (sampled windows), LVS, crossings | pass | pass | release_5, 2bc597e |
@@ -85,9 +86,7 @@ was to keep.
 | metal-only ECO of each level, signed off in full | pass | pass at both levels | eco_part_1, eco_top_1 |
 
 Setup at the top and across the hierarchy, the top's hold buffers and cell area
-and the partition's hold miss the figures of 1.2 and are listed in `tb/pending` with their causes. The
-skew of `clk` over all flops (1.2 goal: 40.1 ps, `make clock-trees`) was not
-measured on 1.3's files.
+and the partition's hold miss the figures of 1.2 and are listed in `tb/pending` with their causes.
 
 ## Releases
 
