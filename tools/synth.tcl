@@ -35,7 +35,17 @@ read_liberty $lib_dir/fakeram7_256x32.lib $lib_dir/fakeregfile_64x64.lib
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # Scan flops are swapped in by the layout flow, and DFFHQx4 has no scan twin.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
+# The kit's only full adder, FAx1, drives its carry too weakly for the next stage's
+# carry input. At the top, every carry of the scaler's product sums then took a
+# buffer in layout, which doubled the chain (12 adders and 11 buffers, 790 ps)
+# where synthesis had counted it met (runs/hold_1.rst). The top's sums are built
+# of sized XOR and majority gates instead. The partition keeps FAx1, whose sums
+# meet with 33 ps to spare.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
+if {$top eq "slp_top"} {
+    lappend dont_use FAx1_ASAP7*
+}
+set_dont_use $dont_use
 if {[info exists ::env(SLVT_DONT_USE)]} {
     set_dont_use $::env(SLVT_DONT_USE)
 }
@@ -59,10 +69,6 @@ set_thread_count 4
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
-# A level's synthesis-only constraints, such as a larger setup uncertainty, stand
-# beside its SDC as TOP_synth.sdc.
-set overlay [file join [file dirname $sdc] ${top}_synth.sdc]
-if {[file exists $overlay]} { read_sdc $overlay }
 
 # SYNTHESIS
 # Effort high wins back most of the area that the kept borders cost at medium.
