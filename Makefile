@@ -69,7 +69,7 @@ build/slp_part/synth.v: build/slp_part/synth.stamp
 	$(call synthesize,slp_part,build/slp_part,constraints/slp_part.sdc,designs/slp_part.units,-,$(PART_FILES))
 
 build/slp_top/synth.stamp: FORCE
-	$(call stamp,$(TOP_FILES) constraints/slp_top.sdc constraints/slp_top_synth.sdc designs/slp_top.units tools/synth.tcl tools/tools.mk)
+	$(call stamp,$(TOP_FILES) constraints/slp_top.sdc designs/slp_top.units tools/synth.tcl tools/tools.mk)
 
 build/slp_top/synth.v: build/slp_top/synth.stamp
 	$(call synthesize,slp_top,build/slp_top,constraints/slp_top.sdc,designs/slp_top.units,-,$(TOP_FILES))
@@ -216,7 +216,7 @@ build/eco/%/design.json: build/eco/%/src.stamp
 	$(PYTHON) scripts/eco_copy.py --design $(if $(filter slp_top,$*),design.json,designs/$*.json) --out $(@D) \
 	  $(addprefix --patch ,$(if $(filter slp_top,$*),$(ECO_TOP_PATCHES),$(ECO_PART_PATCHES)))
 
-build/eco/%/synth/synth.v: build/eco/%/design.json build/%/synth.v constraints/%.sdc $(wildcard constraints/*_synth.sdc) designs/%.units $(SYNTH_SCRIPT)
+build/eco/%/synth/synth.v: build/eco/%/design.json build/%/synth.v constraints/%.sdc designs/%.units $(SYNTH_SCRIPT)
 	$(call synthesize,$*,$(@D),constraints/$*.sdc,designs/$*.units,build/$*/borders.txt,$$(cat build/eco/$*/files.txt))
 
 build/eco/%/units.txt: build/eco/%/synth/synth.v scripts/eco_units.py

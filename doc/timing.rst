@@ -196,7 +196,8 @@ stood before and after, and which cells it got.
 
 The hold repair of the clock tree and route stages pads only ends that miss its
 margin of 12 ps, which covers what sign-off's extraction reads worse than the
-router's estimates; without that restriction it also padded ends that already
+router's estimates (about 4 ps on paths between registers). The scan inputs get
+6 ps more from the flow's constraints, since their paths lost more; without that restriction it also padded ends that already
 met, and 2,888 of 1.1's 5,059 hold buffers sat on paths with 40 ps or more of
 hold slack. The setup repair aims 60 ps past the clock, since the scaler's
 product sums lose 20 to 30 ps of the aim in routing.
@@ -212,14 +213,18 @@ Synthesis margin
 ----------------
 
 Synthesis builds each unit against its own estimate of the layout and keeps no
-margin of its own beyond the SDC's uncertainty. Built by units, the top's scaler
-lost about 70 ps on its product sums from that estimate to sign-off (setup -18.7
-ps at SS in the first layout). The top is therefore synthesized with a setup
-uncertainty of 80 ps in place of 30 (``constraints/slp_top_synth.sdc``, which
-synthesis alone reads). Each change of the top's text draws its cells anew, so
-this figure was chosen on the netlist that release 1.3 builds: 80 ps gave +11.1
-ps of setup, 100 ps -12.6 ps, and 120 ps stopped the scan stitch with chains 3
-flops apart. The partition met its clock with the SDC's figure and
-takes no such file. The top's route stage repairs hold to 16 ps, since with 12 ps
-scan inputs into the output FIFO's first flops came out of detailed routing 1.6
-ps short at FF (``runs/eco_synthesis_1.rst``).
+margin beyond the SDC's uncertainty. Built by units with the kit's full adder
+``FAx1``, the top's scaler lost about 70 ps on its product sums from that
+estimate to sign-off. The sums came out as ripple chains of ``FAx1``, whose carry
+output is too weak for the next adder's carry input, and layout put a buffer
+behind every carry (12 adders and 11 buffers, 790 ps of data in release 1.3).
+Release 1.3 covered this with 80 ps of setup uncertainty in the top's synthesis
+alone, which cost cells in every unit and answered unevenly (+11.1 ps of setup at
+80 ps, -12.6 ps at 100 ps).
+
+The top's synthesis now bars ``FAx1``, and its sums are built of sized XOR and
+majority gates whose delay the estimate follows. With the SDC's own uncertainty
+the top then read +45.0 ps of setup at SS, against +12.5 ps with ``FAx1`` in the
+same flow (``runs/hold_1.rst``). The scaler's cells take 61 um2 more, and its
+slew buffers 30 um2 less. The partition keeps ``FAx1``: its sums meet with some
+30 ps to spare.
