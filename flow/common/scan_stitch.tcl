@@ -202,6 +202,45 @@ if {[llength $chains] != $chain_count} {
   error "Made [llength $chains] chains, not $chain_count"
 }
 
+# ORDER BY CLOCK GATE
+# Within each chain, the flops behind one clock gate follow one another, in the
+# stripe order, and the gates' groups come in the order of their first flop. The
+# tree builder gives each gate a subtree of its own, and those subtrees reach
+# their flops up to 18 ps apart, so a shift link from one gate's flop to
+# another's can need hold cells that a link inside one subtree does not. In the
+# top of release 1.3, chained in stripe order alone, 1,384 of the output FIFO's
+# 1,536 storage links ran between gates and carried 1,942 hold buffers; the 116
+# links inside one gate carried 67 (runs/hold_1.rst).
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return "[dict get $::tree $inst] [[$driver getInst] getName]"
+  }
+  return [dict get $::tree $inst]
+}
+set grouped {}
+set gated_links_before 0
+set gated_links_after 0
+foreach chain $chains {
+  set order {}
+  set members [dict create]
+  set previous {}
+  foreach unit $chain {
+    set group [clock_group [lindex $unit 0]]
+    if {$previous ne "" && $group ne $previous} { incr gated_links_before }
+    set previous $group
+    if {![dict exists $members $group]} { lappend order $group }
+    dict lappend members $group $unit
+  }
+  set units_in_order {}
+  foreach group $order { lappend units_in_order {*}[dict get $members $group] }
+  incr gated_links_after [expr {max(0, [llength $order] - 1)}]
+  lappend grouped $units_in_order
+}
+set chains $grouped
+puts "Links between clock groups: $gated_links_before in stripe order, $gated_links_after grouped"
+
 # STITCH
 set latches 0
 proc add_lockup {source name} {
