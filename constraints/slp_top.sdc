@@ -123,6 +123,14 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# The layout flow asks 6 ps more hold of the scan inputs than sign-off does. With
+# the route's repair margin of 12 ps their paths came out of detailed routing 1.6
+# ps short at FF, where paths between registers lose about 4 ps of the margin
+# (runs/hold_1.rst).
+if {$sdc_mode eq "flow"} {
+    set_input_delay {*}$outside -min -6 [get_ports scan_in*]
+}
+
 # CROSSINGS
 # Outside shift the three clocks are asynchronous. Each crossing is bounded to
 # one core period, so that held address, data and status words settle before

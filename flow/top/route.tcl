@@ -29,14 +29,14 @@ report_tns
 report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
-# Setup margin and -hold_missed_only as in the clock tree stage, for the same
-# reasons. The hold margin is 16 ps here: with 12 ps the top by units came out of
-# detailed routing 1.6 ps short at FF, on scan inputs into the output FIFO's first
-# flops, which cost 1,530 more hold buffers to cover (runs/eco_synthesis_1.rst).
+# Setup margin, hold margin and -hold_missed_only as in the clock tree stage, for
+# the same reasons. The scan inputs, whose paths came out of detailed routing 1.6
+# ps short at FF with this margin, get 6 ps more from the layout flow's
+# constraints.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 60
-repair_timing -hold -hold_margin 16 -hold_missed_only
+repair_timing -hold -hold_margin 12 -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
 check_placement -verbose
