@@ -220,15 +220,18 @@ Latency
 ===========================================================  ======
 step                                                         cycles
 ===========================================================  ======
-last input beat to the symbols written in the queues         8
-queue read and wait for a slot of a free context             17
+last input beat to the vector counted in the queues          3
+wait for a start decision of a free context, at most         15
+start decision to cycle 0 of the vector's first slot         3
 16 phases                                                    248
-last update, spine, output scaling and FIFO                  13
-eight output beats                                           8
-total, against 320                                           294
+U7 through the spine registers to the scaler's capture       11
+output scaling, eight beats into the FIFO                    12
+whole vector in the FIFO to its first beat offered           1
+first to last output beat                                    7
+total, against 320                                           300
 ===========================================================  ======
 
-The bench measures the port-to-port figure.
+The bench measures the port-to-port figure, 300 cycles at most over its runs.
 
 Sequencer
 ---------
@@ -249,6 +252,33 @@ next ``seq_start``. The two queue reads of a vector that starts in a slot are at
 the partition's port in cycles -1 and 0 of that slot, with ``sym_addr[0]`` giving
 the beam, ``sym_ctx`` the context and ``seq_radius`` the context's radii. The
 partition then computes t for the context and beam before cycle 8.
+
+The start decision for a slot is made in cycle 5 of the slot before it, and the
+``seq_`` ports are loaded in the cycle after the decision. A returned credit is
+counted two cycles after the last beat of its vector is taken, because the
+output FIFO registers the handshake as ``credit_return`` and the sequencer's
+count registers it in turn. When a vector waits for a credit alone, with a
+context idle and the vector in the queues, its first beat is offered after the
+last beat of the vector that frees the credit as follows.
+
+==========================================================  ==========
+step                                                        cycles
+==========================================================  ==========
+credit return, last beat taken to the credit in the count   2
+wait for the next start decision                            0 to 7
+start decision to cycle 0 of the vector's first slot        3
+16 phases                                                   248
+U7 through the spine registers to the scaler's capture      11
+output scaling, eight beats into the FIFO                   12
+whole vector in the FIFO to its first beat offered          1
+total, last beat to the next vector's first offered beat    277 to 284
+==========================================================  ==========
+
+Each row counts from the cycle in which its step starts to the cycle in which
+the next step starts, so the total is the difference of the two cycle numbers.
+The scaler captures x in cycle 18 of U7's slot, one cycle after feed 2k+1
+reaches the spine registers, and the FIFO offers a vector only when all eight
+of its beats are written.
 
 Memories
 --------

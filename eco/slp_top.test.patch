@@ -1,6 +1,6 @@
 --- a/tb/slp_tb.sv
 +++ b/tb/slp_tb.sv
-@@ -1085,6 +1085,81 @@
+@@ -1085,6 +1085,90 @@
        $display("FIGURE latency_cycles %0d", latency_max);
    endtask
  
@@ -9,21 +9,30 @@
 +  // credit, so the next vector starts on the credit of the first one to leave.
 +  // The sink is released once at each residue of the 16-cycle slot pair, and
 +  // the cycles from that vector's last beat to the next vector's first offered
-+  // beat are measured. The credit reaches the sequencer's count three cycles
-+  // after the last beat, the start waits for a slot boundary, and the started
-+  // vector is offered 275 cycles after its start, so the delay takes the eight
-+  // values from CREDIT_CYCLES on.
-+  localparam int CREDIT_CYCLES = 278;
++  // beat are measured. The window adds up the rows of the credit table in the
++  // Uvularia-SLP specification, section Sequencer, with the metal-only change's
++  // credit_late as a term of its own.
++  localparam int CREDIT_RETURN_CYCLES = 2;    // last beat to the sequencer's count
++  localparam int CREDIT_LATE_CYCLES = 1;      // metal-only change
++  localparam int DECISION_WAIT_CYCLES = 7;    // longest wait for a start decision
++  localparam int DECISION_SLOT_CYCLES = 3;    // decision to cycle 0 of the first slot
++  localparam int PHASE_CYCLES = 248;
++  localparam int CAPTURE_CYCLES = 11;         // U7 through the spine to the scaler
++  localparam int SCALING_CYCLES = 12;         // eight beats into the FIFO
++  localparam int OFFER_CYCLES = 1;            // whole vector to the first offered beat
++  localparam int CREDIT_CYCLES = CREDIT_RETURN_CYCLES + CREDIT_LATE_CYCLES + DECISION_SLOT_CYCLES +
++                                 PHASE_CYCLES + CAPTURE_CYCLES + SCALING_CYCLES + OFFER_CYCLES;
++  localparam int CREDIT_SPREAD = DECISION_WAIT_CYCLES + 1;
 +  localparam int CREDIT_VECTORS = 52;
 +
 +  task automatic credit_sweep();
 +    longint last_beat, offered;
 +    int     lasts, delay;
 +    int     checked_before = vectors_checked;
-+    bit     seen [8];
++    bit     seen [CREDIT_SPREAD];
 +    string  delays = "";
 +    sink_mode = SINK_HOLD;
-+    for (int k = 0; k < 8; k++)
++    for (int k = 0; k < CREDIT_SPREAD; k++)
 +      seen[k] = 0;
 +    /* verilator unroll_disable */
 +    for (int n = 0; n < CREDIT_VECTORS; n++)
@@ -62,14 +71,14 @@
 +      offered = cycle;
 +      delay = int'(offered - last_beat);
 +      delays = {delays, $sformatf(" %0d", delay)};
-+      if (delay < CREDIT_CYCLES || delay > CREDIT_CYCLES + 7)
++      if (delay < CREDIT_CYCLES || delay > CREDIT_CYCLES + DECISION_WAIT_CYCLES)
 +        fail($sformatf("credit: release %0d: next vector offered %0d cycles after the last beat, expected %0d to %0d",
-+                       round, delay, CREDIT_CYCLES, CREDIT_CYCLES + 7));
++                       round, delay, CREDIT_CYCLES, CREDIT_CYCLES + DECISION_WAIT_CYCLES));
 +      else
 +        seen[delay - CREDIT_CYCLES] = 1;
 +    end
 +    $display("credit: last beat to next vector, by release residue:%s", delays);
-+    for (int k = 0; k < 8; k++)
++    for (int k = 0; k < CREDIT_SPREAD; k++)
 +      if (!seen[k])
 +        fail($sformatf("credit: no release gave a delay of %0d cycles", CREDIT_CYCLES + k));
 +
@@ -82,7 +91,7 @@
    // STALLS
    bit stall_thread_done = 0;
  
-@@ -1141,6 +1216,8 @@
+@@ -1141,6 +1225,8 @@
      sink_mode = SINK_RANDOM;
      sink_percent = 85;
      wait_idle(30000, "full stall");
