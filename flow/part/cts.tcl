@@ -88,7 +88,7 @@ estimate_parasitics -placement
 # block keeps 6 ps in hand. The spine and sequencer inputs arrive at the mean clock
 # with no delay of their own at the fast corner, so some 1,700 input registers need
 # hold cells, above the repair's default cap of a fifth of the cells.
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 6 -max_buffer_percent 35
 
 # PORT BUFFERS

@@ -36,10 +36,14 @@ report_tns
 report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
+# Sign-off reads hold 1.4 to 2.4 ps worse than these estimates, and setup moves by
+# some 8 ps between layouts of the same netlist. A hold margin of 6 ps left +3.6 ps
+# at sign-off on a scan input and +4.6 ps between registers, and a setup margin of
+# 5 ps +25.6 ps once the chains changed (runs/hold_1.rst).
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 6
+repair_timing -setup -setup_margin 15
+repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
 check_placement -verbose
