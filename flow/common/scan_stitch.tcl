@@ -82,6 +82,30 @@ foreach inst $flops {
   }
 }
 
+# CLOCK GROUPS
+# A flop's group is its tree and, behind a clock gate, that gate.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return "[dict get $::tree $inst] [[$driver getInst] getName]"
+  }
+  return [dict get $::tree $inst]
+}
+
+proc group_major {units} {
+  set order {}
+  set members [dict create]
+  foreach unit $units {
+    set group [clock_group [lindex $unit 0]]
+    if {![dict exists $members $group]} { lappend order $group }
+    dict lappend members $group $unit
+  }
+  set result {}
+  foreach group $order { lappend result {*}[dict get $members $group] }
+  return $result
+}
+
 # ORDER
 # Flops are taken in stripes across the core, each stripe run the other way from the
 # one before, and the string is cut into chains, so that each chain covers a patch.
@@ -185,6 +209,8 @@ if {![llength $partitions]} {
     foreach unit $units {
       if {$unit in $piece} { lappend ordered $unit }
     }
+    # Taken group by group, a piece is cut into chains that hold few clock gates.
+    if {$scan_group_major} { set ordered [group_major $ordered] }
     set total [flop_count $ordered]
     dict for {index length} $part_lengths { incr total $length }
     set targets [shares $total $part_chain_count]
@@ -211,35 +237,27 @@ if {[llength $chains] != $chain_count} {
 # top of release 1.3, chained in stripe order alone, 1,384 of the output FIFO's
 # 1,536 storage links ran between gates and carried 1,942 hold buffers; the 116
 # links inside one gate carried 67 (runs/hold_1.rst).
-proc clock_group {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    return "[dict get $::tree $inst] [[$driver getInst] getName]"
+proc group_links {units} {
+  set links 0
+  set previous {}
+  foreach unit $units {
+    set group [clock_group [lindex $unit 0]]
+    if {$previous ne "" && $group ne $previous} { incr links }
+    set previous $group
   }
-  return [dict get $::tree $inst]
+  return $links
 }
 set grouped {}
 set gated_links_before 0
 set gated_links_after 0
 foreach chain $chains {
-  set order {}
-  set members [dict create]
-  set previous {}
-  foreach unit $chain {
-    set group [clock_group [lindex $unit 0]]
-    if {$previous ne "" && $group ne $previous} { incr gated_links_before }
-    set previous $group
-    if {![dict exists $members $group]} { lappend order $group }
-    dict lappend members $group $unit
-  }
-  set units_in_order {}
-  foreach group $order { lappend units_in_order {*}[dict get $members $group] }
-  incr gated_links_after [expr {max(0, [llength $order] - 1)}]
-  lappend grouped $units_in_order
+  incr gated_links_before [group_links $chain]
+  set chain [group_major $chain]
+  incr gated_links_after [group_links $chain]
+  lappend grouped $chain
 }
 set chains $grouped
-puts "Links between clock groups: $gated_links_before in stripe order, $gated_links_after grouped"
+puts "Links between clock groups: $gated_links_before as cut, $gated_links_after grouped"
 
 # STITCH
 set latches 0

@@ -6,3 +6,4 @@ set scan_stripe 5.4                    ;# height of the bands that chains snake 
 set sync_first_stage {\.stage1($|\$|\\?\[)}   ;# as slp_sync names its flops
 set sync_second_stage {.stage2\1}
 set chain_end_buffer BUFx2_ASAP7_75t_L
+set scan_group_major 0
