@@ -99,14 +99,17 @@ set_output_delay {*}$outside -max $tap_budget [get_ports tdo]
 set_output_delay {*}$outside -min 0 [get_ports tdo]
 
 # TEST INPUTS
-# The flow leaves scan_en free and times it as a slow input of the core clock,
-# so that the shift paths get hold repair too. test_mode only bypasses the
-# reset synchronizers, and the resets gate the register port's outputs on
-# cfg_clk, so the flow holds it at 0 rather than time it as a core input into
-# that domain; the capture mode times the bypass.
+# The flow leaves scan_en free and times it as an input of the core clock, so
+# that the shift paths get hold repair too. It is given the whole period, since
+# no mode switches it at speed; with 200 ps of input delay the setup repair spent
+# SLVT and buffers on the enable's tree into the partitions, which it could not
+# close (-75 ps), and the top's registers read 23 ps less setup (runs/hold_1.rst).
+# test_mode only bypasses the reset synchronizers, and the resets gate the
+# register port's outputs on cfg_clk, so the flow holds it at 0 rather than time
+# it as a core input into that domain; the capture mode times the bypass.
 if {$sdc_mode eq "flow"} {
     set outside [at_mean_arrival clk]
-    set_input_delay {*}$outside -max 200 [get_ports scan_en]
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
     set_input_delay {*}$outside -min 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 }
