@@ -119,18 +119,19 @@ foreach clock [all_clocks] {
 # Hold repair pads only the ends that miss its margin (-hold_missed_only). Without
 # it the repair also padded ends that met, and in 1.1 2,888 hold buffers sat on
 # paths with 40 ps or more of hold slack at both corners. The margin covers what
-# sign-off's extraction reads worse than the estimates: with 4 and 12 ps, hold came
-# out at +2.1 and +8.5 ps at FF; 15 ps took 4,141 hold buffers against 2,669 with 12,
-# since the output FIFO's scan shift paths lie just there. Setup repair aims 60 ps past the clock, since the
-# scaler's product sums lost 20 to 30 ps of the aim in routing: with 30 ps the
-# worst setup slack came out at +22 to +27 ps, with 60 ps at +32 and +44 ps.
+# sign-off's extraction reads worse than the estimates, some 2 to 4 ps between
+# registers: with the chains grouped by clock gate, 12 and 10 ps gave +8.3 and
+# +8.6 ps of hold at FF and 1,627 and 1,189 hold buffers (runs/hold_1.rst). Each
+# hold cell adds 11 to 19 ps at FF, so a path that misses by a little ends well
+# above the margin. Setup repair aims 60 ps past the clock: with 30 ps the top
+# came out with less setup (+25.6 against +48.7 ps) and more hold buffers.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 60
-repair_timing -hold -hold_margin 12 -hold_missed_only
+repair_timing -hold -hold_margin 10 -hold_missed_only
 
 # PORT BUFFERS
 # Sign-off wants a buffer of its own between every switching port and the logic.

@@ -36,7 +36,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 60
-repair_timing -hold -hold_margin 12 -hold_missed_only
+repair_timing -hold -hold_margin 10 -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
 check_placement -verbose
