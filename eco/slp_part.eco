@@ -10,7 +10,7 @@ net eco_clear_hold_n
 connect spare_c09_nor2x1_0/A u_control._0162_
 connect spare_c09_nor2x1_0/B net2
 connect spare_c09_nor2x1_0/Y eco_clear_hold_d
-connect spare_c09_sdfhx1_0/CLK clknet_leaf_182_clk
+connect spare_c09_sdfhx1_0/CLK clknet_leaf_108_clk
 connect spare_c09_sdfhx1_0/D eco_clear_hold_d
 connect spare_c09_sdfhx1_0/QN eco_clear_hold_n
 
@@ -28,7 +28,7 @@ cut u_collar._0005_ eco_compare_queue_kept_n u_collar._0427_/A2 u_collar._0427_/
 
 # CHANNEL COMPARE
 # u_collar._0006_ is the QN of u_collar.compare_chan, read by both channel macros'
-# fail bits. Its scan load, through hold5985, keeps the old net.
+# fail bits. Its scan load keeps the old net.
 net eco_compare_chan
 net eco_compare_chan_kept_n
 connect spare_c09_invx2_1/A u_collar._0006_
