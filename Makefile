@@ -151,9 +151,9 @@ check-pins: build/slp_part/pnr/3_2_scan.odb
 # Spares by type, clusters, area and reach of each level's routed layout.
 # The top's clock tree, its hold buffers by start and end group and its worst
 # scaler paths, from the routed top and the hand-off views, with a picture; it fails
-# above 1.0's 3,379 hold buffers.
+# above 1.2's 2,669 hold buffers.
 tree-report:
-	$(PYTHON_EXE) scripts/top_tree.py --build 1.3=build --max-hold 3379 \
+	$(PYTHON_EXE) scripts/top_tree.py --build 1.4=build --max-hold 2669 \
 	  --out doc/reports/top_tree.txt --picture doc/images/top_tree.png
 
 spares-report:
@@ -172,7 +172,7 @@ clock-trees:
 # Every level from the sources to GDS, then the sign-off command on the
 # partition, the top and both metal-only ECOs, one whole run at a time, the views
 # for the chip top from the release's runs, the project's own checks, and the
-# top's tree report, which fails above 1.0's 3,379 hold buffers.
+# top's tree report, which fails above 1.2's 2,669 hold buffers.
 signoff:
 	$(MAKE) synth-part synth-top
 	$(MAKE) place-part

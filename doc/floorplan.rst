@@ -284,7 +284,12 @@ scan flops' SE pins are tied to ``scan_en``.
 After global placement the flops are stitched by location. They are taken in
 stripes across the core, each stripe run the other way from the one before,
 and the string is cut into chains, so that each chain covers one patch of the
-die.
+die. Within each chain the flops behind one clock gate follow one another, since
+the tree builder gives each gate a subtree of its own and a shift link between
+two subtrees can see up to 18 ps of skew. At the top each partition's share of
+the flops is also taken gate by gate before it is cut, so that a chain holds few
+gates (104 links between clock groups in the 128 chains, against 1,722 in stripe
+order; ``runs/hold_1.rst``).
 
 - The partition has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each
   ending in a lockup latch (DLLx1) before its output port.

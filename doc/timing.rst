@@ -195,19 +195,24 @@ cells are ``dont_touch``. The stage prints, for each partition, where its flops
 stood before and after, and which cells it got.
 
 The hold repair of the clock tree and route stages pads only ends that miss its
-margin of 12 ps, which covers what sign-off's extraction reads worse than the
-router's estimates (about 4 ps on paths between registers). The scan inputs get
-6 ps more from the flow's constraints, since their paths lost more; without that restriction it also padded ends that already
-met, and 2,888 of 1.1's 5,059 hold buffers sat on paths with 40 ps or more of
-hold slack. The setup repair aims 60 ps past the clock, since the scaler's
-product sums lose 20 to 30 ps of the aim in routing.
+margin of 10 ps. Without that restriction it also padded ends that already met,
+and 2,888 of 1.1's 5,059 hold buffers sat on paths with 40 ps or more of hold
+slack. The margin covers what sign-off's extraction reads worse than the
+router's estimates, about 2 ps on paths between registers. The scan inputs lost
+more, and the flow's constraints ask 6 ps more hold of them. Each hold cell is a
+``BUFx2`` or ``BUFx4`` in LVT, which adds 11 to 19 ps at FF, so a path that
+misses by a little ends up to one cell above the margin. The setup repair aims
+60 ps past the clock. The flow's constraints give ``scan_en`` the whole period,
+since no mode switches it at speed and the repair otherwise spent SLVT cells on
+its tree (``runs/hold_1.rst``).
 
 ``make tree-report`` (run by ``make signoff``) writes ``doc/reports/top_tree.txt``
 and ``doc/images/top_tree.png`` from the routed top: the tree by level, each
 partition's clock pin, the clock arrival of each register group, the hold
 buffers by the start and end of the worst hold path through each and by their
 slack, the cell area, and the worst scaler paths. It fails when the top has
-more than 1.0's 3,379 hold buffers.
+more than 1.2's 2,669 hold buffers, as it did on release 1.3's files
+(``runs/excerpts/top_tree_fail_13.txt``).
 
 Synthesis margin
 ----------------

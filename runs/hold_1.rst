@@ -125,6 +125,29 @@ chains moved the placement, and setup fell to +25.6 ps on the projection's
 partition's chains are not cut group by group, since only 66 of its links run
 between groups.
 
+The partitions' clock pins
+--------------------------
+
+With the partition of the fixes below and the top at 8 threads, the skew of
+``clk`` over all flops at SS read 40.4 ps (``scripts/clock_trees.py``), against
+1.2's goal of 40.1 ps. The top's own flops spread 23.7 ps, and the partitions'
+flops 366.2 to 406.6 ps. The clock tree stage aims each partition's flops at the
+top's mean less 6 ps: u_part3 and u_part7 came 7.0 and 7.2 ps late with no cell,
+and u_part2 and u_part6 6.8 and 6.7 ps early, where one delay cell of 13 ps or
+more would pass the aim. Two other aims, each from the same placement:
+
+=====  ======  ============  ========  =========  ======  ======
+trial  aim     pins after    hold      cell area  setup   skew
+               cells (ps)    buffers   um2        SS ps   SS ps
+=====  ======  ============  ========  =========  ======  ======
+--     -6 ps   -6.8 to 7.2   841       4,955.8    +53.5   40.4
+P      0 ps    -1.6 to 9.2   821       4,925.5    +81.8   43.9
+Q      +4 ps   -3.0 to 5.2   732       4,961.1    +65.4   47.2
+=====  ======  ============  ========  =========  ======  ======
+
+Later aims put the partitions' latest flops later, and the skew grew. The aim
+stays at -6 ps, and the miss is listed in ``tb/pending``.
+
 Fixes
 -----
 
