@@ -200,7 +200,7 @@ signoff:
 ECO_PART_PATCHES = eco/slp_part.rtl.patch eco/slp_part.test.patch
 ECO_TOP_PATCHES  = eco/slp_part.rtl.patch eco/slp_top.rtl.patch eco/slp_top.test.patch
 ECO_PART_UNITS   = u_collar
-ECO_TOP_UNITS    = u_out_fifo
+ECO_TOP_UNITS    = u_sequencer
 ECO_SLACK_PS     = 2
 
 .PHONY: change-part change-top signoff-eco-part signoff-eco-top

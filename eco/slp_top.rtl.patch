@@ -1,30 +1,37 @@
-diff --git a/rtl/slp_out_fifo.sv b/rtl/slp_out_fifo.sv
-index 7ba1786..a56a7a9 100644
---- a/rtl/slp_out_fifo.sv
-+++ b/rtl/slp_out_fifo.sv
-@@ -108,10 +108,15 @@ module slp_out_fifo (
-       m_axis_tdata <= read_data;
+diff --git a/rtl/slp_sequencer.sv b/rtl/slp_sequencer.sv
+index d0167ba..bb5ce3a 100644
+--- a/rtl/slp_sequencer.sv
++++ b/rtl/slp_sequencer.sv
+@@ -128,11 +128,22 @@ module slp_sequencer
    end
  
-+  // The credit of a vector goes back one cycle after its last beat is taken,
-+  // through a register of its own beside the output.
+   // CREDITS
++  // A returned credit is counted one cycle later, through a register of its own
++  // beside the count.
 +  logic credit_late;
 +
-   always_ff @(posedge clk) begin
-     if (rst) begin
-       m_axis_tvalid <= 1'b0;
-       m_axis_tlast <= 1'b0;
++  always_ff @(posedge clk) begin
++    if (rst)
 +      credit_late <= 1'b0;
-       credit_return <= 1'b0;
-     end else begin
-       if (load) begin
-@@ -120,7 +125,8 @@ module slp_out_fifo (
-       end else if (m_axis_tready) begin
-         m_axis_tvalid <= 1'b0;
-       end
--      credit_return <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
-+      credit_late <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
-+      credit_return <= credit_late;
-     end
++    else
++      credit_late <= credit_return;
++  end
++
+   always_ff @(posedge clk) begin
+     if (rst)
+       credits <= 2'(CREDITS);
+     else
+-      credits <= credits - {1'b0, start} + {1'b0, credit_return};
++      credits <= credits - {1'b0, start} + {1'b0, credit_late};
    end
  
+   // DECISION
+@@ -202,7 +213,7 @@ module slp_sequencer
+       reset_seen <= 1'b1;
+ 
+   credit_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+-    credits <= 2'(CREDITS) && !(credits == 2'(CREDITS) && credit_return && !start));
++    credits <= 2'(CREDITS) && !(credits == 2'(CREDITS) && credit_late && !start));
+ `endif
+ 
+ endmodule
