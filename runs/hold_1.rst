@@ -119,7 +119,9 @@ D      C and route hold margin 8 ps                    4,879     4,500     +25.6
 J      D and setup margin 15 ps at tree and route      4,874     4,495     +35.3   +7.0
 =====  ==============================================  ========  ========  ======  ======
 
-(design area as the finish stage's report_design_area gives it.) Ordering the
+(design area as the finish stage's report_design_area gives it.) Sign-off's
+power check on D read 29.67 mW, and the whole run of J's layout 29.72 mW
+(part_signoff_11), so the setup margin of 15 ps costs the partition 0.05 mW. Ordering the
 chains moved the placement, and setup fell to +25.6 ps on the projection's
 ``phasor_2`` to ``a_high`` path with the old setup margin of 5 ps. The
 partition's chains are not cut group by group, since only 66 of its links run

@@ -61,3 +61,12 @@ top_signoff_12,2026-12-24,slp_top,signoff (pass),11.1,0,10.3,0,0 (DRC sample),52
 eco_part_1,2026-12-24,slp_part,metal-only ECO signoff (pass),33.3,0,4.5,0,0 (DRC sample),3693
 eco_top_1,2026-12-24,slp_top,metal-only ECO signoff (pass),11.1,0,10.3,0,0 (DRC sample),5240
 release_5,2026-12-24,both,release (slp_part pass; slp_top pass),11.1,0,10.3,0,0 (DRC sample),5240
+hold_1,2026-12-24,both,trials of synthesis and scan order and repair margins on the files of 1.3 (slack check only),81.8,0,8.6,not reported,not run,4925
+part_signoff_11,2026-12-24,slp_part,signoff (pass),35.3,0,7.0,0,0 (DRC sample),3644
+top_signoff_13,2026-12-24,slp_top,signoff (pass),53.5,0,8.6,0,0 (DRC sample),4956
+eco_part_2,2026-12-24,slp_part,metal-only ECO signoff (pass),35.3,0,7.0,0,0 (DRC sample),3644
+eco_top_2,2026-12-24,slp_top,metal-only ECO signoff (fail: goals; TT setup 2.6 ps below the release),53.4,0,8.6,0,0 (DRC sample),4956
+part_signoff_12,2026-12-24,slp_part,signoff (pass),35.3,0,7.0,0,0 (DRC sample),3644
+top_signoff_14,2026-12-24,slp_top,signoff (pass),53.5,0,8.6,0,0 (DRC sample),4956
+eco_part_3,2026-12-24,slp_part,metal-only ECO signoff (pass),35.3,0,7.0,0,0 (DRC sample),3644
+eco_top_3,2026-12-24,slp_top,metal-only ECO signoff (pass),53.4,0,8.6,0,0 (DRC sample),4956
