@@ -9,7 +9,7 @@ single block, feeds it from bumps over its area, and connects its stream,
 register, TAP and scan ports.
 
 Every figure below names the file or run that gave it. They come from the
-files of the last whole sign-off runs, part_signoff_8 and top_signoff_9
+files of release 1.4's whole sign-off runs, part_signoff_12 and top_signoff_14
 (``build/signoff/LEVEL/``), and from our own scripts run on those files, unless
 a figure names another run.
 
@@ -85,16 +85,16 @@ the grid's shapes.
 =======  =====================================================  ====================================
 figure   value                                                  source
 =======  =====================================================  ====================================
-power    244.3 mW at TT on the workload test, of which 8 x      top_signoff_9 and part_signoff_8,
-         29.71 mW in the partitions                             power checks
-current  about 349 mA in each rail at 0.70 V (244.3 mW /        derived from the power figure
+power    244.2 mW at TT on the workload test, of which 8 x      top_signoff_14 and part_signoff_12,
+         29.72 mW in the partitions                             power checks
+current  about 349 mA in each rail at 0.70 V (244.2 mW /        derived from the power figure
          0.70 V), about 25 mA a bump if shared evenly
-drop     1.36% on VDD and 1.47% on VSS in the top, against      top_signoff_9, drop check
-         its 1.8% share; 0.571% and 0.537% in a partition,      part_signoff_8, drop check
+drop     1.36% on VDD and 1.47% on VSS in the top, against      top_signoff_14, drop check
+         its 1.8% share; 0.542% and 0.512% in a partition,      part_signoff_12, drop check
          against 0.6%
-chip     1.25 x (0.571 + 1.356)% = 2.41% on VDD and 1.25 x      ``checks/ir_combined.py`` on both
-share    (0.537 + 1.473)% = 2.51% on VSS at 1.25 times the      runs
-         load, leaving 0.59% and 0.49% of the 3% for the
+chip     1.25 x (0.542 + 1.356)% = 2.37% on VDD and 1.25 x      ``checks/ir_combined.py`` on both
+share    (0.512 + 1.473)% = 2.48% on VSS at 1.25 times the      runs
+         load, leaving 0.63% and 0.52% of the 3% for the
          chip's own grid and package
 =======  =====================================================  ====================================
 
@@ -122,29 +122,29 @@ ps. Skew is the spread between the earliest and latest flop of the group.
 ============  ======  ===================  ===================  ===================
 clock         flops   SS mean (skew)       TT mean (skew)       FF mean (skew)
 ============  ======  ===================  ===================  ===================
-clk, all      36,025  385.3 (36.6)         293.7 (31.0)         241.7 (29.3)
-clk, top      4,809   386.7 (19.3)         292.4 (16.6)         238.3 (15.2)
-clk, stream   219     381.5 (6.7)          289.0 (5.4)          236.0 (5.4)
-cfg_clk       75      100.3 (3.2)          78.4 (2.9)           65.8 (2.9)
-tck           48      90.3 (1.1)           70.5 (1.2)           59.1 (1.3)
+clk, all      37,097  377.0 (40.4)         287.7 (34.9)         236.9 (33.5)
+clk, top      4,809   380.0 (23.7)         287.6 (20.4)         234.6 (18.2)
+clk, stream   214     376.6 (11.1)         285.5 (9.0)          233.3 (7.8)
+cfg_clk       83      116.7 (11.4)         91.3 (11.1)          76.6 (11.2)
+tck           48      90.9 (1.5)           71.2 (1.3)           59.7 (1.3)
 ============  ======  ===================  ===================  ===================
 
 The stream flops are those that the stream ports reach through buffers,
 inverters and at most four other gates. Sign-off reports a mean clock arrival
-of 401.3 ps on ``clk`` at SS for the top's 339 port registers, and a port skew
-of 9.2 ps (top_signoff_10, clocks check). Its figure counts the driving cell that
+of 399.3 ps on ``clk`` at SS for the top's port registers, and a port skew of
+11.5 ps (top_signoff_14, clocks check). Its figure counts the driving cell that
 it puts on the clock pin, which the figures above leave out.
 
-The partition alone has a tree of 172.0 ps mean and 30.7 ps skew at SS, from its
+The partition alone has a tree of 169.8 ps mean and 30.3 ps skew at SS, from its
 clock pin (the same report). The hand-off Liberty of the top carries the
 insertion delays in its arcs, so the chip top balances its own tree to the
 block's clock pins and does not add them again.
 
 Beside each of its timing models the partition's hand-off carries
-``slp_part_CORNER_clock.tcl``, the mean clock latency of its 3,902 flops, early
-and late (at SS 158.0 and 187.7 ps from its clock pin). Its model's
+``slp_part_CORNER_clock.tcl``, the mean clock latency of its 4,036 flops, early
+and late (at SS 155.7 and 185.2 ps from its clock pin). Its model's
 clock-tree-path arcs give only the earliest and the latest clock pin inside,
-macros included (at SS 167.6 and 212.1 ps at a 22 ps slew), and a tree builder
+macros included (at SS 165.0 and 209.5 ps at a 20 ps slew, ``doc/reports/top_tree.txt``), and a tree builder
 that balances by them leaves the block's flops early. The top's clock tree stage
 reads the file and delays each partition's clock pin until the flops' mean
 stands 6 ps before that of the top's registers (timing notes, Top clock tree);
@@ -280,7 +280,7 @@ A BIST run tests all 24 macros with March C-:
 
 A run takes at least 3,200 and under 3,300 ``clk`` cycles from the run bit's
 crossing, against 20,000 allowed. The RTL bench measured 3,355 cycles
-(top_signoff_9 bench). On the final netlist ``done`` was first read 3,340
+(top_signoff_14 bench). On release 1.4's final netlist ``done`` was first read 3,340
 ``clk`` cycles after Update-DR and still 0 at 3,213, with polls about 128
 cycles apart (``checks/mbist_march.py``). At 0.941 ns that is 3.14 us, or
 about 157 ``tck`` cycles. The same check set exactly the one fail bit of a
@@ -405,7 +405,7 @@ A spare flop has no reset and no true output, and it is in no scan chain.
   QN drives what that flop's QN drove in the chain.
   The chain grows by one flop, which keeps the chains within two flops of each
   other only where that chain was one of the shorter ones (the top's 128 chains
-  held 282 and 283 flops in top_signoff_9), and its polarity at the output
+  hold 290 and 291 flops in top_signoff_14), and its polarity at the output
   turns over, so the chain table and the patterns must be written again.
 
 The spare keeps its own name in the netlist (``spare_c08_sdfhx1_0`` for the
@@ -416,7 +416,14 @@ A wrongly wired spare shows in their notes as a register without a partner.
 A synthesis of the whole level as one flat design would build logic that the
 change does not touch in another way, and the equivalence check could then not
 decide it (runs eco_synthesis_1 and eco_trial_part_1). The ECOs of release 1.3
-are recorded in runs eco_part_1 and eco_top_1.
+are recorded in runs eco_part_1 and eco_top_1, those of release 1.4 in
+``runs/release_6.rst``. A change list names nets and cells of one release's
+routed netlist, so a new layout needs its lists written again. Where the new
+register would stand on a timed path of the release, put it behind that path's
+register rather than ahead of it: release 1.4's top counts a returned credit a
+cycle later through a register in the sequencer behind ``credit_return``, since a
+spare flop ahead of it took the path from ``m_axis_tready`` and moved its slack
+by 2.6 ps at TT.
 
 Not measured
 ------------
@@ -427,9 +434,10 @@ Not measured
   written.
 - Production scan patterns and their fault coverage.
 
-Both levels are signed off as release 1.2 (part_signoff_9 and top_signoff_10,
-and the release runs of release_4). The hand-off files above are those of these
-runs, made at commit fdee70a. The partition's layout, pins and outline are those
-of release 1.1 (commit eb6f982), and so are the top's pins and die; 1.2 changed
-the top's clock tree and repair and added the clock latency files. Release 1.0
-(commit 74708b6) had no spare cells; its pins and outline are those of 1.1.
+Both levels are signed off as release 1.4 (part_signoff_12 and top_signoff_14,
+and the release runs of release_6). The hand-off files above are those of these
+runs, made at commit 892ad18. Pins, pin order, the partition's outline and the
+top's die are those of release 1.1 (commit eb6f982). Release 1.4 changed the top's
+synthesis, the scan order of both levels and both levels' repair margins.
+Release 1.0 (commit 74708b6) had no spare cells; its pins and outline are those
+of 1.1.

@@ -11,17 +11,19 @@ BIST controller, and places eight copies of the hardened partition `slp_part`,
 each with four complex multiply-accumulate lanes, the projection, the iterate
 update and three SRAM macros.
 
-![slp_top after routing, supply grid and fill left out (run top_signoff_12)](doc/images/slp_top.png)
+![slp_top after routing, supply grid and fill left out (run top_signoff_14)](doc/images/slp_top.png)
 
-**The design is signed off, as release 1.3.** Both levels are routed to GDS
+**The design is signed off, as release 1.4.** Both levels are routed to GDS
 with scan chains, clock trees and spare cells for metal-only changes, and each
-level's metal-only ECO is built by make from `eco/` and signed off in full. The
-whole runs part_signoff_10, top_signoff_12, eco_part_1 and eco_top_1 are
-SIGNOFF PASS, and so are the release runs of both levels (`runs/release_5.rst`).
-Both levels are synthesized by units, so that a patch rebuilds only the units
-that it touches (Release 1.3 below). Against 1.2 this costs the top margin and
-hold buffers: the misses of 1.2's figures are listed in `tb/pending` with their
-causes, and none is a sign-off check.
+level's metal-only ECO is built by make from `eco/` and signed off in full.
+`make signoff` ran from a clean checkout of the release commit with `build/`
+empty, at 8 threads, end to end: the whole runs part_signoff_12, top_signoff_14,
+eco_part_3 and eco_top_3 are SIGNOFF PASS, and so are the release runs of both
+levels (`runs/release_6.rst`). Both levels are synthesized by units, so that a
+patch rebuilds only the units that it touches. Release 1.4 brings back the top's
+margin, hold buffers and area that 1.3 had lost (Release 1.4 below). Two goals
+of 1.3 are missed by small amounts, the skew of `clk` and the top's power, and
+are listed in `tb/pending` with their causes. Neither is a sign-off check.
 
 **RTL freeze** is declared at commit 8986187, the last commit that changed
 `rtl/` before it. Five RTL changes followed, each with its reason:
@@ -47,50 +49,102 @@ area).
 
 ## Targets and results
 
-Sign-off figures are those of the release runs (release_5) on commit 2bc597e,
-which read the layouts that `make signoff` built (part_signoff_10 from a clean
-checkout of e10f0f3, top_signoff_12 after the synchronizer's fix); the whole runs
-gave the same figures. The project's own checks ran on the same files. The
-goals named "1.2 goal" are the figures that release 1.2 was held to, which 1.3
-was to keep.
+Sign-off figures are those of the whole runs of the clean `make signoff` of
+commit 892ad18 (part_signoff_12, top_signoff_14, eco_part_3, eco_top_3), whose
+layouts equal those of the first clean run of 532c137 bit for bit, and the
+release runs of release_6 agree with them. The project's own checks and the
+clock tree report ran on the same files. The goals named "1.3 goal" are the
+figures that release 1.4 was held to.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| vector interval (bench) | 128 cycles | 128 | release_5, 2bc597e |
-| latency, last input to last output beat | 320 cycles | 300 | release_5, 2bc597e |
-| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL); 3,340 (final netlist) | release_5, 2bc597e |
-| partition cells | 34,000 (planned 17,000; 1.2 goal: within 3% of 17,009) | 17,146 | release_5, 2bc597e |
-| top cells, own logic | 28,000 (planned 14,000) | 14,375 | release_5, 2bc597e |
-| spare cells | about 2% of the synthesized cells, every logic cell within 20 um of a whole cluster | 350 in 25 clusters (partition), 390 in 39 (top); reach 13.1 and 17.0 um | own checks, 2bc597e |
-| SLVT share | 32% | 17.1% part, 28.1% top (final netlists) | own checks, 2bc597e |
-| partition starting utilization | 54% | 54.4% | floorplan check, 2bc597e |
-| pins and pin order of both levels | those of 1.0 | 1,199 and 448 pins as in 1.0 | `scripts/pin_order.py --compare`, 2bc597e |
-| scan chains | 300 flops, balanced within 2 | 16 chains of 252 to 253 (partition), 128 of 290 to 291 (top), flushed through the final netlists | own checks, 2bc597e |
-| scan capture on the final top netlist | pass, and fails with a clock gate's enable stuck | agrees with the RTL in 46 patterns; both stuck gates seen | own checks, 2bc597e |
-| die area | 68,413 um2 | 6,640.7 um2 partition, 68,403 um2 top | release_5, 2bc597e |
-| partition setup and hold, all modes and corners | 0 ps (1.2 goal: at least +25 and +4.8 ps) | +33.2 ps, +3.6 ps | release_5, 2bc597e |
-| partition power on the workload | 1.2 goal: at most 29.83 mW | 29.66 mW | release_5, 2bc597e |
-| partition static drop | 0.6% | 0.536% | release_5, 2bc597e |
-| partition routing, DRC, LVS, equivalence, rtl, crossings, gate-level bench | pass | pass | release_5, 2bc597e |
-| partition coverage, lines and branches (own bench) | 90% | 96.7%, 95.7% | release_5, 2bc597e |
-| top setup and hold, all modes and corners | 0 ps (1.2 goal: at least +25 and +5 ps) | +11.1 ps (SS), +10.3 ps (FF; +31.1 ps at SS) | release_5, 2bc597e |
-| flat setup and hold across the hierarchy | 0 ps (1.2 goal: at least +20 and +4 ps) | +9.8 ps, +4.6 ps | own checks, 2bc597e |
-| top hold buffers (`scripts/top_tree.py`) | 1.2 goal: at most 1.0's 3,379 | 4,510 (`make tree-report` fails) | `make tree-report` on release 1.3's files |
-| top cell area | 1.2 goal: at most 5,096.3 um2 | 5,239.5 um2 | release_5, 2bc597e |
-| top power at TT on the workload | 1.2 goal: at most 244.26 mW | 243.87 mW | release_5, 2bc597e |
-| skew of `clk` over all flops at SS (`doc/reports/clock_trees.txt`) | 1.2 goal: at most 40.1 ps | 39.6 ps | `make clock-trees` on release 1.3's files |
-| top static drop | 1.8% | 1.47% | release_5, 2bc597e |
-| combined drop at 1.25 times the load | 3% | 2.36% VDD, 2.49% VSS | own checks, 2bc597e |
-| top routing check, DRC (sampled windows), LVS, crossings | pass | pass | release_5, 2bc597e |
-| RTL coverage of the top bench, lines and branches | 90% | 99.8%, 97.9% | release_5, 2bc597e |
-| metal-only ECO of each level, signed off in full | pass | pass at both levels | eco_part_1, eco_top_1 |
+| vector interval (bench) | 128 cycles | 128 | top_signoff_14, 892ad18 |
+| latency, last input to last output beat | 320 cycles | 300 | top_signoff_14, 892ad18 |
+| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL) | top_signoff_14, 892ad18 |
+| partition cells | 34,000 (planned 17,000; 1.3 goal: within 3% of 17,009) | 17,146 | part_signoff_12, 892ad18 |
+| top cells, own logic | 28,000 (planned 14,000) | 14,506 | top_signoff_14, 892ad18 |
+| spare cells | about 2% of the synthesized cells, every logic cell within 20 um of a whole cluster | 350 in 25 clusters (partition), 390 in 39 (top); reach 13.1 and 17.1 um | own checks, 892ad18 |
+| SLVT share | 32% (1.3 goal at the top: 28.1%) | 17.4% part, 27.95% top (final netlists) | own checks, 892ad18 |
+| partition starting utilization | 54% | 54.4% | own checks, 892ad18 |
+| pins and pin order of both levels | those of 1.0 | 1,199 and 448 pins as in 1.0 | `scripts/pin_order.py --compare`, 892ad18 |
+| scan chains | 300 flops, balanced within 2 | 16 chains of 252 to 253 (partition), 128 of 290 to 291 (top), flushed through the final netlists | own checks, 892ad18 |
+| scan capture on the final top netlist | pass, and fails with a clock gate's enable stuck | agrees with the RTL in 46 patterns; both stuck gates seen | own checks, 892ad18 |
+| die area | 68,413 um2 | 6,640.7 um2 partition, 68,403 um2 top | top_signoff_14, 892ad18 |
+| partition setup and hold, all modes and corners | 0 ps (1.3 goal: at least +25 and +4.8 ps) | +35.3 ps, +7.0 ps | part_signoff_12, 892ad18 |
+| partition power on the workload | 1.3 goal: at most 29.83 mW | 29.72 mW | part_signoff_12, 892ad18 |
+| partition static drop | 0.6% | 0.542% | part_signoff_12, 892ad18 |
+| partition routing, DRC, LVS, equivalence, rtl, crossings, gate-level bench | pass | pass | part_signoff_12, 892ad18 |
+| partition coverage, lines and branches (own bench) | 90% | 96.7%, 95.7% | part_signoff_12, 892ad18 |
+| top setup and hold, all modes and corners | 0 ps (1.3 goal: at least +25 and +5 ps) | +53.5 ps (SS), +8.6 ps (FF) | top_signoff_14, 892ad18 |
+| flat setup and hold across the hierarchy | 0 ps (1.3 goal: at least +20 and +4 ps) | +33.9 ps, +7.0 ps | own checks, 892ad18 |
+| top hold buffers (`scripts/top_tree.py`) | 1.3 goal: at most 1.2's 2,669 | 841 | `make tree-report`, 892ad18 |
+| top cell area | 1.3 goal: at most 4,986.2 um2 | 4,955.8 um2 | top_signoff_14, 892ad18 |
+| top power at TT on the workload | 1.3 goal: at most 243.87 mW | 244.24 mW (missed, `tb/pending`) | top_signoff_14, 892ad18 |
+| skew of `clk` over all flops at SS (`doc/reports/clock_trees.txt`) | 1.3 goal: at most 40.1 ps | 40.4 ps (missed, `tb/pending`) | `make clock-trees`, 892ad18 |
+| top static drop | 1.8% | 1.47% | top_signoff_14, 892ad18 |
+| combined drop at 1.25 times the load | 3% | 2.37% VDD, 2.48% VSS | own checks, 892ad18 |
+| top routing check, DRC (sampled windows), LVS, crossings | pass | pass | top_signoff_14, 892ad18 |
+| RTL coverage of the top bench, lines and branches | 90% | 99.8%, 97.9% | top_signoff_14, 892ad18 |
+| metal-only ECO of each level, signed off in full | pass, every slack within 2 ps of the release | pass at both levels | eco_part_3, eco_top_3 |
 
-Setup at the top and across the hierarchy, the top's hold buffers and cell area
-and the partition's hold miss the figures of 1.2 and are listed in `tb/pending` with their causes.
+The skew of `clk` and the top's power miss 1.3's figures by 0.3 ps and 0.37 mW
+and are listed in `tb/pending` with their causes.
 
 ## Releases
 
 Releases are named by their commit. The repository holds no release tags.
+
+### Release 1.4
+
+Release 1.4 is commit 892ad18. It keeps 1.3's synthesis by units and its ECO
+path, and brings back the top's margin, hold buffers and area at their causes
+(`runs/hold_1.rst`; timing notes, Synthesis margin and Top clock tree; floorplan
+notes, Scan):
+
+- the top's synthesis bars the full adder `FAx1`, whose weak carry output took
+  a buffer at every stage of the scaler's ripple sums in layout, and the 80 ps of
+  synthesis-only setup uncertainty is gone;
+- in each chain the flops behind one clock gate follow one another, and at the
+  top each partition's share of the flops is cut into chains gate by gate, so
+  that few shift links cross between the gates' subtrees;
+- the top's hold repair aims at 10 ps, and the flow's constraints ask 6 ps more
+  hold of the scan inputs and give `scan_en` the whole period;
+- the partition's setup repair aims at 15 ps and its route's hold repair at 8 ps;
+- the specification's latency table follows the RTL (300 cycles, as the bench
+  measures), and its credit table gives the top ECO's bench case its window;
+- the ECO change lists name 1.4's layouts, and the top's later credit is a
+  register in the sequencer, behind `credit_return` (Metal-only ECO below).
+
+RTL, pins, pin order, outlines, die and spare cells are those of 1.3.
+
+| figure | 1.2 | 1.3 | 1.4 | run |
+|---|---|---|---|---|
+| partition setup, hold | +44.1, +4.8 ps | +33.2, +3.6 ps | +35.3, +7.0 ps | part_signoff_12 |
+| partition power, static drop | 29.71 mW, 0.571% | 29.66 mW, 0.536% | 29.72 mW, 0.542% | part_signoff_12 |
+| top cells, own logic | 13,912 | 14,375 | 14,506 | top_signoff_14 |
+| top setup, hold | +51.4, +7.0 ps | +11.1, +10.3 ps | +53.5, +8.6 ps | top_signoff_14 |
+| flat setup, hold | +41.3, +4.8 ps | +9.8, +4.6 ps | +33.9, +7.0 ps | own checks |
+| top hold buffers | 2,669 | 4,510 | 841 | `make tree-report` |
+| top cell area | 4,986.2 um2 | 5,239.5 um2 | 4,955.8 um2 | top_signoff_14 |
+| top SLVT share | not recorded | 28.1% | 27.95% | own checks |
+| top power | 244.16 mW | 243.87 mW | 244.24 mW | top_signoff_14 |
+| skew of `clk`, all flops, SS | 36.6 ps | 39.6 ps | 40.4 ps | `make clock-trees` |
+
+The top's own power fell from 6.57 to 6.51 mW. Each partition takes 0.05 mW
+more, from the setup repair's aim of 15 ps (a layout with 5 ps read 29.67 mW and
++25.6 ps), so the top's total misses 1.3's figure by 0.37 mW. The skew of `clk`
+misses by 0.3 ps: the partitions' clock pins reach the aim 6.8 ps early to 7.2 ps
+late, and later aims gave more skew. Both are listed in `tb/pending`.
+
+The layouts repeat exactly at a fixed thread count, and every stage of 1.4 runs
+at 8 threads. To rebuild it from a clean checkout of 892ad18, with `build/`
+empty:
+
+```
+make THREADS=8 SIGNOFF_FLAGS=--record signoff
+signoff run signoff/slp_part.toml --release -j 8 --out build/release/slp_part
+signoff run signoff/slp_top.toml --release -j 8 --out build/release/slp_top
+```
 
 ### Release 1.3
 
@@ -227,14 +281,17 @@ out on the partition ECO's views and GDS. `make signoff` runs both after the
 release's levels. The integration notes (Metal-only changes) give the
 procedure.
 
-The ECOs of release 1.3 (`runs/eco_part_1.rst`, `runs/eco_top_1.rst`)
-supersede the trials of 1.1 and 1.2 (`runs/eco_trial_part_1.rst`,
-`runs/eco_trial_top_3.rst`):
+The ECOs of release 1.4 (`runs/release_6.rst`) follow those of 1.3
+(`runs/eco_part_1.rst`, `runs/eco_top_1.rst`), which superseded the trials of 1.1
+and 1.2:
 
 - partition: the BIST collar drops a compare issued with a clear, from six
-  spares of cluster c09; SIGNOFF PASS, with equiv proving all 4,037 registers;
-- top: the output's credit goes back a cycle later, from two spares of cluster
-  c15, on the partition ECO's views; SIGNOFF PASS, with equiv proving all 4,969 registers.
+  spares of cluster c09; SIGNOFF PASS (eco_part_3);
+- top: a returned credit is counted a cycle later, through a register in the
+  sequencer built from two spares of cluster c01, on the partition ECO's views;
+  SIGNOFF PASS (eco_top_3). In 1.3 the register stood in the output FIFO ahead
+  of `credit_return`, and on 1.4's layout that placed the spare flop on the path
+  from `m_axis_tready`, whose slack then left the 2 ps window (eco_top_2).
 
 The released GDS and views stay the base's, never an ECO's.
 
@@ -254,9 +311,9 @@ It ends with a line `N passed, N failed`.
 sign-off command on the partition, the top and both metal-only ECOs, writes the
 chip top's views from the release's runs into `build/handoff/` (`make
 handoff-final`), runs the project's own checks (`checks/run_all.py`) and ends
-with the top's tree report, which fails above 3,379 hold buffers. It runs
-outside CI. From a clean checkout of e10f0f3 it stopped at the top's failed run after 46
-minutes at 8 threads (top_signoff_11). `make pins` and `make clock-trees` write
+with the top's tree report, which fails above 1.2's 2,669 hold buffers. It runs
+outside CI. From a clean checkout of 892ad18 it took 102 minutes at 8 threads
+(release_6). `make pins` and `make clock-trees` write
 the pin lists, the scan chain table and the clock tree report into `doc/` from
 the same final files.
 
