@@ -4,6 +4,7 @@ LAYPNR        ?= laypnr
 OPENROAD      ?= openroad
 PYTHON_EXE    ?= python3
 THREADS       ?= 4
+B             ?= build
 
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 PNR_LIB_DIR    = $(PLATFORM_DIR)/lib/NLDM
@@ -25,10 +26,10 @@ PNR_LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 PNR_DONT_USE  ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 # FOLDERS AND INPUTS
-PART_PNR      ?= build/slp_part/pnr
-TOP_PNR       ?= build/slp_top/pnr
-PART_NETLIST  ?= build/slp_part/synth.v
-TOP_NETLIST   ?= build/slp_top/synth.v
+PART_PNR      ?= $(B)/slp_part/pnr
+TOP_PNR       ?= $(B)/slp_top/pnr
+PART_NETLIST  ?= $(B)/slp_part/synth.v
+TOP_NETLIST   ?= $(B)/slp_top/synth.v
 PART_SDC      ?= constraints/slp_part.sdc
 TOP_SDC       ?= constraints/slp_top.sdc
 PART_VIEW_SDC ?= constraints/slp_part_views.sdc
@@ -36,7 +37,7 @@ PART_VIEWS     = $(PART_PNR)/views
 # The top is laid out against the routed partition's hand-off views, whose abstract
 # carries the partition's wiring as obstructions; the placed views have none, and a
 # top routed over them shorts into the partitions.
-HANDOFF       ?= build/handoff
+HANDOFF       ?= $(B)/handoff
 TOP_PART_VIEWS ?= $(HANDOFF)
 
 # A run ends with an error where an SDC line matches nothing, an endpoint is left
@@ -93,7 +94,7 @@ $(PART_PNR)/2_2_spares.odb: $(PART_PNR)/2_pdn.odb $(call sums,$(PART_PNR),flow/c
 	$(call part_stage,flow/common/spares.tcl,2_2_spares,power_grid,SETTINGS=flow/settings/part_spares.tcl)
 
 $(PART_PNR)/3_1_global.odb: $(PART_PNR)/2_2_spares.odb $(call sums,$(PART_PNR),$(PART_SDC) \
-    flow/part/global_place.tcl flow/settings/part_place.tcl)
+    flow/part/global_place.tcl flow/settings/part_place.tcl $(call grade_files,part_place))
 	$(call part_stage,flow/part/global_place.tcl,3_1_global,)
 
 $(PART_PNR)/3_2_scan.odb: $(PART_PNR)/3_1_global.odb $(call sums,$(PART_PNR),$(PART_SDC) \
@@ -102,7 +103,7 @@ $(PART_PNR)/3_2_scan.odb: $(PART_PNR)/3_1_global.odb $(call sums,$(PART_PNR),$(P
 	  SETTINGS=flow/settings/part_scan.tcl)
 
 $(PART_PNR)/3_place.odb: $(PART_PNR)/3_2_scan.odb $(call sums,$(PART_PNR),$(PART_SDC) \
-    flow/part/place.tcl flow/settings/part_place.tcl)
+    flow/part/place.tcl flow/settings/part_place.tcl $(call grade_files,part_place))
 	$(call part_stage,flow/part/place.tcl,3_place,placement power_grid clocked timed)
 
 $(PART_PNR)/3_place.png: $(PART_PNR)/3_place.odb flow/common/picture.tcl
@@ -121,7 +122,7 @@ $(PART_VIEWS)/slp_part.lef: $(PART_PNR)/3_place.odb $(call sums,$(PART_PNR),$(PA
 
 # signoff reads a DEF, not the router's database.
 early-part: $(PART_PNR)/3_place.odb
-	signoff run signoff/slp_part.toml --early $(PART_PNR)/3_place.def
+	signoff run signoff/slp_part$(GRADE_SUFFIX).toml --early $(PART_PNR)/3_place.def
 
 # TOP
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DONT_USE_CELLS="$(PNR_DONT_USE)" \
@@ -153,7 +154,7 @@ $(TOP_PNR)/2_2_spares.odb: $(TOP_PNR)/2_pdn.odb $(call sums,$(TOP_PNR),flow/comm
 	$(call top_stage,flow/common/spares.tcl,2_2_spares,power_grid,SETTINGS=flow/settings/top_spares.tcl)
 
 $(TOP_PNR)/3_1_global.odb: $(TOP_PNR)/2_2_spares.odb $(call sums,$(TOP_PNR),$(TOP_SDC) \
-    flow/top/global_place.tcl flow/settings/top_place.tcl)
+    flow/top/global_place.tcl flow/settings/top_place.tcl $(call grade_files,top_place))
 	$(call top_stage,flow/top/global_place.tcl,3_1_global,)
 
 $(TOP_PNR)/3_2_scan.odb: $(TOP_PNR)/3_1_global.odb $(PART_PNR)/3_2_scan.odb \
@@ -162,7 +163,7 @@ $(TOP_PNR)/3_2_scan.odb: $(TOP_PNR)/3_1_global.odb $(PART_PNR)/3_2_scan.odb \
 	  SETTINGS=flow/settings/top_scan.tcl PART_CHAINS=$(PART_PNR)/3_2_scan_chains.tsv)
 
 $(TOP_PNR)/3_place.odb: $(TOP_PNR)/3_2_scan.odb $(call sums,$(TOP_PNR),$(TOP_SDC) \
-    flow/top/place.tcl flow/settings/top_place.tcl)
+    flow/top/place.tcl flow/settings/top_place.tcl $(call grade_files,top_place))
 	$(call top_stage,flow/top/place.tcl,3_place,placement power_grid clocked timed)
 
 $(TOP_PNR)/3_place.png: $(TOP_PNR)/3_place.odb flow/common/picture.tcl

@@ -3,6 +3,7 @@ OPENROAD      ?= openroad
 PYTHON_EXE    ?= python3
 SIGNOFF       ?= signoff
 THREADS       ?= 4
+B             ?= build
 
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 LATE_LIB_DIR   = $(PLATFORM_DIR)/lib/NLDM
@@ -24,16 +25,16 @@ LATE_LEFS      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 LATE_CELL_GDS  = $(foreach vt,$(LATE_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # FOLDERS
-PART_PLACED   ?= build/slp_part/pnr/3_place.odb
-TOP_PLACED    ?= build/slp_top/pnr/3_place.odb
+PART_PLACED   ?= $(B)/slp_part/pnr/3_place.odb
+TOP_PLACED    ?= $(B)/slp_top/pnr/3_place.odb
 PART_SDC      ?= constraints/slp_part.sdc
 TOP_SDC       ?= constraints/slp_top.sdc
 PART_VIEW_SDC ?= constraints/slp_part_views.sdc
 PART_MODES    ?= func shift capture mbist
 TOP_MODES     ?= func shift capture mbist
-ROUTE_PART    ?= build/route/slp_part
-ROUTE_TOP     ?= build/route/slp_top
-HANDOFF       ?= build/handoff
+ROUTE_PART    ?= $(B)/route/slp_part
+ROUTE_TOP     ?= $(B)/route/slp_top
+HANDOFF       ?= $(B)/handoff
 PART_STAGE    ?= final
 TOP_STAGE     ?= final
 
@@ -54,11 +55,11 @@ route-part: $(ROUTE_PART)/final.def
 gds-part: $(ROUTE_PART)/slp_part.gds $(ROUTE_PART)/slp_part.png
 views-part: $(ROUTE_PART)/views/slp_part.lef
 
-$(ROUTE_PART)/4_cts.odb: $(PART_PLACED) flow/part/cts.tcl
+$(ROUTE_PART)/4_cts.odb: $(PART_PLACED) flow/part/cts.tcl flow/settings/part_cts.tcl $(call grade_files,part_cts)
 	mkdir -p $(@D)/logs $(@D)/reports
 	env $(LATE_PART_ENV) DB_IN=$< DB_OUT=$@ $(LAYPNR) -exit flow/part/cts.tcl > $(@D)/logs/4_cts.log 2>&1
 
-$(ROUTE_PART)/5_route.odb: $(ROUTE_PART)/4_cts.odb flow/part/route.tcl
+$(ROUTE_PART)/5_route.odb: $(ROUTE_PART)/4_cts.odb flow/part/route.tcl flow/settings/part_route.tcl $(call grade_files,part_route)
 	env $(LATE_PART_ENV) DB_IN=$< DB_GLOBAL=$(@D)/5_1_grt.odb DB_OUT=$@ REPORTS=$(@D)/reports \
 	  $(LAYPNR) -exit flow/part/route.tcl > $(@D)/logs/5_route.log 2>&1
 
@@ -98,13 +99,13 @@ cts-top: $(ROUTE_TOP)/4_cts.odb
 route-top: $(ROUTE_TOP)/final.def
 gds-top: $(ROUTE_TOP)/slp_top.gds $(ROUTE_TOP)/slp_top.png
 
-$(ROUTE_TOP)/4_cts.odb: $(TOP_PLACED) flow/top/cts.tcl $(HANDOFF)/slp_part_SS.lib $(HANDOFF)/slp_part_FF.lib \
+$(ROUTE_TOP)/4_cts.odb: $(TOP_PLACED) flow/top/cts.tcl flow/settings/top_cts.tcl $(call grade_files,top_cts) $(HANDOFF)/slp_part_SS.lib $(HANDOFF)/slp_part_FF.lib \
   $(HANDOFF)/slp_part_SS_clock.tcl
 	mkdir -p $(@D)/logs $(@D)/reports
 	env $(LATE_TOP_ENV) DB_IN=$< DB_OUT=$@ PART_CLOCK=$(HANDOFF)/slp_part_SS_clock.tcl \
 	  $(LAYPNR) -exit flow/top/cts.tcl > $(@D)/logs/4_cts.log 2>&1
 
-$(ROUTE_TOP)/5_route.odb: $(ROUTE_TOP)/4_cts.odb flow/top/route.tcl
+$(ROUTE_TOP)/5_route.odb: $(ROUTE_TOP)/4_cts.odb flow/top/route.tcl flow/settings/top_route.tcl $(call grade_files,top_route)
 	env $(LATE_TOP_ENV) DB_IN=$< DB_GLOBAL=$(@D)/5_1_grt.odb DB_OUT=$@ REPORTS=$(@D)/reports \
 	  $(LAYPNR) -exit flow/top/route.tcl > $(@D)/logs/5_route.log 2>&1
 
@@ -248,25 +249,25 @@ $(HANDOFF)/slp_part_SS.lib $(HANDOFF)/slp_part_FF.lib $(HANDOFF)/slp_part.gds $(
 # that sign-off read.
 SIGNOFF_OUT  ?= build/signoff
 TOP_VIEW_SDC ?= constraints/slp_top_views.sdc
-handoff_views = env $(1) LEFS="$(2)" DEF_IN=$(SIGNOFF_OUT)/$(3)/layout/final.def DESIGN_NAME=$(3) VIEWS=$(HANDOFF) \
+handoff_views = env $(1) LEFS="$(2)" DEF_IN=$(SIGNOFF_OUT)/$(3)$(GRADE_SUFFIX)/layout/final.def DESIGN_NAME=$(3) VIEWS=$(HANDOFF) \
   VIEW_CORNER=$(4) $(5) $(LAYPNR) -exit flow/common/handoff_views.tcl > $(HANDOFF)/$(3)_$(4).log 2>&1 \
   && rm $(HANDOFF)/$(3)_$(4).log || { tail -20 $(HANDOFF)/$(3)_$(4).log; exit 1; };
 
 handoff-final:
 	mkdir -p $(HANDOFF)
-	$(PYTHON_EXE) scripts/signed_off.py $(SIGNOFF_OUT)/slp_part/report.json $(ROUTE_PART)/slp_part.gds
-	$(PYTHON_EXE) scripts/signed_off.py $(SIGNOFF_OUT)/slp_top/report.json $(ROUTE_TOP)/slp_top.gds \
+	$(PYTHON_EXE) scripts/signed_off.py $(SIGNOFF_OUT)/slp_part$(GRADE_SUFFIX)/report.json $(ROUTE_PART)/slp_part.gds
+	$(PYTHON_EXE) scripts/signed_off.py $(SIGNOFF_OUT)/slp_top$(GRADE_SUFFIX)/report.json $(ROUTE_TOP)/slp_top.gds \
 	  $(HANDOFF)/slp_part.lef $(foreach corner,SS TT FF,$(HANDOFF)/slp_part_$(corner).lib)
 	cp $(ROUTE_PART)/slp_part.gds $(ROUTE_TOP)/slp_top.gds $(HANDOFF)/
 	for level in slp_part slp_top; do \
-	  cp $(SIGNOFF_OUT)/$$level/layout/final.v $(HANDOFF)/$$level.v && \
-	  for corner in SS TT FF; do cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; done; \
+	  cp $(SIGNOFF_OUT)/$$level$(GRADE_SUFFIX)/layout/final.v $(HANDOFF)/$$level.v && \
+	  for corner in SS TT FF; do cp $(SIGNOFF_OUT)/$$level$(GRADE_SUFFIX)/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; done; \
 	done
 	$(call handoff_views,$(LATE_PART_ENV),$(LATE_LEFS),slp_part,TT,\
 	  LIBS="$(call late_cells,TT) $(LATE_MACRO_LIBS)" WRITE_MODEL=0 WRITE_ABSTRACT=0 WRITE_PHYSICAL=1)
 	$(foreach corner,SS TT FF,$(call handoff_views,$(LATE_TOP_ENV),$(LATE_LEFS) $(HANDOFF)/slp_part.lef,slp_top,$(corner),\
 	  LIBS="$(call late_cells,$(corner)) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_$(corner).lib" VIEW_SDC=$(TOP_VIEW_SDC) \
-	  SPEF_IN=$(SIGNOFF_OUT)/slp_top/parasitics/$(corner).spef WRITE_MODEL=1 \
+	  SPEF_IN=$(SIGNOFF_OUT)/slp_top$(GRADE_SUFFIX)/parasitics/$(corner).spef WRITE_MODEL=1 \
 	  WRITE_ABSTRACT=$(if $(filter TT,$(corner)),1,0) WRITE_PHYSICAL=$(if $(filter TT,$(corner)),1,0)))
 
 # SIGN-OFF
@@ -277,13 +278,13 @@ ONLY ?= timing
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs.
 signoff-part:
-	$(SIGNOFF) run signoff/slp_part.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/slp_part$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/slp_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/slp_top$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-part-only:
-	$(SIGNOFF) run signoff/slp_part.toml -j $(THREADS) --only $(ONLY) --out build/route/signoff/slp_part
+	$(SIGNOFF) run signoff/slp_part$(GRADE_SUFFIX).toml -j $(THREADS) --only $(ONLY) --out $(B)/route/signoff/slp_part$(GRADE_SUFFIX)
 
 signoff-top-only:
-	$(SIGNOFF) run signoff/slp_top.toml -j $(THREADS) --only $(ONLY) --out build/route/signoff/slp_top
+	$(SIGNOFF) run signoff/slp_top$(GRADE_SUFFIX).toml -j $(THREADS) --only $(ONLY) --out $(B)/route/signoff/slp_top$(GRADE_SUFFIX)
