@@ -1,6 +1,25 @@
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
+# SPEED GRADES
+# The base grade, 1.0625 GHz, builds into build/. Another grade (make GRADE=1125)
+# takes its core period and its settings folder from flow/grades/GRADE.mk and builds
+# into build/gGRADE/, so that both grades live in one checkout. Its sign-off
+# configurations are the level's name with _GRADE appended.
+GRADE ?=
+ifeq ($(GRADE),)
+B            := build
+GRADE_SUFFIX :=
+unexport CORE_PERIOD_PS GRADE_SETTINGS
+else
+include flow/grades/$(GRADE).mk
+B            := build/g$(GRADE)
+GRADE_SUFFIX := _$(GRADE)
+export CORE_PERIOD_PS GRADE_SETTINGS
+endif
+GRADE_MK      = $(if $(GRADE),flow/grades/$(GRADE).mk)
+grade_files   = $(if $(GRADE),$(GRADE_MK) $(GRADE_SETTINGS)/$(1).tcl)
+
 include tools/tools.mk
 -include tools/pnr.mk
 -include tools/pnr_late.mk
@@ -19,7 +38,7 @@ PART_BENCH_RUNS  := $(call json_list,designs/slp_part.json,[arg.replace(" ", ","
 PART_BENCH_CLOCK := $(call json_list,designs/slp_part.json,[str(data["clocks"][0]["period_ns"])])
 
 OPENROAD            ?= openroad
-PART_PNR            ?= build/slp_part/pnr
+PART_PNR            ?= $(B)/slp_part/pnr
 PART_PLACED_NETLIST ?= $(PART_PNR)/3_place.v
 SIGNOFF_FUNCTION    ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS        ?= 4
@@ -62,23 +81,23 @@ bench-part:
 	done; exit $$failed
 
 # SYNTHESIS
-build/slp_part/synth.stamp: FORCE
-	$(call stamp,$(PART_FILES) constraints/slp_part.sdc designs/slp_part.units tools/synth.tcl tools/tools.mk)
+$(B)/slp_part/synth.stamp: FORCE
+	$(call stamp,$(PART_FILES) $(GRADE_MK) constraints/slp_part.sdc designs/slp_part.units tools/synth.tcl tools/tools.mk)
 
-build/slp_part/synth.v: build/slp_part/synth.stamp
-	$(call synthesize,slp_part,build/slp_part,constraints/slp_part.sdc,designs/slp_part.units,-,$(PART_FILES))
+$(B)/slp_part/synth.v: $(B)/slp_part/synth.stamp
+	$(call synthesize,slp_part,$(B)/slp_part,constraints/slp_part.sdc,designs/slp_part.units,-,$(PART_FILES))
 
-build/slp_top/synth.stamp: FORCE
-	$(call stamp,$(TOP_FILES) constraints/slp_top.sdc designs/slp_top.units tools/synth.tcl tools/tools.mk)
+$(B)/slp_top/synth.stamp: FORCE
+	$(call stamp,$(TOP_FILES) $(GRADE_MK) constraints/slp_top.sdc designs/slp_top.units tools/synth.tcl tools/tools.mk)
 
-build/slp_top/synth.v: build/slp_top/synth.stamp
-	$(call synthesize,slp_top,build/slp_top,constraints/slp_top.sdc,designs/slp_top.units,-,$(TOP_FILES))
+$(B)/slp_top/synth.v: $(B)/slp_top/synth.stamp
+	$(call synthesize,slp_top,$(B)/slp_top,constraints/slp_top.sdc,designs/slp_top.units,-,$(TOP_FILES))
 
-synth-part: build/slp_part/synth.v
-	$(call slvt_share,build/slp_part/cells.txt,$(SLVT_LIMIT_PCT))
+synth-part: $(B)/slp_part/synth.v
+	$(call slvt_share,$(B)/slp_part/cells.txt,$(SLVT_LIMIT_PCT))
 
-synth-top: build/slp_top/synth.v
-	$(call slvt_share,build/slp_top/cells.txt,$(SLVT_LIMIT_PCT))
+synth-top: $(B)/slp_top/synth.v
+	$(call slvt_share,$(B)/slp_top/cells.txt,$(SLVT_LIMIT_PCT))
 
 # EQUIVALENCE
 # The placed partition, with scan inserted, against its RTL. Its netlist is
@@ -88,22 +107,22 @@ $(PART_PLACED_NETLIST): $(PART_PNR)/3_place.odb
 	  'write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $(@D)/netlist.tcl
 	$(OPENROAD) -no_init -exit $(@D)/netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
 
-build/slp_part/equivalence.stamp: $(PART_PLACED_NETLIST) FORCE
+$(B)/slp_part/equivalence.stamp: $(PART_PLACED_NETLIST) FORCE
 	$(call stamp,$(PART_PLACED_NETLIST) $(PART_FILES) $(EQ_FILES))
 
-build/slp_part/equivalence.pass: build/slp_part/equivalence.stamp $(PART_PLACED_NETLIST) build/slp_part/synth.v
-	$(call prove,slp_part,$(PART_PLACED_NETLIST),build/slp_part/stages,build/slp_part/equivalence,$(PART_FILES))
+$(B)/slp_part/equivalence.pass: $(B)/slp_part/equivalence.stamp $(PART_PLACED_NETLIST) $(B)/slp_part/synth.v
+	$(call prove,slp_part,$(PART_PLACED_NETLIST),$(B)/slp_part/stages,$(B)/slp_part/equivalence,$(PART_FILES))
 	touch $@
 
-equivalence-part: build/slp_part/equivalence.pass
+equivalence-part: $(B)/slp_part/equivalence.pass
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed partition (early-part, with the layout
 # stages) and of the top's netlist.
 early: early-part early-top
 
-early-top: build/slp_top/synth.v
-	$(SIGNOFF) run signoff/slp_top.toml -j $(SIGNOFF_JOBS) --early build/slp_top/synth.v
+early-top: $(B)/slp_top/synth.v
+	$(SIGNOFF) run signoff/slp_top.toml -j $(SIGNOFF_JOBS) --early $(B)/slp_top/synth.v
 
 # FUNCTION
 # The two levels run side by side, each into a log that is printed after both
@@ -144,7 +163,7 @@ pins:
 
 # The partition's placed pins against the released pin list, and two copies with a
 # pin moved, which must fail. The final pins of both levels are compared in signoff.
-check-pins: build/slp_part/pnr/3_2_scan.odb
+check-pins: $(B)/slp_part/pnr/3_2_scan.odb
 	$(PYTHON) tests/cases/pins/run_cases.py
 
 # SPARE CELLS
@@ -157,10 +176,10 @@ tree-report:
 	  --out doc/reports/top_tree.txt --picture doc/images/top_tree.png
 
 spares-report:
-	$(PYTHON) checks/spares.py --level slp_part --def build/route/slp_part/final.def \
-	  --report build/route/slp_part/reports/spares.rpt
-	$(PYTHON) checks/spares.py --level slp_top --def build/route/slp_top/final.def \
-	  --report build/route/slp_top/reports/spares.rpt
+	$(PYTHON) checks/spares.py --level slp_part --def $(B)/route/slp_part/final.def \
+	  --report $(B)/route/slp_part/reports/spares.rpt
+	$(PYTHON) checks/spares.py --level slp_top --def $(B)/route/slp_top/final.def \
+	  --report $(B)/route/slp_top/reports/spares.rpt
 
 # CLOCK TREES
 # Insertion delay and skew of every tree at SS, TT and FF on the final netlists and
@@ -168,11 +187,24 @@ spares-report:
 clock-trees:
 	$(PYTHON) scripts/clock_trees.py
 
+# GRADE DESIGNS
+# A grade's sign-off reads the base design JSON of each level with the grade's core
+# period, since the bench and power run at that clock.
+.PHONY: grade-designs
+grade-designs: $(B)/design.json $(B)/designs/slp_part.json
+
+$(B)/design.json: design.json scripts/grade_design.py $(GRADE_MK)
+	$(PYTHON) scripts/grade_design.py --design $< --period-ps $(CORE_PERIOD_PS) --out $@
+
+$(B)/designs/slp_part.json: designs/slp_part.json scripts/grade_design.py $(GRADE_MK)
+	$(PYTHON) scripts/grade_design.py --design $< --period-ps $(CORE_PERIOD_PS) --out $@
+
 # SIGN-OFF
 # Every level from the sources to GDS, then the sign-off command on the
 # partition, the top and both metal-only ECOs, one whole run at a time, the views
 # for the chip top from the release's runs, the project's own checks, and the
 # top's tree report, which fails above 1.2's 2,669 hold buffers.
+ifeq ($(GRADE),)
 signoff:
 	$(MAKE) synth-part synth-top
 	$(MAKE) place-part
@@ -189,6 +221,23 @@ signoff:
 	$(PYTHON) scripts/pin_order.py --compare doc/pins
 	$(PYTHON) checks/run_all.py
 	$(MAKE) tree-report
+else
+# A grade runs the same stages but the metal-only ECOs and the tree report, which
+# belong to the base grade's release.
+signoff:
+	$(MAKE) synth-part synth-top grade-designs
+	$(MAKE) place-part
+	$(MAKE) route-part gds-part views-part handoff
+	$(MAKE) place-top
+	$(MAKE) route-top gds-top handoff
+	$(MAKE) spares-report
+	$(MAKE) check-power-sources
+	$(MAKE) signoff-part
+	$(MAKE) signoff-top
+	$(MAKE) handoff-final
+	env CHECKS_INPUTS=checks/inputs$(GRADE_SUFFIX).toml $(PYTHON) scripts/pin_order.py --compare doc/pins
+	env CHECKS_INPUTS=checks/inputs$(GRADE_SUFFIX).toml CHECKS_WORK=$(B)/checks $(PYTHON) checks/run_all.py
+endif
 
 # METAL-ONLY ECOS
 # Each level's ECO is a set of patches in eco/ and a change list. make applies the
@@ -242,6 +291,6 @@ signoff-eco-top: change-top build/eco/slp_top/base_slack.toml
 # The bump feeds that sign-off reads are a committed copy of the grid stage's
 # report, so a grid that moves them stops the run until the copy follows.
 check-power-sources:
-	@grep -v '^#' signoff/slp_top_power.toml | cmp -s - build/slp_top/pnr/reports/power_sources.toml \
-	  || { echo "signoff/slp_top_power.toml differs from build/slp_top/pnr/reports/power_sources.toml"; exit 1; }
+	@grep -v '^#' signoff/slp_top_power.toml | cmp -s - $(B)/slp_top/pnr/reports/power_sources.toml \
+	  || { echo "signoff/slp_top_power.toml differs from $(B)/slp_top/pnr/reports/power_sources.toml"; exit 1; }
 	@echo "power sources match the grid stage's report"

@@ -8,7 +8,8 @@ import traceback
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-INPUTS = ROOT / "checks" / "inputs.toml"
+# A speed grade names its own file of inputs (checks/inputs_GRADE.toml).
+INPUTS = ROOT / os.environ.get("CHECKS_INPUTS", "checks/inputs.toml")
 LEVELS = ("slp_part", "slp_top")
 PARTITIONS = [f"u_part{index}" for index in range(8)]
 
@@ -18,7 +19,7 @@ class CannotRun(Exception):
 
 
 def cache_folder():
-    folder = ROOT / "build" / "checks"
+    folder = pathlib.Path(os.environ.get("CHECKS_WORK", ROOT / "build" / "checks"))
     folder.mkdir(parents=True, exist_ok=True)
     return folder
 

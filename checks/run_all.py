@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import pathlib
 import subprocess
 import sys
@@ -18,7 +19,7 @@ TIMEOUT_S = 4 * 3600
 
 def run_check(name):
     start = time.monotonic()
-    log = ROOT / "build" / "checks" / f"{name}.log"
+    log = pathlib.Path(os.environ.get("CHECKS_WORK", ROOT / "build" / "checks")) / f"{name}.log"
     log.parent.mkdir(parents=True, exist_ok=True)
     try:
         done = subprocess.run([sys.executable, str(ROOT / "checks" / f"{name}.py")], cwd=ROOT, capture_output=True,

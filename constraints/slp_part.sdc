@@ -6,7 +6,18 @@ if {![info exists sdc_drivers]} { set sdc_drivers 1 }
 set sdc_shift [expr {$sdc_mode eq "shift"}]
 
 # CORE CLOCK
-set clk_period [expr {$sdc_shift ? 10000.0 : 941.176}]
+# The core period is the speed grade's: CORE_PERIOD_PS in the environment, which
+# make sets for a grade's flow and the grade's sign-off modes set as a variable,
+# else the base grade's 941.176 ps (1.0625 GHz).
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+    if {![string is double -strict $core_period] || $core_period <= 0} {
+        error "CORE_PERIOD_PS is not a period in ps: $core_period"
+    }
+} else {
+    set core_period 941.176
+}
+set clk_period [expr {$sdc_shift ? 10000.0 : $core_period}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -7,7 +7,18 @@ set sdc_shift [expr {$sdc_mode eq "shift"}]
 # CLOCKS
 # In shift the three trees run one 10 ns waveform as one synchronous family, so
 # that every chain crossing between trees through a lockup latch is timed.
-set clk_period [expr {$sdc_shift ? 10000.0 : 941.176}]
+# The core period is the speed grade's: CORE_PERIOD_PS in the environment, which
+# make sets for a grade's flow and the grade's sign-off modes set as a variable,
+# else the base grade's 941.176 ps (1.0625 GHz).
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+    if {![string is double -strict $core_period] || $core_period <= 0} {
+        error "CORE_PERIOD_PS is not a period in ps: $core_period"
+    }
+} else {
+    set core_period 941.176
+}
+set clk_period [expr {$sdc_shift ? 10000.0 : $core_period}]
 set cfg_period [expr {$sdc_shift ? 10000.0 : 8000.0}]
 set tck_period [expr {$sdc_shift ? 10000.0 : 20000.0}]
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -163,7 +174,7 @@ if {!$sdc_shift} {
     foreach {launch capture} {cfg_clk clk clk cfg_clk tck clk clk tck} {
         set data_pins [get_pins -of_objects [all_registers -clock $capture -edge_triggered] \
             -filter "lib_pin_name == D"]
-        set_max_delay -ignore_clock_latency 941.176 -from [get_clocks $launch] -to $data_pins
+        set_max_delay -ignore_clock_latency $core_period -from [get_clocks $launch] -to $data_pins
         set_false_path -hold -from [get_clocks $launch] -to $data_pins
     }
 }

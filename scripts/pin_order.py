@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import csv
 import io
 import pathlib
@@ -20,7 +21,8 @@ class Unreadable(Exception):
 
 
 def default_def(level):
-    table = tomllib.loads((ROOT / "checks" / "inputs.toml").read_text())
+    inputs = ROOT / os.environ.get("CHECKS_INPUTS", "checks/inputs.toml")
+    table = tomllib.loads(inputs.read_text())
     return ROOT / table["def"].format(level=level)
 
 

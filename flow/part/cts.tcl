@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. settings part_cts.tcl]
+
 # LIBRARIES AND DESIGN
 define_corners ss ff
 foreach lib $::env(LIBS_SS) { read_liberty -corner ss $lib }
@@ -84,12 +86,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# Hold inside the block reads 4 to 6 ps worse in flat timing than alone, so the
-# block keeps 6 ps in hand. The spine and sequencer inputs arrive at the mean clock
-# with no delay of their own at the fast corner, so some 1,700 input registers need
-# hold cells, above the repair's default cap of a fifth of the cells.
-repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 6 -max_buffer_percent 35
+# The spine and sequencer inputs arrive at the mean clock with no delay of their own
+# at the fast corner, so some 1,700 input registers need hold cells, above the
+# repair's default cap of a fifth of the cells.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # PORT BUFFERS
 # Sign-off wants a buffer of its own between every switching port and the logic.

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. settings part_route.tcl]
+
 # LIBRARIES AND DESIGN
 define_corners ss ff
 foreach lib $::env(LIBS_SS) { read_liberty -corner ss $lib }
@@ -42,8 +44,8 @@ report_worst_slack -min
 # 5 ps +25.6 ps once the chains changed (runs/hold_1.rst).
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 8
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
 check_placement -verbose
@@ -59,7 +61,7 @@ write_db $::env(DB_GLOBAL)
 # Detailed routing takes most of the run, so it starts only on a route whose setup
 # is close enough for the gain that detailed wires usually bring.
 set worst [sta::worst_slack -max]
-if {$worst < -30} {
+if {$worst < $route_floor} {
   puts "Setup slack $worst ps after global route: no detailed route"
   exit 1
 }

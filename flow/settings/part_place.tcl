@@ -3,3 +3,9 @@ set min_layer M2
 set max_layer M6
 set place_density 0.66
 set place_pad 1
+
+# SPEED GRADE
+# A grade's own settings for this stage follow the base grade's.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source [file join $::env(GRADE_SETTINGS) part_place.tcl]
+}

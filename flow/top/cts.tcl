@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. settings top_cts.tcl]
+
 # LIBRARIES AND DESIGN
 # The partitions' timing views carry their clock insertion delay, which the tree
 # builder balances the top's own registers against.
@@ -130,8 +132,8 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 60
-repair_timing -hold -hold_margin 10 -hold_missed_only
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
 # PORT BUFFERS
 # Sign-off wants a buffer of its own between every switching port and the logic.

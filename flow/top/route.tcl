@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. settings top_route.tcl]
+
 # LIBRARIES AND DESIGN
 define_corners ss ff
 foreach lib $::env(LIBS_SS) { read_liberty -corner ss $lib }
@@ -35,8 +37,8 @@ report_worst_slack -min
 # constraints.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 60
-repair_timing -hold -hold_margin 10 -hold_missed_only
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
 check_placement -verbose
@@ -56,7 +58,7 @@ write_db $::env(DB_GLOBAL)
 # test_mode through the reset gating into the register port's outputs, paths that
 # no sign-off mode has.
 set worst [get_property [lindex [find_timing_paths -path_delay max -to [all_registers -data_pins]] 0] slack]
-if {$worst < -30} {
+if {$worst < $route_floor} {
   puts "Setup slack $worst ps after global route: no detailed route"
   exit 1
 }

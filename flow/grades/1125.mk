@@ -1,0 +1,3 @@
+# 1.125 GHz
+CORE_PERIOD_PS := 888.889
+GRADE_SETTINGS := flow/settings/1125

@@ -1,0 +1,11 @@
+# REPAIR ON GLOBAL ROUTES
+set setup_margin 60
+set hold_margin 10
+# Setup slack in ps below which the stage stops before detailed routing
+set route_floor -30
+
+# SPEED GRADE
+# A grade's own settings for this stage follow the base grade's.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source [file join $::env(GRADE_SETTINGS) top_route.tcl]
+}
