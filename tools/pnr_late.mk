@@ -270,6 +270,25 @@ handoff-final:
 	  SPEF_IN=$(SIGNOFF_OUT)/slp_top$(GRADE_SUFFIX)/parasitics/$(corner).spef WRITE_MODEL=1 \
 	  WRITE_ABSTRACT=$(if $(filter TT,$(corner)),1,0) WRITE_PHYSICAL=$(if $(filter TT,$(corner)),1,0)))
 
+# PATH CLASSES
+# $(call path_classes,ENV,LIBS,DB,SDC,CLOCKS_BUILT,PARASITICS,CLASSES,REPORT)
+path_classes = env $(1) LIBS="$(2)" DB_IN=$(3) SDC_FILE=$(4) CLOCKS_BUILT=$(5) PARASITICS=$(6) CLASSES="$(7)" \
+  SLACK_MAX=$(CLASS_SLACK_PS) REPORT=$(8) $(LAYPNR) -exit scripts/path_classes.tcl > $(8).log 2>&1 \
+  || { tail -5 $(8).log; exit 1; }; cat $(8)
+
+.PHONY: path-classes-part path-classes-top
+path-classes-part:
+	mkdir -p $(ROUTE_PART)/classes
+	$(call path_classes,$(LATE_PART_ENV),$(call late_cells,SS) $(LATE_MACRO_LIBS),$(PART_PLACED),$(PART_SDC),0,placement,$(PART_CLASSES),$(ROUTE_PART)/classes/3_place.txt)
+	$(call path_classes,$(LATE_PART_ENV),$(call late_cells,SS) $(LATE_MACRO_LIBS),$(ROUTE_PART)/4_cts.odb,$(PART_SDC),1,placement,$(PART_CLASSES),$(ROUTE_PART)/classes/4_cts.txt)
+	$(call path_classes,$(LATE_PART_ENV),$(call late_cells,SS) $(LATE_MACRO_LIBS),$(ROUTE_PART)/5_1_grt.odb,$(PART_SDC),1,global,$(PART_CLASSES),$(ROUTE_PART)/classes/5_1_grt.txt)
+
+path-classes-top:
+	mkdir -p $(ROUTE_TOP)/classes
+	$(call path_classes,$(LATE_TOP_ENV),$(call late_cells,SS) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_SS.lib,$(TOP_PLACED),$(TOP_SDC),0,placement,$(TOP_CLASSES),$(ROUTE_TOP)/classes/3_place.txt)
+	$(call path_classes,$(LATE_TOP_ENV),$(call late_cells,SS) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_SS.lib,$(ROUTE_TOP)/4_cts.odb,$(TOP_SDC),1,placement,$(TOP_CLASSES),$(ROUTE_TOP)/classes/4_cts.txt)
+	$(call path_classes,$(LATE_TOP_ENV),$(call late_cells,SS) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_SS.lib,$(ROUTE_TOP)/5_1_grt.odb,$(TOP_SDC),1,global,$(TOP_CLASSES),$(ROUTE_TOP)/classes/5_1_grt.txt)
+
 # SIGN-OFF
 # A whole run at a time: each takes much of the machine's memory. Runs with ONLY go
 # to a folder of their own, so that the last whole run stays where the top's level
