@@ -181,6 +181,19 @@ spares-report:
 	$(PYTHON) checks/spares.py --level slp_top --def $(B)/route/slp_top/final.def \
 	  --report $(B)/route/slp_top/reports/spares.rpt
 
+# PATH CLASSES
+# Worst setup slack and endpoint counts by class at each layout stage, for the run
+# records. A path takes the first class whose start and end patterns it matches.
+PART_CLASSES = ports rst_sync * ports spine_* * ports seq_* * ports sym_* * ports chan_* * ports bist_* * \
+  ports * spine_* ports * bist_* channel_read u_chan* * queue_read u_queue* * macro_write * u_chan* \
+  macro_write * u_queue* projection * u_projection* mac_lanes * u_mac_array* update * u_update* \
+  target * u_target* context * u_context* control * u_control* collar * u_collar*
+TOP_CLASSES = ports_in s_axis_* * ports_in m_axis_* * ports_in cfg_* * ports_in rst_n * ports_out * s_axis_* \
+  ports_out * m_axis_* part_out u_part* * part_in * u_part* scaler * u_scaler* spine * u_spine* \
+  mapper * u_mapper* out_fifo * u_out_fifo* sequencer * u_sequencer* config * u_config* test * u_mbist* \
+  test * u_tap*
+CLASS_SLACK_PS = 60
+
 # CLOCK TREES
 # Insertion delay and skew of every tree at SS, TT and FF on the final netlists and
 # parasitics, the top timed flat, into doc/reports/.

@@ -143,6 +143,32 @@ partition ports                                 input  output
 The partition's configuration states the same figures as port limits, so that
 sign-off holds its constraints to them.
 
+Speed grades
+------------
+
+The 1.125 GHz grade reads the same constraints with a core period of 888.889 ps
+(``CORE_PERIOD_PS``, set by make for the grade's flow and by the grade's sign-off
+modes). Everything that counts in core periods follows it: the clock, the bounds
+of one core period on the crossings and on ``rst_n``, and the shift-mode bound on
+functional data pins. Shift stays at 10 ns and the register port and TAP keep
+their own periods.
+
+The budgets at the partition pins keep their figures in both grades. The top's
+share depends on its floorplan and wires, which the grade does not change, so
+the shortening falls on the partition's share.
+
+======================  =============  ==========  ==========
+grade                   period less    partition   partition
+                        uncertainty    input       output
+======================  =============  ==========  ==========
+1.0625 GHz              911 ps         311 ps      511 ps
+1.125 GHz               859 ps         259 ps      459 ps
+======================  =============  ==========  ==========
+
+Both shares stay well above the partition's own need of about 60 ps for an input
+and 130 ps for an output, derived above. The top's budgets at its own pins are
+the specification's and are the same in both grades.
+
 Exceptions
 ----------
 
