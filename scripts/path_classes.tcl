@@ -22,7 +22,8 @@ if {$::env(PARASITICS) eq "global"} {
 set classes $::env(CLASSES)
 if {[llength $classes] % 3 != 0 || ![llength $classes]} { error "CLASSES needs name, start and end patterns" }
 set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $::env(SLACK_MAX)]
-if {![llength $paths]} { error "no path below $::env(SLACK_MAX) ps" }
+set worst_setup [sta::worst_slack -max]
+if {![string is double -strict $worst_setup] || abs($worst_setup) > 1e6} { error "no timed setup path" }
 foreach {name start end} $classes { set worst($name) {}; set count($name) 0; set failing($name) 0 }
 set worst(other) {}; set count(other) 0; set failing(other) 0
 foreach path $paths {
@@ -51,6 +52,6 @@ foreach name [concat $names other] {
   lassign $worst($name) slack from to
   puts $stream [format "%-14s %9.1f %9d %9d  %s -> %s" $name $slack $count($name) $failing($name) $from $to]
 }
-puts $stream "ends: endpoints whose worst path has under $::env(SLACK_MAX) ps of setup slack; failing: under 0"
+puts $stream [format "worst setup slack %.1f ps; ends: endpoints whose worst path has under %s ps of setup slack; failing: under 0" $worst_setup $::env(SLACK_MAX)]
 close $stream
 puts "path classes written to $::env(REPORT)"

@@ -62,6 +62,7 @@ proc tree_sinks {net} {
   return $sinks
 }
 
+set macro_leaves {}
 foreach entry $macro_clocks {
   lassign $entry iterm net
   lassign [$iterm getAvgXY] found x y
@@ -76,7 +77,20 @@ foreach entry $macro_clocks {
     }
   }
   $iterm connect $best
+  dict lappend macro_leaves [$best getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] -> [$best getName]"
+}
+
+# A macro's clock pins load the leaf that they join. Where that took a leaf's far
+# register past the clock slew limit, the pins on each leaf get a buffer of their
+# own (macro_clock_buffer), at the cost of that buffer's delay on the macro clock.
+if {$macro_clock_buffer} {
+  set count 0
+  dict for {leaf pins} $macro_leaves {
+    set name macro_clock_[incr count]
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx12_ASAP7_75t_L -buffer_name $name -net_name $name
+    puts "$leaf: [join $pins { }] behind $name"
+  }
 }
 
 # TIMING REPAIR

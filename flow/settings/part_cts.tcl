@@ -5,6 +5,9 @@ set setup_margin 15
 set hold_margin 6
 set hold_buffer_percent 35
 
+# MACRO CLOCKS
+set macro_clock_buffer 0
+
 # SPEED GRADE
 # A grade's own settings for this stage follow the base grade's.
 if {[info exists ::env(GRADE_SETTINGS)]} {
