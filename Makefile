@@ -172,8 +172,8 @@ check-pins: $(B)/slp_part/pnr/3_2_scan.odb
 # scaler paths, from the routed top and the hand-off views, with a picture; it fails
 # above 1.2's 2,669 hold buffers.
 tree-report:
-	$(PYTHON_EXE) scripts/top_tree.py --build 1.4=build --max-hold 2669 \
-	  --out doc/reports/top_tree.txt --picture doc/images/top_tree.png
+	$(PYTHON_EXE) scripts/top_tree.py --build 1.4=build $(if $(GRADE),--build $(GRADE)=$(B)) --max-hold 2669 \
+	  --out doc/reports/top_tree$(GRADE_SUFFIX).txt --picture doc/images/top_tree$(GRADE_SUFFIX).png
 
 spares-report:
 	$(PYTHON) checks/spares.py --level slp_part --def $(B)/route/slp_part/final.def \
@@ -198,7 +198,8 @@ CLASS_SLACK_PS = 60
 # Insertion delay and skew of every tree at SS, TT and FF on the final netlists and
 # parasitics, the top timed flat, into doc/reports/.
 clock-trees:
-	$(PYTHON) scripts/clock_trees.py
+	env CHECKS_INPUTS=checks/inputs$(GRADE_SUFFIX).toml CHECKS_WORK=$(B)/checks \
+	  $(PYTHON) scripts/clock_trees.py --out doc/reports/clock_trees$(GRADE_SUFFIX).txt
 
 # GRADE DESIGNS
 # A grade's sign-off reads the base design JSON of each level with the grade's core
@@ -235,8 +236,8 @@ signoff:
 	$(PYTHON) checks/run_all.py
 	$(MAKE) tree-report
 else
-# A grade runs the same stages but the metal-only ECOs and the tree report, which
-# belong to the base grade's release.
+# A grade runs the same stages but the metal-only ECOs, which belong to the base
+# grade's release. Its tree report sets the grade beside the base grade's build.
 signoff:
 	$(MAKE) synth-part synth-top grade-designs
 	$(MAKE) place-part
@@ -250,6 +251,7 @@ signoff:
 	$(MAKE) handoff-final
 	env CHECKS_INPUTS=checks/inputs$(GRADE_SUFFIX).toml $(PYTHON) scripts/pin_order.py --compare doc/pins
 	env CHECKS_INPUTS=checks/inputs$(GRADE_SUFFIX).toml CHECKS_WORK=$(B)/checks $(PYTHON) checks/run_all.py
+	$(MAKE) tree-report
 endif
 
 # METAL-ONLY ECOS

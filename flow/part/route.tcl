@@ -120,7 +120,9 @@ proc marker_nets {report} {
 }
 set report $::env(REPORTS)/route_drc.rpt
 set reroute_rounds 3
-detailed_route -output_drc $report -verbose 1
+set route_options {}
+if {$route_time_limit > 0} { lappend route_options -droute_time_limit $route_time_limit }
+detailed_route -output_drc $report -verbose 1 {*}$route_options
 set nets [marker_nets $report]
 for {set round 1} {$round <= $reroute_rounds && [llength $nets]} {incr round} {
   puts "Reroute round $round: [llength $nets] nets in markers: $nets"
@@ -130,7 +132,7 @@ for {set round 1} {$round <= $reroute_rounds && [llength $nets]} {incr round} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental
-  detailed_route -output_drc $report -verbose 1
+  detailed_route -output_drc $report -verbose 1 {*}$route_options
   set left [marker_nets $report]
   if {[llength $left] >= [llength $nets]} { set nets $left; break }
   set nets $left

@@ -4,6 +4,11 @@ set hold_margin 8
 # Setup slack in ps below which the stage stops before detailed routing
 set route_floor -30
 
+# DETAILED ROUTE
+# Seconds after which the router leaves its last markers to the reroute rounds, 0
+# for no limit
+set route_time_limit 0
+
 # SPEED GRADE
 # A grade's own settings for this stage follow the base grade's.
 if {[info exists ::env(GRADE_SETTINGS)]} {
