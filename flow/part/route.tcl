@@ -137,4 +137,12 @@ for {set round 1} {$round <= $reroute_rounds && [llength $nets]} {incr round} {
   if {[llength $left] >= [llength $nets]} { set nets $left; break }
   set nets $left
 }
+
+# A route that the rounds leave with markers goes on from its wires in further
+# calls (route_extra_calls), which close a knot that rerouting its nets alone did not.
+for {set call 1} {$call <= $route_extra_calls && [llength $nets]} {incr call} {
+  puts "Further call $call: [llength $nets] nets in markers: $nets"
+  detailed_route -output_drc $report -verbose 1 {*}$route_options
+  set nets [marker_nets $report]
+}
 write_db $::env(DB_OUT)

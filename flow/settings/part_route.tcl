@@ -8,6 +8,8 @@ set route_floor -30
 # Seconds after which the router leaves its last markers to the reroute rounds, 0
 # for no limit
 set route_time_limit 0
+# Further router calls on the markers that the reroute rounds leave
+set route_extra_calls 0
 
 # SPEED GRADE
 # A grade's own settings for this stage follow the base grade's.
