@@ -81,6 +81,19 @@ foreach entry $macro_clocks {
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] -> [$best getName]"
 }
 
+# A leaf that takes macro clock pins can be driven by a stronger buffer
+# (macro_leaf_buffer), which keeps the leaf's registers under the clock slew limit.
+if {$macro_leaf_buffer ne ""} {
+  set master [[ord::get_db] findMaster $macro_leaf_buffer]
+  if {$master eq "NULL"} { error "no cell $macro_leaf_buffer" }
+  foreach leaf [dict keys $macro_leaves] {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]]
+    set inst [$block findInst [get_full_name $driver]]
+    puts "$leaf: [get_full_name $driver] [[$inst getMaster] getName] -> $macro_leaf_buffer"
+    $inst swapMaster $master
+  }
+}
+
 # A macro's clock pins load the leaf that they join. Where that took a leaf's far
 # register past the clock slew limit, the pins on each leaf get a buffer of their
 # own (macro_clock_buffer), at the cost of that buffer's delay on the macro clock.

@@ -109,13 +109,41 @@ foreach layer_name [dict keys $pin_tracks] {
 # DETAILED ROUTE
 # Shorts that the router leaves between pin nets are knots of a few nets: their
 # wires are taken off and the nets routed again, while that clears markers.
+# With reroute_reach set, the nets of the block's pins within that many um of a
+# marker are taken off too, since a knot at the pin edge is often held by the pin
+# nets beside it.
 proc marker_nets {report} {
+  global reroute_reach
   set nets {}
+  set boxes {}
   set stream [open $report]
   foreach line [split [read $stream] \n] {
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set nets $name 1 }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x1 y1 x2 y2]} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
   }
   close $stream
+  if {$reroute_reach > 0 && [llength $boxes]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} { continue }
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+          set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+          foreach marker $boxes {
+            lassign $marker x1 y1 x2 y2
+            if {$px > $x1 - $reroute_reach && $px < $x2 + $reroute_reach
+                && $py > $y1 - $reroute_reach && $py < $y2 + $reroute_reach} {
+              dict set nets [[$bterm getNet] getName] 1
+            }
+          }
+        }
+      }
+    }
+  }
   return [dict keys $nets]
 }
 set report $::env(REPORTS)/route_drc.rpt

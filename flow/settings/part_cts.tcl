@@ -7,6 +7,7 @@ set hold_buffer_percent 35
 
 # MACRO CLOCKS
 set macro_clock_buffer 0
+set macro_leaf_buffer {}
 
 # SPEED GRADE
 # A grade's own settings for this stage follow the base grade's.

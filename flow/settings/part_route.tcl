@@ -10,6 +10,9 @@ set route_floor -30
 set route_time_limit 0
 # Further router calls on the markers that the reroute rounds leave
 set route_extra_calls 0
+# Reach in um around a marker within which the pin nets are rerouted too, 0 for
+# the marker's own nets
+set reroute_reach 0
 
 # SPEED GRADE
 # A grade's own settings for this stage follow the base grade's.
