@@ -63,9 +63,12 @@ $(ROUTE_PART)/5_route.odb: $(ROUTE_PART)/4_cts.odb flow/part/route.tcl flow/sett
 	env $(LATE_PART_ENV) DB_IN=$< DB_GLOBAL=$(@D)/5_1_grt.odb DB_OUT=$@ REPORTS=$(@D)/reports \
 	  $(LAYPNR) -exit flow/part/route.tcl > $(@D)/logs/5_route.log 2>&1
 
-$(ROUTE_PART)/final.def: $(ROUTE_PART)/5_route.odb flow/part/finish.tcl
+$(ROUTE_PART)/final.def: $(ROUTE_PART)/5_route.odb flow/part/finish.tcl flow/common/clock_slew.tcl
 	env $(LATE_PART_ENV) DB_IN=$< RESULTS=$(@D) REPORTS=$(@D)/reports \
 	  $(LAYPNR) -exit flow/part/finish.tcl > $(@D)/logs/6_finish.log 2>&1
+	$(foreach step,find swap,env $(LATE_PART_ENV) LIBS="$(call late_cells,TT) $(LATE_MACRO_LIBS)" LEVEL=part \
+	  DB_IN=$(@D)/final.odb RESULTS=$(@D) SWAP_LIST=$(@D)/reports/clock_slew_swaps.txt CLOCK_SLEW_STEP=$(step) \
+	  $(LAYPNR) -exit flow/common/clock_slew.tcl > $(@D)/logs/6_clock_slew_$(step).log 2>&1 || exit 1;)
 
 $(ROUTE_PART)/slp_part.gds: $(ROUTE_PART)/$(PART_STAGE).def flow/common/stream_gds.py
 	$(PYTHON_EXE) flow/common/stream_gds.py --def $< --top slp_part --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
