@@ -14,6 +14,11 @@ set route_extra_calls 0
 # the marker's own nets
 set reroute_reach 0
 
+# CLOCK SLEW
+# Clock pin slew in ps at TT above which a leaf buffer takes its SLVT twin after
+# routing, 0 for none
+set clock_slew_aim 0
+
 # SPEED GRADE
 # A grade's own settings for this stage follow the base grade's.
 if {[info exists ::env(GRADE_SETTINGS)]} {
