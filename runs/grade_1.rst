@@ -1,0 +1,92 @@
+grade_1: the 1.125 GHz grade from 1.4's settings
+==================================================
+
+The grade takes 1.4's RTL, floorplans, pins, grids, spares and flow, with a core
+period of 888.889 ps. We synthesized and laid out both levels with 1.4's settings
+first (``make GRADE=1125 THREADS=8``), read the worst paths by class at each
+stage, and changed only what a report showed to fail. The class tables come from
+``make path-classes-part`` and ``make path-classes-top``: worst setup slack at SS
+in the flow's constraints, and the number of endpoints with less than 60 ps.
+
+Synthesis
+---------
+
+================  ==================================  ==================================
+level             1.4 at 941.2 ps                     grade at 888.9 ps
+================  ==================================  ==================================
+partition         17,149 cells, 3,502.4 um2, -16 ps   17,433 cells, 3,542.6 um2, 0 ps
+top               14,514 cells, 2,388.9 um2, -38 ps   14,577 cells, 2,397.7 um2, -27 ps
+================  ==================================  ==================================
+
+The slack is synthesis's own estimate of the layout (its summary line). Both
+levels closed in 1.4 from estimates like these, so no synthesis setting changed.
+
+Partition, first layout
+-----------------------
+
+The grade's cells fill 66.7% of the partition's free area, and global placement
+stopped at the base grade's density of 0.66 (GPL-0302). The grade places at 0.70.
+Nothing else changed for this layout.
+
+==============  =================  =================  =================
+class           placement          clock tree         global route
+==============  =================  =================  =================
+ports           none under 60      +17.4 (21)         +36.4 (15)
+projection      +3.5 (77)          +30.9 (64)         +25.4 (54)
+MAC lanes       +5.7 (135)         +31.0 (125)        +29.7 (109)
+update          +16.0 (5)          +35.6 (4)          +36.3 (3)
+target          +51.7 (14)         +34.1 (68)         +47.1 (39)
+channel reads   none under 60      none under 60      none under 60
+queue reads     none under 60      none under 60      none under 60
+macro inputs    none under 60      none under 60      none under 60
+==============  =================  =================  =================
+
+Placement is timed with ideal clocks. The ports class is ``rst_sync`` into the
+pipeline valid registers, whose 600 ps input budget leaves 259 ps. The
+projection's worst path is the phasor product into ``a_low``, and the lanes'
+is the partial products into ``product_i``, as in 1.4.
+
+Sign-off of that layout (part_1125_signoff_1) passed every timing item, with
++30.5 ps of setup and +7.7 ps of hold, but failed two checks:
+
+::
+
+    FAIL  clocks       16 of 20 items passed, 789 s
+            fail slew/func/TT: 61.155 ps (at most 60), u_projection.phasor_2[13]$_DFF_P_/CLK; 1 of 4036 pins over
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for slp_part_1125: run once with --record, and commit it
+
+The leaf ``clknet_leaf_68_clk`` drives 12 registers and the two clock pins of
+``u_chan0``, which the clock tree stage hangs on the leaf of the nearest
+register. The macro stands 17 um below the leaf's buffer and the far register
+6 um above it, 22.4 um of wire in all. In the grade's denser placement that leaf
+took the far register 1.2 ps past the limit.
+
+Three ways to the same end were laid out, each from the same placement:
+
+==========================  ===============================================  =========================
+attempt                     what changed                                     route
+==========================  ===============================================  =========================
+macro clock buffers         each leaf's macro pins behind a BUFx12 of their  1 to 3 shorts at the spine
+                            own (``macro_clock_buffer``)                     edge, not closed
+BUFx16f leaves              the leaves that take macro pins sized up         1 short at the spine edge
+                            (``macro_leaf_buffer``)                          after rerouting
+SLVT leaf after routing     the layout of part_1125_signoff_1, then          as part_1125_signoff_1,
+                            ``BUFx12_ASAP7_75t_SL`` on the leaves over       clean
+                            57 ps (``clock_slew_aim``)
+==========================  ===============================================  =========================
+
+Both changes to the tree moved cells, and the new placements left shorts between
+pin nets at the spine edge (``scan_in[0]`` against ``seq_radius`` and
+``spine_e`` nets, on M3 and M5 within 0.4 um of the edge). The router did not
+close them: its first call ran over 15 minutes at one or two markers, and
+neither a time limit with rerouting of the marker nets (``route_time_limit``),
+rerouting every pin net within 3 um (``reroute_reach``) nor three further calls
+(``route_extra_calls``) cleared the last one. These options stay in the flow, off
+in both grades.
+
+The grade keeps the base grade's tree and routing, and the final stage swaps a
+leaf buffer for its SLVT twin of the same size and pins where extraction at TT
+reads a clock pin over 57 ps (``flow/common/clock_slew.tcl``). The wires stay as
+routed. The swap of ``clkbuf_leaf_68_clk`` took its far register from 61.2 ps
+to 57.2 ps in the same extraction.

@@ -83,6 +83,13 @@ partition, the top and both metal-only ECOs, writes the chip top's views into
 report, which fails above 1.2's 2,669 hold buffers. It took 102 minutes at 8
 threads (release_6).
 
+`make GRADE=1125 signoff` builds the 1.125 GHz grade of the same RTL, outline
+and pins into `build/g1125/`, signs off both levels with
+`signoff/slp_part_1125.toml` and `signoff/slp_top_1125.toml`, and writes its views
+into `build/g1125/handoff/`. Its settings that differ from the base grade's are
+in `flow/settings/1125/`, and its tree report sets it beside the base grade's
+build, which must be there.
+
 ## Tools
 
 The tools of synthesis, layout, simulation and equivalence are listed with
