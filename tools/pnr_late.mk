@@ -112,9 +112,12 @@ $(ROUTE_TOP)/5_route.odb: $(ROUTE_TOP)/4_cts.odb flow/top/route.tcl flow/setting
 	env $(LATE_TOP_ENV) DB_IN=$< DB_GLOBAL=$(@D)/5_1_grt.odb DB_OUT=$@ REPORTS=$(@D)/reports \
 	  $(LAYPNR) -exit flow/top/route.tcl > $(@D)/logs/5_route.log 2>&1
 
-$(ROUTE_TOP)/final.def: $(ROUTE_TOP)/5_route.odb flow/top/finish.tcl
+$(ROUTE_TOP)/final.def: $(ROUTE_TOP)/5_route.odb flow/top/finish.tcl flow/common/vt_recover.tcl
 	env $(LATE_TOP_ENV) DB_IN=$< RESULTS=$(@D) REPORTS=$(@D)/reports \
 	  $(LAYPNR) -exit flow/top/finish.tcl > $(@D)/logs/6_finish.log 2>&1
+	$(foreach step,find swap,env $(LATE_TOP_ENV) LIBS="$(call late_cells,SS) $(LATE_MACRO_LIBS) $(HANDOFF)/slp_part_SS.lib" \
+	  LEVEL=top DB_IN=$(@D)/final.odb RESULTS=$(@D) SWAP_LIST=$(@D)/reports/vt_swaps.txt VT_STEP=$(step) \
+	  $(LAYPNR) -exit flow/common/vt_recover.tcl > $(@D)/logs/6_vt_$(step).log 2>&1 || exit 1;)
 
 $(ROUTE_TOP)/slp_top.gds: $(ROUTE_TOP)/$(TOP_STAGE).def flow/common/stream_gds.py $(HANDOFF)/slp_part.gds
 	$(PYTHON_EXE) flow/common/stream_gds.py --def $< --top slp_top --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -263,8 +266,8 @@ handoff-final:
 	  $(HANDOFF)/slp_part.lef $(foreach corner,SS TT FF,$(HANDOFF)/slp_part_$(corner).lib)
 	cp $(ROUTE_PART)/slp_part.gds $(ROUTE_TOP)/slp_top.gds $(HANDOFF)/
 	for level in slp_part slp_top; do \
-	  cp $(SIGNOFF_OUT)/$$level$(GRADE_SUFFIX)/layout/final.v $(HANDOFF)/$$level.v && \
-	  for corner in SS TT FF; do cp $(SIGNOFF_OUT)/$$level$(GRADE_SUFFIX)/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; done; \
+	  cp $(SIGNOFF_OUT)/$${level}$(GRADE_SUFFIX)/layout/final.v $(HANDOFF)/$$level.v && \
+	  for corner in SS TT FF; do cp $(SIGNOFF_OUT)/$${level}$(GRADE_SUFFIX)/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; done; \
 	done
 	$(call handoff_views,$(LATE_PART_ENV),$(LATE_LEFS),slp_part,TT,\
 	  LIBS="$(call late_cells,TT) $(LATE_MACRO_LIBS)" WRITE_MODEL=0 WRITE_ABSTRACT=0 WRITE_PHYSICAL=1)
