@@ -19,14 +19,14 @@ class CannotRun(Exception):
 
 
 def cache_folder():
-    folder = pathlib.Path(os.environ.get("CHECKS_WORK", ROOT / "build" / "checks"))
+    folder = pathlib.Path(os.path.abspath(os.environ.get("CHECKS_WORK", ROOT / "build" / "checks")))
     folder.mkdir(parents=True, exist_ok=True)
     return folder
 
 
 def work_folder(*names):
     """Folder of one check's files; the cases run in a folder of their own, so a run on the design is kept."""
-    folder = pathlib.Path(os.environ.get("CHECKS_WORK", ROOT / "build" / "checks"))
+    folder = pathlib.Path(os.path.abspath(os.environ.get("CHECKS_WORK", ROOT / "build" / "checks")))
     for name in names:
         folder = folder / name
     folder.mkdir(parents=True, exist_ok=True)
