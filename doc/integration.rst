@@ -425,6 +425,37 @@ cycle later through a register in the sequencer behind ``credit_return``, since 
 spare flop ahead of it took the path from ``m_axis_tready`` and moved its slack
 by 2.6 ps at TT.
 
+Speed grades
+------------
+
+The block comes in two grades of the same RTL, pins, pin order, die, partition
+outline, macro sites, power grid, bump feeds and spare cells. Both take one
+vector every 128 cycles and give the last output beat 300 cycles after the last
+input beat. Only the core period differs, and with it each level's netlist,
+timing views, parasitics and GDS.
+
+==========================  =====================  =====================
+                            1.0625 GHz             1.125 GHz
+==========================  =====================  =====================
+``clk`` period              941.176 ps             888.889 ps
+views                       ``build/handoff/``     ``build/g1125/handoff/``
+sign-off configurations     ``slp_top``,           ``slp_top_1125``,
+                            ``slp_part``           ``slp_part_1125``
+top power at TT (workload)  244.24 mW              @TOP_POWER@ mW
+top setup, hold             +53.5, +8.6 ps         @TOP_SETUP@, @TOP_HOLD@ ps
+flat setup, hold            +33.9, +7.0 ps         @FLAT_SETUP@, @FLAT_HOLD@ ps
+skew of ``clk``, all flops  40.4 ps                @SKEW@ ps
+combined drop at 1.25x      2.37% VDD, 2.48% VSS   @DROP@
+==========================  =====================  =====================
+
+The base grade's figures are release 1.4's (top_signoff_14 and its own checks),
+and the 1.125 GHz grade's are those of top_1125_signoff_2 and part_1125_signoff_2
+with the checks run on their files in the working build. Take every view of the
+block from one grade's folder: a top is signed off only with the partition
+views of its own grade, and the two grades' GDS are not interchangeable. The
+chip's register port and TAP periods (8 ns and 20 ns) and every port budget at
+the block's pins are the same in both grades.
+
 Not measured
 ------------
 

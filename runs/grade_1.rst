@@ -90,3 +90,42 @@ leaf buffer for its SLVT twin of the same size and pins where extraction at TT
 reads a clock pin over 57 ps (``flow/common/clock_slew.tcl``). The wires stay as
 routed. The swap of ``clkbuf_leaf_68_clk`` took its far register from 61.2 ps
 to 57.2 ps in the same extraction.
+
+The partition's second whole run, part_1125_signoff_2 on that layout, is
+SIGNOFF PASS, with the grade's first figures recorded in ``runs/signoff.csv``.
+
+Top
+---
+
+The top was laid out against part_1125_signoff_2's views with 1.4's settings.
+
+==============  =================  =================  =================
+class           placement          clock tree         global route
+==============  =================  =================  =================
+ports           -22.1 (3)          +44.3 (4)          none under 60
+partition pins  +42.6 (3)          none under 60      none under 60
+scaler          +44.3 (4)          none under 60      +56.8 (2)
+mapper          +13.1 (19)         none under 60      none under 60
+spine           none under 60      none under 60      none under 60
+==============  =================  =================  =================
+
+At placement the worst ends are ``rst_n`` into ``m_axis_tvalid`` and
+``scan_en`` into the partitions, which only the layout's own constraints time
+(test inputs left free, as in 1.4), and the mapper's ``write_beam`` fanout into
+``sym_wdata``. Setup repair after the tree, aimed at 60 ps, lifted every class
+above 38 ps, the worst being ``scan_en`` into ``u_cfg_port`` (flow constraints
+only).
+
+Sign-off of that layout (top_1125_signoff_1) is SIGNOFF PASS, with +86.8 ps of
+setup and +2.4 ps of hold. The project's SLVT check failed on it:
+
+::
+
+    slp_top: 36276 cells (0 taps and fillers left out), LVT 23792, SLVT 12484; SLVT 34.41% (at most 32%)
+
+Setup repair reaches its aim of 60 ps at the shorter period largely by SLVT
+swaps, 6.5 points more than in 1.4 (27.95%). The top has 86.8 ps to spare, so
+the grade's final stage gives 1,700 SLVT cells on the paths with the most slack
+their LVT twins, of the same size and pins, until the share is 30%, while the
+worst setup stays over 40 ps (``flow/common/vt_recover.tcl``). Its own
+extraction read 80.1 ps of setup after the swaps. The wires stay as routed.

@@ -12,6 +12,19 @@ slp_part,setup_slack_ns,0.035342
 slp_part,synth_cells,17146
 slp_part,timed_endpoints,34148
 slp_part,wire_length_um,127197
+slp_part_1125,bench_function_ns,568.32
+slp_part_1125,cell_area_um2,3678.8
+slp_part_1125,core_area_um2,6465.65
+slp_part_1125,die_area_um2,6640.67
+slp_part_1125,excepted_endpoints,0
+slp_part_1125,exceptions,8
+slp_part_1125,hold_slack_ns,0.00772
+slp_part_1125,period_ns,0.888889
+slp_part_1125,power_mw,31.5037
+slp_part_1125,setup_slack_ns,0.030514
+slp_part_1125,synth_cells,17430
+slp_part_1125,timed_endpoints,34148
+slp_part_1125,wire_length_um,127256
 slp_part_eco,bench_function_ns,602.88
 slp_part_eco,cell_area_um2,3643.92
 slp_part_eco,core_area_um2,6465.65
@@ -41,6 +54,22 @@ slp_top,setup_slack_ns,0.053504
 slp_top,synth_cells,14506
 slp_top,timed_endpoints,74888
 slp_top,wire_length_um,694970
+slp_top_1125,bench_interval_cycles,128
+slp_top_1125,bench_latency_cycles,300
+slp_top_1125,bench_mbist_cycles,3288
+slp_top_1125,cell_area_um2,5006.22
+slp_top_1125,core_area_um2,67805
+slp_top_1125,die_area_um2,68403
+slp_top_1125,excepted_endpoints,6344
+slp_top_1125,exceptions,22
+slp_top_1125,hold_slack_ns,0.002383
+slp_top_1125,max_delays_ns,18.8889
+slp_top_1125,period_ns,0.888889
+slp_top_1125,power_mw,258.933
+slp_top_1125,setup_slack_ns,0.086811
+slp_top_1125,synth_cells,14569
+slp_top_1125,timed_endpoints,74892
+slp_top_1125,wire_length_um,705906
 slp_top_eco,bench_interval_cycles,128
 slp_top_eco,bench_latency_cycles,300
 slp_top_eco,bench_mbist_cycles,3355
