@@ -441,11 +441,11 @@ timing views, parasitics and GDS.
 views                       ``build/handoff/``     ``build/g1125/handoff/``
 sign-off configurations     ``slp_top``,           ``slp_top_1125``,
                             ``slp_part``           ``slp_part_1125``
-top power at TT (workload)  244.24 mW              @TOP_POWER@ mW
-top setup, hold             +53.5, +8.6 ps         @TOP_SETUP@, @TOP_HOLD@ ps
-flat setup, hold            +33.9, +7.0 ps         @FLAT_SETUP@, @FLAT_HOLD@ ps
-skew of ``clk``, all flops  40.4 ps                @SKEW@ ps
-combined drop at 1.25x      2.37% VDD, 2.48% VSS   @DROP@
+top power at TT (workload)  244.24 mW              258.90 mW
+top setup, hold             +53.5, +8.6 ps         +86.8, +2.4 ps
+flat setup, hold            +33.9, +7.0 ps         +30.5, +2.4 ps
+skew of ``clk``, all flops  40.4 ps                39.7 ps
+combined drop at 1.25x      2.37% VDD, 2.48% VSS   2.49% VDD, 2.60% VSS
 ==========================  =====================  =====================
 
 The base grade's figures are release 1.4's (top_signoff_14 and its own checks),

@@ -129,3 +129,35 @@ the grade's final stage gives 1,700 SLVT cells on the paths with the most slack
 their LVT twins, of the same size and pins, until the share is 30%, while the
 worst setup stays over 40 ps (``flow/common/vt_recover.tcl``). Its own
 extraction read 80.1 ps of setup after the swaps. The wires stay as routed.
+
+The whole run of the top after the swaps, top_1125_signoff_2, is SIGNOFF PASS:
+setup +86.8 ps, hold +2.4 ps, power 258.90 mW at TT on the workload (258.93 before
+the swaps). The project's own checks ran on the files of part_1125_signoff_2 and
+top_1125_signoff_2 (``checks/run_all.py`` with ``checks/inputs_1125.toml``):
+
+====================  =====================================================  ======
+check                 result                                                 verdict
+====================  =====================================================  ======
+scan_shift            chains of 252 to 253 (partition), 290 to 291 (top)     pass
+scan_capture          agrees with the RTL                                    pass
+reset_unknowns        no unknown after reset                                 pass
+mbist_march           done 3,340 cycles after Update-DR                      pass
+flat_timing           setup +30.5 ps (SS), hold +2.4 ps (FF), every mode     pass
+slvt_share            17.38% partition, 29.73% top                           pass
+utilization           starting utilization 55.05% against 54% within 1       fail
+channels, spine_hop   pass                                                   pass
+ir_combined           2.49% VDD, 2.60% VSS at 1.25 times the grade's power   pass
+spares                pass                                                   pass
+====================  =====================================================  ======
+
+Pins and pin order of both levels compare equal with 1.0's. The tree report
+(``doc/reports/top_tree_1125.txt``, beside 1.4's clean build) counts 689 hold
+buffers at the grade's top against 841, and the clock tree report
+(``doc/reports/clock_trees_1125.txt``) reads 39.7 ps of skew of ``clk`` over all
+flops at SS against 40.4 ps.
+
+Not run: a clean build of the grade from an empty ``build/``, the base grade's
+``make signoff`` on this commit, and the release runs of the four
+configurations. The base grade's synthesis, placements and routed DEFs of both
+levels were rebuilt at 8 threads with this flow and equal release 1.4's bit for
+bit, so the base's sign-off runs were not repeated.

@@ -73,3 +73,4 @@ eco_top_3,2026-12-24,slp_top,metal-only ECO signoff (pass),53.4,0,8.6,0,0 (DRC s
 part_1125_signoff_1,2026-12-24,slp_part,signoff at 888.9 ps (fail: clocks slew 61.2 ps at TT; record),30.5,0,7.7,0,0 (DRC sample),3679
 part_1125_signoff_2,2026-12-24,slp_part,signoff at 888.9 ps (pass),30.5,0,7.7,0,0 (DRC sample),3679
 top_1125_signoff_1,2026-12-24,slp_top,signoff at 888.9 ps (pass),86.8,0,2.4,0,0 (DRC sample),5006
+top_1125_signoff_2,2026-12-24,slp_top,signoff at 888.9 ps after the LVT swaps (pass),86.8,0,2.4,0,0 (DRC sample),5006

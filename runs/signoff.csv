@@ -65,7 +65,7 @@ slp_top_1125,exceptions,22
 slp_top_1125,hold_slack_ns,0.002383
 slp_top_1125,max_delays_ns,18.8889
 slp_top_1125,period_ns,0.888889
-slp_top_1125,power_mw,258.933
+slp_top_1125,power_mw,258.903
 slp_top_1125,setup_slack_ns,0.086811
 slp_top_1125,synth_cells,14569
 slp_top_1125,timed_endpoints,74892

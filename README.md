@@ -71,24 +71,24 @@ sign-off check.
 The grade is the same RTL, outline and pins at a core period of 888.889 ps,
 built by `make GRADE=1125` (`runs/grade_1.rst`). Its figures are those of the
 whole runs part_1125_signoff_2 and top_1125_signoff_2 in the working build of
-commit @COMMIT@, with the project's own checks run on their files. No clean
+commit 376783a, with the project's own checks run on their files. No clean
 build of the grade has run yet, so the grade is not released.
 
 | target | limit | 1.4 (1.0625 GHz) | grade (1.125 GHz) | run |
 |---|---|---|---|---|
 | sign-off, both levels | SIGNOFF PASS under the grade's limits | pass | pass | part_1125_signoff_2, top_1125_signoff_2 |
 | partition setup, hold | 0 ps | +35.3, +7.0 ps | +30.5, +7.7 ps | part_1125_signoff_2 |
-| top setup, hold | 0 ps | +53.5, +8.6 ps | @TOP_SETUP@, @TOP_HOLD@ ps | top_1125_signoff_2 |
-| flat setup (SS), hold (FF), every mode | 0 ps | +33.9, +7.0 ps | @FLAT_SETUP@, @FLAT_HOLD@ ps | own checks |
-| SLVT share | 32% at each level | 17.4% part, 27.95% top | 17.38% part, @SLVT_TOP@ top | own checks |
+| top setup, hold | 0 ps | +53.5, +8.6 ps | +86.8, +2.4 ps | top_1125_signoff_2 |
+| flat setup (SS), hold (FF), every mode | 0 ps | +33.9, +7.0 ps | +30.5, +2.4 ps | own checks |
+| SLVT share | 32% at each level | 17.4% part, 27.95% top | 17.38% part, 29.73% top | own checks |
 | scan chains, flushed through the final netlists | 300 flops, balanced within 2 | 252 to 253, 290 to 291 | 252 to 253, 290 to 291 | own checks |
 | March C- on 24 macros, final netlist | 20,000 cycles | 3,355 | 3,340 | own checks |
-| combined drop at 1.25 times the grade's power | 3% a rail | 2.37% VDD, 2.48% VSS | @DROP@ | own checks |
+| combined drop at 1.25 times the grade's power | 3% a rail | 2.37% VDD, 2.48% VSS | 2.49% VDD, 2.60% VSS | own checks |
 | pins and pin order | those of 1.0 | as in 1.0 | as in 1.0 | `scripts/pin_order.py --compare` |
 | partition power, cells, cell area | report | 29.72 mW, 17,146, 3,643.9 um2 | 31.50 mW, 17,430, 3,678.8 um2 | part_1125_signoff_2 |
 | partition skew of `clk` at SS, static drop | report | 30.3 ps, 0.542% | 29.1 ps, 0.557% | `make clock-trees`, part_1125_signoff_2 |
-| top power, cells, cell area | report | 244.24 mW, 14,506, 4,955.8 um2 | @TOP_POWER@ mW, @TOP_CELLS@, @TOP_AREA@ um2 | top_1125_signoff_2 |
-| top hold buffers, skew of `clk` over all flops at SS | report | 841, 40.4 ps | @HOLD_BUFFERS@, @SKEW@ ps | `make tree-report`, `make clock-trees` |
+| top power, cells, cell area | report | 244.24 mW, 14,506, 4,955.8 um2 | 258.90 mW, 14,569, 5,006.2 um2 | top_1125_signoff_2 |
+| top hold buffers, skew of `clk` over all flops at SS | report | 841, 40.4 ps | 689, 39.7 ps | `make tree-report`, `make clock-trees` |
 | partition starting utilization | 54% within 1 point | 54.4% | 55.05% (missed, `tb/pending`) | own checks |
 
 The grade's partition netlist is 1.1% larger than the base grade's in the same
