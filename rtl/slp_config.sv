@@ -72,11 +72,22 @@ module slp_config
   assign channel_write = core_we && is_channel;
   assign perform = state == IDLE && core_req && !(channel_write && shadow_busy);
 
+  // A core reset keeps a raised acknowledge while the request is still held,
+  // so that one request never gets two: the register port's request survives
+  // the reset (slp_cfg_port), and a request performed before the reset is then
+  // not performed again, its effect being reset. A request not yet acknowledged
+  // is performed after the reset. The read data stay with the acknowledge.
+  logic hold;
+  logic clear;
+
+  assign hold = state == ACK && core_req;
+  assign clear = rst && !hold;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (clear) begin
       state <= IDLE;
       core_ack <= 1'b0;
-    end else begin
+    end else if (!rst) begin
       case (state)
         IDLE:
           if (perform) begin
@@ -144,9 +155,9 @@ module slp_config
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (clear)
       core_rdata <= '0;
-    else if (perform && !core_we)
+    else if (!rst && perform && !core_we)
       core_rdata <= read_value;
   end
 

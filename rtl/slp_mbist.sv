@@ -128,12 +128,14 @@ module slp_mbist
   end
 
   // FAIL BITS
-  // Taken once at the end of a run and held, so the TAP can read them
-  // without a synchronizer while done is high.
+  // Taken at the end of a run, on the edge where done rises, and held until the
+  // next run ends, so the TAP can read them without a synchronizer while its
+  // synchronized done is high. Neither a run's start nor a core reset clears
+  // them: done falls then, and the TAP sees it fall two tck edges later, while
+  // the fail bits must still be those of the run that done reports. The TAP
+  // masks them with its synchronized done, so they read 0 until a run ends.
   always_ff @(posedge clk) begin
-    if (rst)
-      fail <= '0;
-    else if (state == DRAIN && drain == 5'(DRAIN_CYCLES - 1) && run && !run_rise)
+    if (!rst && state == DRAIN && drain == 5'(DRAIN_CYCLES - 1) && run && !run_rise)
       fail <= bist_fail;
   end
 

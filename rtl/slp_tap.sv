@@ -9,7 +9,7 @@ module slp_tap (
   // MEMORY BIST
   output logic        mbist_run,
   input  logic        mbist_done,     // from clk, synchronized here
-  input  logic [23:0] mbist_fail      // stable while done is high
+  input  logic [23:0] mbist_fail      // from clk; changes only where done rises
 );
 
   localparam logic [31:0] IDCODE_VALUE = 32'h1535_0001;

@@ -168,6 +168,7 @@ module slp_top
   slp_cfg_port u_cfg_port (
     .cfg_clk    (cfg_clk),
     .cfg_rst    (cfg_rst),
+    .cfg_open   (cfg_rst_n && cfg_released),
     .cfg_req    (cfg_req),
     .cfg_we     (cfg_we),
     .cfg_addr   (cfg_addr),
@@ -175,7 +176,6 @@ module slp_top
     .cfg_ack    (ack_q),
     .cfg_rdata  (rdata_q),
     .clk        (clk),
-    .rst        (rst),
     .core_req   (core_req),
     .core_we    (core_we),
     .core_addr  (core_addr),
