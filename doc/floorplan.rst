@@ -292,7 +292,7 @@ gates (104 links between clock groups in the 128 chains, against 1,722 in stripe
 order; ``runs/hold_1.rst``).
 
 - The partition has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each
-  ending in a lockup latch (DLLx1) before its output port.
+  ending on a buffer (BUFx2) after its last flop (specification, Scan).
 - The top has 128 chains. The band's flops are split by column and by half of
   the band between the eight partitions, and chain 16k+i runs through a
   segment of them, a lockup latch, and chain i of ``u_part<k>``. The segment
@@ -308,9 +308,12 @@ figure              part_place_1  top_place_1
 ==================  ============  ============
 chains              16            128
 flops per chain     243 to 244    281 to 282
-lockup latches      16            178
+lockup latches      0             178
 synchronizer pairs  0             4
 ==================  ============  ============
+
+The partition's lockup latches are counted in part_route_3
+(``runs/rebuild_1.rst``), whose chains end on buffers as above.
 
 Placement
 ---------
@@ -348,14 +351,14 @@ area with partitions and taps     3,884 um2     57,711 um2
 worst trial-route demand          93%           118%
 ================================  ============  ============
 
-The top's worst paths all end at ``scan_out``: each leaves a partition's exit
-lockup latch on the falling edge and crosses the partition to its die edge,
-against the 200 ps output budget that the layout's constraint set gives the
-scan ports at the core clock. In shift mode these paths have the 10 ns period.
-``scan_en`` and ``test_mode`` enter at the middle of the south edge, because
-from the west end ``scan_en`` missed its budget into ``u_part3`` and
-``u_part7`` by 25 ps. The worst register path at the top ends in the mapper's
-queue count (-2.3 ps).
+In top_place_1 the top's worst paths all end at ``scan_out``. The partitions of
+that run ended their chains on lockup latches, and each path leaves one on the
+falling edge and crosses the partition to its die edge, against the 200 ps
+output budget that the layout's constraint set gives the scan ports at the core
+clock. In shift mode these paths have the 10 ns period. ``scan_en`` and
+``test_mode`` enter at the middle of the south edge, because from the west end
+``scan_en`` missed its budget into ``u_part3`` and ``u_part7`` by 25 ps. The
+worst register path at the top ends in the mapper's queue count (-2.3 ps).
 
 Spare cells
 -----------

@@ -60,9 +60,10 @@ Each dropped vector adds one to the DROPS register. A source that is cut by a
 core reset in mid-vector is therefore realigned at its next tlast.
 
 ``s_axis_tready`` is high while the queues have room for another vector (128
-vectors), and low during a core reset. The block takes one vector every 128
-cycles on average when the sink is ready; faster sources fill the queues, after
-which tready throttles them.
+vectors), and low during a core reset. It can also fall for a cycle while a
+vector start's queue reads hold off the mapper, without lowering the rate. The
+block takes one vector every 128 cycles on average when the sink is ready;
+faster sources fill the queues, after which tready throttles them.
 
 Output stream
 -------------
@@ -84,16 +85,21 @@ The port is a four-phase request/acknowledge handshake on ``cfg_clk``. The
 requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
 stable, waits for ``cfg_ack`` to rise, takes ``cfg_rdata`` on a read, lowers
 ``cfg_req``, and waits for ``cfg_ack`` to fall before the next request. The
-access itself happens in the core clock domain; a request crosses to the core
-and the acknowledge crosses back, each through a two-flop synchronizer.
-Addresses are word addresses.
+access itself happens in the core clock domain. A request crosses to the core
+and the acknowledge crosses back, each through a two-flop synchronizer. Each
+request gets exactly one ``cfg_ack``, through a reset of either side at any
+moment. Addresses are word addresses.
 
 =============  =========  ======  ==========  ==========================================
 address        name       access  reset       fields
 =============  =========  ======  ==========  ==========================================
 0x000          ID         R       0x534C5001  design identifier
 0x001          STATUS     R       0           [0] active bank, [1] context 0 busy,
-                                              [2] context 1 busy, [15:8] vectors queued
+                                              [2] context 1 busy, [15:8] vectors queued.
+                                              A context is busy from the start
+                                              decision of its vector until its
+                                              decision 256 cycles later, after the
+                                              output scaler has taken the vector
 0x002          BANK       R/W     0           write [0] = 1 swaps the banks;
                                               read [0] is the active bank
 0x003          STEP       R/W     2           [2:0] step size s
@@ -120,7 +126,9 @@ Requests that meet on one resource:
   vector before it, and every vector whose last input beat is accepted after
   the write's acknowledge uses the new ones. Whether a vector accepted before
   the acknowledge sees the new settings is free.
-- Two settings written in a row are seen in the order written.
+- Two start settings (STEP, RADIUS, BANK), or two gains, written in a row are
+  seen in the order written. A gain written after a start setting can reach a
+  vector that started before that setting.
 
 Resets
 ------
@@ -132,23 +140,27 @@ reset         effect
 ============  ===================================================================
 rst_n         Core state to reset values: sequencer, contexts, queue occupancy
               (queued vectors are lost), output FIFO (its vectors are lost),
-              configuration registers, active bank 0, DROPS, BIST controller.
-              Channel memory contents are kept. rst_n must stay low over at
-              least two rising edges of clk. The top's registers reset at the
-              third rising edge from the first that samples it low, and the
-              partitions' at the fourth. From its assertion, and until the
-              second rising edge of clk at which it is sampled high,
-              s_axis_tready and m_axis_tvalid are low. A register access that
-              reaches the core before its registers reset may be performed, and
-              its effect is then reset. A request held across the reset is
-              performed afterwards.
-cfg_rst_n     Register port's cfg_clk half: cfg_ack and cfg_rdata low from its
-              assertion, requests ignored until the second rising edge of
-              cfg_clk at which it is sampled high. It must stay low over at
-              least two rising edges of cfg_clk, and the half's registers reset
-              at the third from the first that samples it low. A request cut by it is abandoned; if the core had
-              already performed it, its effect stands. No configuration
-              register changes.
+              configuration registers, active bank 0, DROPS, BIST controller
+              (its fail bits are kept). Channel memory contents are kept. rst_n
+              must stay low over at least two rising edges of clk. The top's
+              registers reset at the third rising edge from the first that
+              samples it low, and the partitions' at the fourth. From its
+              assertion, and until the second rising edge of clk at which it is
+              sampled high, s_axis_tready and m_axis_tvalid are low.
+              s_axis_tready rises at the third rising edge of clk that samples
+              rst_n high, if the queues have room. A request that the core has
+              acknowledged when its registers reset keeps that acknowledge and
+              is not performed again, and its effect is reset with the
+              registers. A request that the core has not yet acknowledged is
+              performed after the reset.
+cfg_rst_n     Register port's cfg_clk half: cfg_ack and cfg_rdata are low from
+              its assertion, and requests are ignored from its assertion until
+              the second rising edge of cfg_clk at which it is sampled high. It
+              must stay low over at least two rising edges of cfg_clk, and the
+              half's registers reset at the third from the first that samples
+              it low. A request cut by it is abandoned. If the core had already
+              performed it, its effect stands. No configuration register
+              changes.
 trst_n        TAP controller to Test-Logic-Reset, instruction register to
               IDCODE, BIST control register to 0, which aborts a BIST run. The
               TAP answers the first tck edge after release.
@@ -166,20 +178,27 @@ instruction  code    bits  data register
 ===========  ======  ====  ==========================================================
 IDCODE       0b0001  32    0x15350001 (version 1, part 0x5350, manufacturer field 0,
                            to be set at chip integration)
-MBIST_CTRL   0b1000  1     [0] run: 0 to 1 starts a run, 0 aborts it
+MBIST_CTRL   0b1000  1     [0] run: 0 to 1 starts a run, 0 aborts it. It captures
+                           the run bit.
 MBIST_STAT   0b1001  26    [0] done, [1] any fail, [25:2] fail bit 3k + m of
                            partition k, macro m (0 queue, 1 u_chan0, 2 u_chan1)
 BYPASS       0b1111  1     bypass; every other code selects it too
 ===========  ======  ====  ==========================================================
 
-MBIST_CTRL updates on Update-DR. MBIST_STAT captures in Capture-DR; its fail
-bits read 0 while done is 0 and are valid once done is 1, and done clears when
-a run starts. MBIST_STAT
-reads 0 after a core reset until a run completes. A complete run performs all
-3,200 March C- operations, so it takes at least 3,200 and under 3,300 clk
-cycles from the run bit's crossing. Its last element reads zeros, so it leaves
-every word of every macro at zero: after a run and a core reset, vectors
-computed without new CHANNEL writes see H = 0 and give output samples of 0.
+MBIST_CTRL updates on Update-DR. MBIST_STAT captures in Capture-DR. Its fail
+bits read 0 while done is 0 and are valid once done is 1, and done clears when a
+run starts. The fail bits change only when done rises at the end of a run, and
+neither a run's start nor a core reset clears them. The TAP reads them under its
+synchronized done. After a core reset, MBIST_STAT therefore reads the completed
+run's status until two rising edges of tck after the BIST controller resets with
+the top's registers, and then 0 until a run completes. It never reads done
+without that run's fail bits.
+
+A complete run performs all 3,200 March C- operations, so it takes at least
+3,200 and under 3,300 clk cycles from the run bit's crossing. Its last element
+reads zeros, so it leaves every word of every macro at zero: after a run and a
+core reset, vectors computed without new CHANNEL writes see H = 0 and give
+output samples of 0.
 
 The run bit is reset only by the TAP's reset. The core side starts a run when
 it sees the bit at 1 after seeing it at 0, and a core reset makes it see 0: a

@@ -4,11 +4,12 @@ Uvularia-SLP specification
 Uvularia-SLP is the symbol-level precoder of one 16-beam co-channel cluster of a
 multibeam satellite gateway modulator. For every vector of 16 symbol indices it
 runs eight iterations of projected gradient and sends out 16 precoded feed
-samples, so that each beam's received signal lies inside the
-constructive-interference region of its symbol. The block is built in ASAP7 at
-1.0625 GHz as one top, ``slp_top``, and eight copies of one hardened partition,
-``slp_part`` (``u_part0`` to ``u_part7``). Partition k owns beams 2k and 2k+1
-and feeds 2k and 2k+1.
+samples, which move each beam's received signal toward the
+constructive-interference region of its symbol. The iterations reach the regions
+only on a well-conditioned channel with a step size set for it (Algorithm). The
+block is built in ASAP7 at 1.0625 GHz as one top, ``slp_top``, and eight copies
+of one hardened partition, ``slp_part`` (``u_part0`` to ``u_part7``). Partition
+k owns beams 2k and 2k+1 and feeds 2k and 2k+1.
 
 This document fixes the arithmetic bit for bit, the schedule cycle by cycle, the
 memories, clocks, resets, test and floorplan. The ports and registers are in the
@@ -42,6 +43,15 @@ operation below acts on I and Q alike unless it says otherwise.
 - Sums are exact. Each of r and g sums 16 products in a 29-bit accumulator,
   which cannot overflow.
 - s is the step size register (0 to 7). In iteration 0, x is 0, so r is 0.
+
+Eight iterations reach the regions only on a well-conditioned channel with a
+step that suits it. While the beams are held to their nominal points (every
+inner-ring beam, and an outer-ring beam behind its point), their residual
+shrinks in each iteration by the factor ``|1 - 2^-s·λ|`` along each eigenvector
+of H·H^H, whose eigenvalues λ are those of H^H·H, and that factor must be small
+for every λ. At the reset step (2) even an identity channel, H = (2047/2048)·I,
+ends each beam 10% of its ring radius short, which is (3/4)^8. STEP is to be
+set for the channel.
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -255,23 +265,25 @@ partition then computes t for the context and beam before cycle 8.
 
 The start decision for a slot is made in cycle 5 of the slot before it, and the
 ``seq_`` ports are loaded in the cycle after the decision. A returned credit is
-counted two cycles after the last beat of its vector is taken, because the
-output FIFO registers the handshake as ``credit_return`` and the sequencer's
-count registers it in turn. When a vector waits for a credit alone, with a
-context idle and the vector in the queues, its first beat is offered after the
-last beat of the vector that frees the credit as follows.
+counted three cycles after the last beat of its vector is taken. The output
+FIFO registers the handshake as ``credit_return``, the sequencer registers that
+again in ``credit_late``, and the count takes it from there. When a vector
+waits for a credit alone, with a context idle and the vector in the queues, its
+first beat is offered after the last beat of the vector that frees the credit as
+follows.
 
 ==========================================================  ==========
 step                                                        cycles
 ==========================================================  ==========
-credit return, last beat taken to the credit in the count   2
+credit return, last beat taken to ``credit_late``           2
+``credit_late`` to the credit in the count                  1
 wait for the next start decision                            0 to 7
 start decision to cycle 0 of the vector's first slot        3
 16 phases                                                   248
 U7 through the spine registers to the scaler's capture      11
 output scaling, eight beats into the FIFO                   12
 whole vector in the FIFO to its first beat offered          1
-total, last beat to the next vector's first offered beat    277 to 284
+total, last beat to the next vector's first offered beat    278 to 285
 ==========================================================  ==========
 
 Each row counts from the cycle in which its step starts to the cycle in which
@@ -406,10 +418,19 @@ Resets:
   first ``tck`` edge after it. Its release is timed by recovery and removal
   checks against ``tck``.
 
+The register-port handshake carries on through a reset of either side, so that
+each request gets exactly one acknowledge. The request and acknowledge
+synchronizers are reset by neither reset. While the request is held, the core
+keeps a raised acknowledge, and its read data, through a core reset, and the
+port keeps ``cfg_ack`` high from its rise until the request falls. The raw
+``cfg_rst_n`` closes the port's take of a new request from its assertion, and
+the synchronized reset keeps it closed until its release.
+
 What each reset does alone, and what the ports do meanwhile, is in the
 interface specification. The crossings are the register-port handshake (request
 and acknowledge synchronized, address and data held), the TAP's BIST control
-and status, and the three reset releases.
+and status, the three reset releases, and the raw ``cfg_rst_n`` at the register
+port's request flop.
 
 Test
 ----
@@ -437,14 +458,17 @@ The controller in the top runs March C- at the core clock::
 
     ⇕(w0); ⇑(r0, w1); ⇑(r1, w0); ⇓(r0, w1); ⇓(r1, w0); ⇕(r0)
 
-with words of all zeros and all ones, one operation a cycle. All eight queues run
-together (10 × 256 operations), then all sixteen channel macros (10 × 64,
+with words of all zeros and all ones, one operation a cycle. All eight queues
+run together (10 × 256 operations), then all sixteen channel macros (10 × 64,
 writes on the write port and reads on the read port), 3,200 operations and a
 short drain, against 20,000 allowed. Commands reach the partitions over
-registered ``bist_`` ports; each partition's collar compares the read data and
-keeps a sticky fail bit for each macro, and the 24 fail bits come back to the
-TAP's status register. A run destroys the memories' contents, so the core must
-be reset after BIST before functional use.
+registered ``bist_`` ports. Each partition's collar compares the read data and
+keeps a sticky fail bit for each macro. The controller takes the 24 fail bits on
+the edge at which done rises at the end of a run and holds them until the next
+complete run ends, so neither a run's start nor a core reset clears them. The
+TAP's status register reads them only under its synchronized done. A run
+destroys the memories' contents, so the core must be reset after BIST before
+functional use.
 
 Floorplan
 ---------

@@ -50,16 +50,16 @@ ports                               clock    input          output         load
 ``cfg_*`` but ``cfg_rst_n``         cfg_clk  4000           4000           5
 ``tms``, ``tdi``, ``trst_n``        tck      10000 (5000)                  5
 ``tdo``                             tck                     10000 (5000)   5
-``scan_in``, ``scan_out``           clk      5000 (200)     5000 (0)       5
+``scan_in``, ``scan_out``           clk      5000 (200)     5000 (200)     5
 ==================================  =======  =============  =============  ====
 
 The figure in parentheses is for shift on the TAP ports, and for the other modes
 on the scan ports. The TAP's budget of 10 ns does not fit the 10 ns shift
-period, so in shift the TAP ports get half of it, like the scan ports. Outside shift the scan ports carry
-no test data, and we keep them timed with a small fixed budget on the inputs
-and an output delay of 0 on the outputs. A chain's last stage is a lockup latch
-that opens on the falling edge, so 200 ps outside the chip left it 85 ps short
-at the top's placement (top_place_1), on a path that nothing samples.
+period, so in shift the TAP ports get half of it, like the scan ports. Outside
+shift the scan ports carry no test data and nothing samples the chain outputs.
+We keep both directions timed with a small fixed budget of 200 ps, so that no
+path is left untimed. A chain ends on its partition's last flop and a buffer,
+so its output launches on the rising edge (specification, Scan).
 
 ``trst_n`` resets the TAP without a synchronizer. We give it an input delay on
 ``tck``, so that its release is checked by recovery and removal at the TAP's
@@ -70,12 +70,13 @@ by ``set_max_delay -ignore_clock_latency`` to one period of their own clock
 stream and register ports. An input delay of 0 only gives the first flop an
 arrival, so that the flow's setup check sees the path. Their hold checks are
 cut, as at the other crossings. In function the only flops they reach are the
-synchronizers' first stages, which the sign-off crossing check confirms on the
-netlist, and with a hold check the flow put 0.33 ns of hold buffers on
-``rst_n``, which broke the ports' bound (top_route_8). In capture and shift
-``test_mode`` bypasses the synchronizers, the same bound covers the path from
-the pin to the synchronous resets, and the tester holds both resets steady
-around each capture edge.
+synchronizers' first stages and, for ``cfg_rst_n``, the register port's request
+flop, whose take of a new request it closes from its assertion. The sign-off
+crossing check holds the netlist to this. With a hold check the flow put 0.33 ns
+of hold buffers on ``rst_n``, which broke the ports' bound (top_route_8). In
+capture and shift ``test_mode`` bypasses the synchronizers, the same bound
+covers the path from the pin to the synchronous resets, and the tester holds
+both resets steady around each capture edge.
 
 Crossings
 ---------
@@ -85,11 +86,12 @@ direction, is bounded by ``set_max_delay -ignore_clock_latency`` to one core
 period, and its hold check is cut. The crossings are:
 
 - the register port's request into the core and the acknowledge back, each
-  through a two-flop synchronizer;
+  through a two-flop synchronizer that neither reset clears;
 - the held address, write data and read data, which the other side reads only
   under the synchronized request or acknowledge;
 - the TAP's BIST run bit into the core and the done bit back, each synchronized;
-- the 24 BIST fail bits, which stand still while done is high.
+- the 24 BIST fail bits, which change only on the edge at which done rises at
+  the end of a run, and which the TAP reads only under its synchronized done.
 
 One core period keeps every bit of a held word settled before the synchronized
 qualifier can reach its first stage, whatever the phase of the two clocks. There
@@ -101,35 +103,39 @@ Partition budgets
 The partition's ports are all registered at its edge, and its outputs come from
 registers, so a budget at the partition pin splits one core period (941 ps less
 30 ps of uncertainty, 911 ps) between the top's wiring and the partition's own.
-We derive the split from the top's floorplan.
+We derive the split from the top's floorplan (specification, Floorplan, Die
+area).
 
-- The top is about 404 by 202 um, with the partitions (about 94 by 86 um) in two
-  rows of four and channels of at most 12 um, so the columns are about 106 um
-  apart.
+- The die is 369.846 by 184.95 um, with the partitions (85.104 by 78.030 um) in
+  two rows of four and three channels of 8.48 um in each row, so the columns
+  are about 93.5 um apart.
 - The spine register of partition k sits in the band at its own column and
   drives all eight partitions. The farthest receiver is three columns away,
-  about 320 um of wire, plus about 12 um into the pin on the band's edge.
+  about 280 um of wire, plus about 12 um into the pin on the band's edge.
 - The sequencer, the register port's core side and the BIST controller sit in
   the band, and the mapper at its west end. Their ``seq_``, ``sym_``, ``chan_``,
   ``bist_`` and ``rst_sync`` outputs reach the farthest partition over at most
-  about 400 um.
+  about 380 um, the die's width and half the band.
 - With the platform's M6 figures (11.9 ohm and 0.176 fF per um) a repeated wire
   with a buffer every 100 um costs about 35 ps per 100 um at SS. This is an
   estimate from the wire figures, not a timed result.
 
 For an input of the partition, the top spends the launching register's
-clock-to-output (about 50 ps), up to 400 um of repeated wire (about 140 ps),
-the fanout to eight partitions and the skew between the top's registers and the
-partitions' (50 ps allowed). That is about 300 ps, and we give the top 600. The
-partition keeps 311 ps for its port buffer and a short wire to a register along
-its pin edge, which needs about 60 ps.
+clock-to-output (about 50 ps), up to 380 um of repeated wire (about 135 ps),
+the fanout to eight partitions (about 60 ps) and the skew between the top's
+registers and the partitions' (50 ps allowed). That is about 290 ps. The
+constraints give the top 600, about 310 ps more than it needs. The partition
+keeps 311 ps for its port buffer and a short wire to a register along its pin
+edge, which needs about 60 ps.
 
-For an output, the partition spends the register's clock-to-output, up to 86 um
+For an output, the partition spends the register's clock-to-output, up to 78 um
 of wire from a register behind the context registers, and its port buffer,
-about 130 ps. The top spends at most 50 um of wire to the spine register at the
-partition's own column, its setup and the same skew, about 130 ps. We give the
-top 400 and the partition 511, because the partition's output registers may
-lie anywhere behind its pin edge.
+about 130 ps. The top spends at most about 55 um of wire to the spine register
+at the partition's own column (half the partition's width and half the band),
+its setup and the same skew, about 130 ps. We give the top 400 and the
+partition 511, because the partition's output registers may lie anywhere behind
+its pin edge. That leaves the top about 270 ps and the partition about 380 ps
+more than they need.
 
 ==============================================  =====  ======
 partition ports                                 input  output

@@ -3,13 +3,15 @@
 Uvularia-SLP is the symbol-level precoder of one 16-beam co-channel cluster of a
 multibeam satellite gateway modulator. For every vector of 16 64APSK symbols it
 runs eight iterations of projected gradient and sends out 16 precoded feed
-samples, so that each beam's received signal lies inside the
-constructive-interference region of its symbol. It takes one vector every 128
-cycles at 1.0625 GHz in ASAP7. The top, `slp_top`, holds the mapper, the spine,
-the sequencer, the output scaler, the register port, the TAP and the memory
-BIST controller, and places eight copies of the hardened partition `slp_part`,
-each with four complex multiply-accumulate lanes, the projection, the iterate
-update and three SRAM macros.
+samples, which move each beam's received signal toward the
+constructive-interference region of its symbol. The iterations reach the regions
+only on a well-conditioned channel with a step size set for it, and the reset
+step leaves even an identity channel 10% short. The block takes one vector every
+128 cycles at 1.0625 GHz in ASAP7. The top, `slp_top`, holds the mapper, the
+spine, the sequencer, the output scaler, the register port, the TAP and the
+memory BIST controller, and places eight copies of the hardened partition
+`slp_part`, each with four complex multiply-accumulate lanes, the projection,
+the iterate update and three SRAM macros.
 
 ![slp_top after routing, supply grid and fill left out (run top_signoff_14)](doc/images/slp_top.png)
 
