@@ -172,7 +172,7 @@ check-pins: $(B)/slp_part/pnr/3_2_scan.odb
 # scaler paths, from the routed top and the hand-off views, with a picture; it fails
 # above 1.2's 2,669 hold buffers.
 tree-report:
-	$(PYTHON_EXE) scripts/top_tree.py --build 1.4=build $(if $(GRADE),--build $(GRADE)=$(B)) --max-hold 2669 \
+	$(PYTHON_EXE) scripts/top_tree.py --build 1.5=build $(if $(GRADE),--build $(GRADE)=$(B)) --max-hold 2669 \
 	  --out doc/reports/top_tree$(GRADE_SUFFIX).txt --picture doc/images/top_tree$(GRADE_SUFFIX).png
 
 spares-report:
@@ -215,9 +215,10 @@ $(B)/designs/slp_part.json: designs/slp_part.json scripts/grade_design.py $(GRAD
 
 # SIGN-OFF
 # Every level from the sources to GDS, then the sign-off command on the
-# partition, the top and both metal-only ECOs, one whole run at a time, the views
-# for the chip top from the release's runs, the project's own checks, and the
-# top's tree report, which fails above 1.2's 2,669 hold buffers.
+# partition, the top and the partition's metal-only ECO, one whole run at a time,
+# the views for the chip top from the release's runs, the pin and scan chain
+# tables against doc/pins/, the project's own checks, and the top's tree report,
+# which fails above 1.2's 2,669 hold buffers.
 ifeq ($(GRADE),)
 signoff:
 	$(MAKE) synth-part synth-top
@@ -230,9 +231,9 @@ signoff:
 	$(MAKE) signoff-part
 	$(MAKE) signoff-top
 	$(MAKE) signoff-eco-part
-	$(MAKE) signoff-eco-top
 	$(MAKE) handoff-final
 	$(PYTHON) scripts/pin_order.py --compare doc/pins
+	$(PYTHON) scripts/scan_chains.py --compare
 	$(PYTHON) checks/run_all.py
 	$(MAKE) tree-report
 else
@@ -260,7 +261,9 @@ endif
 # borders, checks that only the patched units changed, runs the metal-only stage on
 # the release's routed database and signs the result off against the release's
 # slack. The top's ECO holds the partition's patch and is laid out on the partition
-# ECO's views, so that the two make one chip.
+# ECO's views, so that the two make one chip. The top's RTL now holds the top
+# ECO's change, so its patch no longer applies and make signoff leaves it out:
+# change-top and signoff-eco-top run at commit 892ad18, on release 1.4's layout.
 ECO_PART_PATCHES = eco/slp_part.rtl.patch eco/slp_part.test.patch
 ECO_TOP_PATCHES  = eco/slp_part.rtl.patch eco/slp_top.rtl.patch eco/slp_top.test.patch
 ECO_PART_UNITS   = u_collar

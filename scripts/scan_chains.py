@@ -25,6 +25,8 @@ def main():
     parser = argparse.ArgumentParser(description="Every scan chain of the top's final netlist with its ports and length.")
     parser.add_argument("--out", default="doc/pins/slp_top_chains.csv")
     parser.add_argument("--pins", default="doc/pins/slp_top_pins.csv")
+    parser.add_argument("--compare", action="store_true",
+                        help="compare the table with the one in --out, and write nothing")
     args = parser.parse_args()
     try:
         files = [common.input_file("netlist", "slp_top"), common.input_file("netlist", "slp_part")]
@@ -59,8 +61,25 @@ def main():
     writer.writeheader()
     writer.writerows(rows)
     out = ROOT / args.out
-    out.write_text(stream.getvalue())
     lengths = [row["flops"] for row in rows]
+    if args.compare:
+        if not out.exists():
+            print(f"scan chains: {common.show(out)} not found", file=sys.stderr)
+            return 1
+        kept = out.read_text().splitlines()
+        built = stream.getvalue().splitlines()
+        differ = [line for line in range(max(len(kept), len(built)))
+                  if line >= len(kept) or line >= len(built) or kept[line] != built[line]]
+        if differ:
+            print(f"scan chains: {common.show(out)} differs from the final netlists in {len(differ)} lines; "
+                  f"make pins writes it", file=sys.stderr)
+            for line in differ[:4]:
+                print(f"  line {line + 1}: kept   {kept[line] if line < len(kept) else '(none)'}", file=sys.stderr)
+                print(f"  line {line + 1}: netlist {built[line] if line < len(built) else '(none)'}", file=sys.stderr)
+            return 1
+        print(f"{len(rows)} chains of {min(lengths)} to {max(lengths)} flops, as in {common.show(out)}")
+        return 0
+    out.write_text(stream.getvalue())
     print(f"{len(rows)} chains of {min(lengths)} to {max(lengths)} flops into {common.show(out)}")
     return 0
 

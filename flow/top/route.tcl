@@ -54,9 +54,9 @@ write_db $::env(DB_GLOBAL)
 # Detailed routing takes most of the run, so it starts only on a route whose setup
 # is close enough for the gain that detailed wires usually bring. Only register
 # endpoints are judged here. With scan_en and test_mode left free, the layout set
-# also times the chain outputs from the partitions' falling-edge exit latches and
-# test_mode through the reset gating into the register port's outputs, paths that
-# no sign-off mode has.
+# also times the chain outputs, which leave each partition through a buffer after
+# its last flop, and test_mode through the reset gating into the register port's
+# outputs, paths that no sign-off mode has.
 set worst [get_property [lindex [find_timing_paths -path_delay max -to [all_registers -data_pins]] 0] slack]
 if {$worst < $route_floor} {
   puts "Setup slack $worst ps after global route: no detailed route"
