@@ -80,7 +80,7 @@
       "+test=stalls",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_tap",
+      "+test=reset_tap +fault_macro=u_part0.u_queue +fault_kind=stuck +fault_addr=250 +fault_bit=13 +fault_value=1",
       "+test=bank_swap",
       "+test=settings",
       "+test=framing",

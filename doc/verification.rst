@@ -44,7 +44,9 @@ Besides the scoreboard, monitors run in every run:
 
 ``tb/run.sh`` builds the bench once with Verilator and runs the twelve runs by
 name (``+test=NAME``). A run passes when its last line is ``BENCH PASS``.
-``TB_OUT`` names the build folder, which is ``build/tb`` by default.
+``TB_OUT`` names the build folder, which is ``build/tb`` by default. The
+reset_tap run also takes a faulty macro through the macro models' plusargs,
+in ``tb/run.sh`` and in design.json alike.
 
 Runs of the top bench
 ~~~~~~~~~~~~~~~~~~~~~
@@ -67,11 +69,15 @@ reset_core  a core reset that cuts an input vector and a TAP scan, with a BANK
             swap, STEP or GAIN write and a dropped vector, each followed by two
             vectors on the reset settings and reads of DROPS and STATUS, then
             a reset with a vector held at the stalled sink. Both stream ports
-            must have been high at the fall of some reset
+            must have been high at the fall of some reset. Then 80 core resets
+            that split a register access, swept against ``cfg_req``
 reset_cfg   register port resets over two edges that cut reads and setting
             writes, and one that falls while ``cfg_ack`` is high with a read's
-            data, with traffic running
-reset_tap   TAP resets in Shift-DR and Shift-IR, IDCODE selected after each
+            data, with traffic running. Then 48 bank swaps raised while
+            ``cfg_rst_n`` is low, and vectors on the bank they leave active
+reset_tap   TAP resets in Shift-DR and Shift-IR, IDCODE selected after each.
+            Then 21 core resets swept against the capture of MBIST_STAT, each
+            after a complete run that finds a stuck cell in ``u_part0``'s queue
 bank_swap   five bank swaps under traffic, channel writes that wait for the
             vectors still reading the new shadow bank (at most 256 cycles)
 settings    16 random STEP, RADIUS and GAIN writes under traffic
@@ -139,7 +145,156 @@ against core resets of 2, 12 and 30 edges that fell 6 to 30 ns after
 ``cfg_req`` rose, in a scratch copy of the bench that also watched the
 acknowledge inside the design. Every write ended at one of the two values, and
 the handshake monitor never fired. The bench itself does not repeat this
-sweep, because it reads signals inside the design.
+sweep, because it reads signals inside the design. The reset_core run now
+sweeps core resets against register accesses from the ports alone, as the
+next section describes.
+
+Register port and MBIST_STAT across resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three sweeps apply one reset at a range of times against a register access or
+a capture of MBIST_STAT. Each runs at the end of its run, with no traffic, and
+holds the rules that the Resets and TAP sections of the interface
+specification give for a reset of one side:
+
+- a request raised while ``cfg_rst_n`` is low, and held until ``cfg_ack``, is
+  performed exactly once after the release
+- every request gets exactly one ``cfg_ack`` however a core reset splits its
+  handshake. A read returns the value of its register before or after the
+  reset. A request that the core acknowledged before its registers reset is
+  not performed again, and one that it had not acknowledged is performed
+  after the reset
+- after a core reset, MBIST_STAT reads the completed run's whole status until
+  two rising edges of ``tck`` after the BIST controller resets, at the third
+  clk edge of the reset, and then 0 until a run completes
+
+The register port sweeps drive the port from a four-phase requester that no
+reset reaches, outside the bench's access server. It changes its outputs
+0.2 ns after the ``cfg_clk`` edge at which it decides, as a flop would.
+Verilator otherwise lets the design sample a bench assignment made at an edge
+at that same edge, one edge earlier than the standard's order, and a split
+handshake then ends differently. While a sweep runs, the bench counts the
+rises of ``cfg_ack``. Each access must see exactly one, none may come while the
+requester is idle, and a rise must come at an edge at which the port has
+sampled ``cfg_req`` high, and at the edge before it. The acknowledge crosses
+back through two flops, so a rise at the first edge of a new request answers
+an older one.
+
+==========  ===================  ==============================================  ===========================================
+run         reset                sweep                                           checked at each step
+==========  ===================  ==============================================  ===========================================
+reset_cfg   ``cfg_rst_n`` over   48 steps, falling 0.25 to 7.75 ns after a       BANK and STATUS[0] show exactly one swap.
+            2 to 4 edges         ``cfg_clk`` edge in steps of 0.5 ns. A bank     After the sweep, four vectors must use
+                                 swap rises just after the first edge that       the bank that BANK names
+                                 samples the reset low, or after its last low
+                                 edge, and is held until ``cfg_ack``
+reset_core  ``rst_n`` over       80 steps, falling 2 to 41.5 ns after            a split GAIN1 read returns the value
+            2 to 4 edges         ``cfg_req`` rises in steps of 0.5 ns. The       written before it or 1024, and a GAIN1
+                                 split access is a STEP write of 3 or a read     read after it 1024. STEP reads 4 after a
+                                 of GAIN1, and the next access, raised at the    STEP write of 4, and otherwise 2 or 3 (2
+                                 edge that finds ``cfg_ack`` low, a STEP write   after a GAIN1 read). After the sweep every
+                                 of 4 or a read of GAIN1                         register holds its reset value
+reset_tap   ``rst_n`` over       21 steps, falling 1 to 57.47 ns before the      the capture reads the run's status
+            3 edges              ``tck`` edge that captures MBIST_STAT, in       (0x0000007) up to the first ``tck`` edge
+                                 steps of three clk periods, each after a        after the controller's reset, 0 from the
+                                 complete run. Even steps clear the run bit      third, and one of the two at the second.
+                                 before the reset, odd ones leave it set, so     The capture after it reads 0. Every
+                                 that the reset starts the next run              capture of the polls must read 0 or
+                                                                                 0x0000007
+==========  ===================  ==============================================  ===========================================
+
+In reset_core the outcome of the split access is bound at both ends of the
+sweep. Where ``cfg_ack`` rose before ``rst_n`` fell, the core performed the
+access before its registers reset, so it must not be performed again and the
+split write leaves STEP at 2. Where the registers reset, at the third clk edge
+of the reset, before the first ``cfg_clk`` edge that could sample the request,
+the access is performed after the reset, so STEP reads 3 and the split read
+returns 1024. The second bound applies to the resets up to 4.5 ns after
+``cfg_req``.
+
+The faulty macro of reset_tap is a cell of ``u_part0``'s queue, word 250 bit
+13, stuck at 1, so a complete run reads 0x0000007 (done, any fail, fail bit 0).
+The bench takes the expected fail bit from ``+fault_macro`` and fails the run
+if it names no single macro. The run's 16 vectors use queue words 0 to 31, so
+only the March reaches the cell and the run's other checks are unchanged. The
+fault rides on reset_tap rather than on a run of its own, because the sign-off
+command takes at most twelve runs.
+
+On the RTL, the 15 captures with the reset up to 40.53 ns before them read the
+whole status, 7 of them at the second ``tck`` edge after the controller's
+reset, and the 6 from 43.35 ns on read 0. Of the 20 split STEP writes
+followed by a read, 3 were performed after the reset and 17 before it, and 34
+of the 40 split reads returned the value before the reset. The three runs also
+pass in the simulator that ``make bench`` uses, run by hand with that target's
+command, where 4 of the 20 writes were performed after the reset.
+
+Each sweep was seen to fail on the RTL before the mend (commit e651d9f), built
+from a scratch copy of ``rtl/`` with the Verilator command of ``tb/run.sh``, and
+in the simulator of ``make bench``. With the bench's print limit lifted in a
+scratch copy, the failing steps in Verilator were:
+
+==========  ============  =========================================================================
+run         steps failed  first failure
+==========  ============  =========================================================================
+reset_cfg   16 of 48      BANK reads 1 after the swap raised at low edge 1 of a register port
+                          reset over 2 edges that fell 0.25 ns after a ``cfg_clk`` edge, expected
+                          0. The 16 are half of the swaps raised at the first low edge
+reset_core  20 of 80      15 resets between 16.5 and 29 ns after ``cfg_req``, where ``cfg_ack``
+                          rose without a request held over the last two edges, GAIN1 reads
+                          returned 0, and STEP read 3 after a reset 18 ns into a STEP write of 3
+                          and a write of 4. Also 5 resets from 32.5 to 40.5 ns, after
+                          ``cfg_ack`` had risen, where the split write was performed again and
+                          STEP read 3
+reset_tap   14 of 21      MBIST_STAT 0x0000001 with the reset 3.82 ns before the capture, and at
+                          every step up to 40.53 ns
+==========  ============  =========================================================================
+
+We also ran the twelve runs on scratch copies of ``rtl/`` with one change to
+the mended logic each. Each change below failed exactly one run, the new
+sweep named:
+
+===================================================================  ==========  ====================================
+change                                                               caught by   first failure
+===================================================================  ==========  ====================================
+the register port takes a request while ``cfg_rst_n`` is low         reset_cfg   BANK reads 1 after the first swap,
+(``take`` without ``cfg_open``)                                                  expected 0
+``cfg_open`` from the synchronizer's release alone, without the      reset_cfg   the same
+raw ``cfg_rst_n``
+a core reset drops a raised acknowledge while the request is held    reset_core  a split GAIN1 read returns 0, reset
+(``clear = rst``)                                                                25.5 ns after ``cfg_req``
+the read data cleared by every core reset                            reset_core  a split GAIN1 read returns 0, reset
+                                                                                 9 ns after ``cfg_req``
+the fail bits cleared by a core reset                                reset_tap   MBIST_STAT 0x0000001, reset 3.82 ns
+                                                                                 before the capture
+fail bits not masked by the TAP's synchronized done                  reset_tap   MBIST_STAT 0x0000004 after the reset
+any-fail bit not masked by the TAP's synchronized done               reset_tap   MBIST_STAT 0x0000002 after the reset
+the fail bits taken in every cycle, the take's condition stuck at 1  reset_tap   MBIST_STAT 0x0000001, reset 6.65 ns
+                                                                                 before the capture
+the fail bits taken in every cycle outside the core reset            reset_tap   the same
+===================================================================  ==========  ====================================
+
+The last change is the one of survivor 109 of top_signoff_7, made by hand in
+the mended RTL. The partitions clear their sticky fail bits at the core reset,
+and the TAP still reads done for two ``tck`` edges, so a capture in that window
+shows done without the fail bits. We did not run the sign-off command's mutant
+check.
+
+Four changes survived every run. By our reading of the RTL none of them
+changes what the ports show, for these reasons:
+
+- ``cfg_ack`` following ``request && ack_sync`` again, without holding itself
+  high. A core reset no longer lowers the core's acknowledge while the request
+  is held, so ``ack_sync`` stays high until the request falls.
+- the acknowledge synchronizer reset by the register port reset. The request
+  is cleared at the third edge of that reset, and the core's acknowledge falls
+  a few clk cycles later, before the synchronizer leaves its reset. This rests
+  on clk being 8.5 times as fast as ``cfg_clk``.
+- the core's access state machine left running during the core reset. The
+  only state that the reset does not clear is an acknowledge held for a raised
+  request, in which the state machine does nothing.
+- the acknowledge held through a core reset even after the request fell. The
+  register port takes no new request until the acknowledge falls, which it
+  does in the first cycle after the reset, so only the wait grows.
 
 Figures of the top bench
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,6 +316,13 @@ mbist_cycles         3355       first capture of done after Update-DR, polled ab
 run time, 12 runs    7.2 s      wall time on a shared machine, of the 40 s allowed,
                                 for 434 us of simulated time
 ===================  =========  ===================================================
+
+With the three sweeps of the section above, the twelve runs of ``tb/run.sh``
+simulate 603 us, against 446 us for the bench before them. Of the added
+157 us, the sweep of reset_tap takes 112 us, that of reset_core 28 us and that
+of reset_cfg 17 us. In two passes on the shared machine, each run right after
+the bench before the sweeps, the runs took 9.8 s and 11.1 s of wall time,
+against 7.5 s and 9.3 s.
 
 Partition bench
 ---------------

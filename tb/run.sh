@@ -8,6 +8,12 @@ period_ns=0.941176
 runs=(workload latency stalls reset_core reset_cfg reset_tap bank_swap settings framing registers mbist golden)
 [ $# -gt 0 ] && runs=("$@")
 
+# Plusargs of a run besides its name, as in design.json. The MBIST runs of
+# reset_tap must find a stuck cell in a queue word that its vectors never reach.
+declare -A run_args=(
+  [reset_tap]="+fault_macro=u_part0.u_queue +fault_kind=stuck +fault_addr=250 +fault_bit=13 +fault_value=1"
+)
+
 cd "$root" || exit 1
 mkdir -p "$out"
 
@@ -29,7 +35,7 @@ failed=0
 for name in "${runs[@]}"; do
   log="$out/run.$name.log"
   start=$(date +%s.%N)
-  "$out/obj/bench" +verilator+seed+1 "+test=$name" "+period_ns=$period_ns" > "$log" 2>&1
+  "$out/obj/bench" +verilator+seed+1 "+test=$name" ${run_args[$name]:-} "+period_ns=$period_ns" > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v -E '^(FIGURE |- |\s*$)' "$log" | tail -n 1)

@@ -821,6 +821,77 @@ module slp_tb;
       reg_expect(ADDR_GAIN + f, model_read(ADDR_GAIN + f), $sformatf("%s GAIN%0d", what, f));
   endtask
 
+  // ACKNOWLEDGE COUNT
+  // While a sweep watches the port, each rise of cfg_ack must answer a request
+  // that the port sampled high at that edge and at the one before, because the
+  // acknowledge comes back through two flops. A rise on the first edge of a new
+  // request therefore belongs to an older one.
+  int      ack_rises = 0;
+  realtime ack_rise_time = 0;
+  bit      ack_watch = 0;
+  bit      req_sampled = 0;
+  bit      req_sampled_before = 0;
+
+  always @(posedge cfg_clk) begin
+    req_sampled_before = req_sampled;
+    req_sampled = (cfg_req === 1'b1);
+  end
+
+  always @(posedge cfg_ack) begin
+    ack_rises++;
+    ack_rise_time = $realtime;
+    if (ack_watch && !(req_sampled && req_sampled_before))
+      fail($sformatf("%s: cfg_ack rose without a request held over the last two cfg_clk edges", test_name));
+  end
+
+  // A four-phase access from a requester that no reset reaches, outside the
+  // server. Its outputs change REQUEST_DELAY after the cfg_clk edge at which it
+  // decides, as a flop's would, so that the port samples them at the next edge
+  // in every simulator. It raises the request at once, so the caller must be
+  // just past a cfg_clk edge, and returns at the edge that finds cfg_ack low
+  // again, where the next request may rise.
+  localparam realtime REQUEST_DELAY = 0.2;
+
+  task automatic handshake(input bit write, input logic [11:0] address, input logic [31:0] data, input string what,
+                           output logic [31:0] rdata);
+    int rises = ack_rises;
+    int waited = 0;
+    #(REQUEST_DELAY);
+    cfg_we <= write;
+    cfg_addr <= address;
+    cfg_wdata <= data;
+    cfg_req <= 1;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < 200);
+    rdata = cfg_rdata;
+    if (cfg_ack !== 1'b1)
+      fail($sformatf("%s: no cfg_ack for %s", test_name, what));
+    #(REQUEST_DELAY);
+    cfg_req <= 0;
+    cfg_we <= 1'(junk());
+    cfg_addr <= 12'(junk());
+    cfg_wdata <= junk();
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (cfg_ack !== 1'b0 && waited < 200);
+    if (cfg_ack !== 1'b0)
+      fail($sformatf("%s: cfg_ack stays high after the request fell, %s", test_name, what));
+    if (ack_rises - rises != 1)
+      fail($sformatf("%s: cfg_ack rose %0d times for %s", test_name, ack_rises - rises, what));
+  endtask
+
+  // No acknowledge may rise while the requester stays idle.
+  task automatic expect_no_ack(input int edges, input string what);
+    int rises = ack_rises;
+    repeat (edges) @(posedge cfg_clk);
+    if (ack_rises != rises)
+      fail($sformatf("%s: cfg_ack rose %0d times with no request, %s", test_name, ack_rises - rises, what));
+  endtask
+
   // CHANNEL
   typedef enum int {CHANNEL_FULL, CHANNEL_BEAMS} channel_style_t;
 
@@ -1085,6 +1156,89 @@ module slp_tb;
       $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
+  // CREDIT
+  // With the sink stalled, three vectors wait in the output FIFO and hold every
+  // credit, so the next vector starts on the credit of the first one to leave.
+  // The sink is released once at each residue of the 16-cycle slot pair, and
+  // the cycles from that vector's last beat to the next vector's first offered
+  // beat are measured. The window adds up the rows of the credit table in the
+  // Uvularia-SLP specification, section Sequencer.
+  localparam int CREDIT_RETURN_CYCLES = 2;    // last beat to credit_late
+  localparam int CREDIT_LATE_CYCLES = 1;      // credit_late to the count
+  localparam int DECISION_WAIT_CYCLES = 7;    // longest wait for a start decision
+  localparam int DECISION_SLOT_CYCLES = 3;    // decision to cycle 0 of the first slot
+  localparam int PHASE_CYCLES = 248;
+  localparam int CAPTURE_CYCLES = 11;         // U7 through the spine to the scaler
+  localparam int SCALING_CYCLES = 12;         // eight beats into the FIFO
+  localparam int OFFER_CYCLES = 1;            // whole vector to the first offered beat
+  localparam int CREDIT_CYCLES = CREDIT_RETURN_CYCLES + CREDIT_LATE_CYCLES + DECISION_SLOT_CYCLES +
+                                 PHASE_CYCLES + CAPTURE_CYCLES + SCALING_CYCLES + OFFER_CYCLES;
+  localparam int CREDIT_SPREAD = DECISION_WAIT_CYCLES + 1;
+  localparam int CREDIT_VECTORS = 52;
+
+  task automatic credit_sweep();
+    longint last_beat, offered;
+    int     lasts, delay;
+    int     checked_before = vectors_checked;
+    bit     seen [CREDIT_SPREAD];
+    string  delays = "";
+    sink_mode = SINK_HOLD;
+    for (int k = 0; k < CREDIT_SPREAD; k++)
+      seen[k] = 0;
+    /* verilator unroll_disable */
+    for (int n = 0; n < CREDIT_VECTORS; n++)
+      queue_vector(random_symbols());
+    wait (m_axis_tvalid === 1'b1);
+
+    /* verilator unroll_disable */
+    for (int round = 0; round < 16; round++) begin
+      // The third vector of the FIFO starts only when the first one's context
+      // is free, about 256 cycles after it.
+      wait_cycles(400);
+
+      // release on a negative edge, away from the sink's sampling edge
+      @(negedge clk);
+      while (cycle % 16 != round)
+        @(negedge clk);
+      sink_mode = SINK_READY;
+
+      // the three held vectors leave back to back
+      lasts = 0;
+      while (lasts < 3) begin
+        @(posedge clk);
+        if (m_axis_tvalid === 1'b1 && m_axis_tready && m_axis_tlast === 1'b1) begin
+          if (lasts == 0)
+            last_beat = cycle;
+          lasts++;
+        end
+      end
+      @(negedge clk);
+      sink_mode = SINK_HOLD;
+
+      // the next vector is offered with the sink stalled again
+      do
+        @(posedge clk);
+      while (m_axis_tvalid !== 1'b1 && cycle < last_beat + 1000);
+      offered = cycle;
+      delay = int'(offered - last_beat);
+      delays = {delays, $sformatf(" %0d", delay)};
+      if (delay < CREDIT_CYCLES || delay > CREDIT_CYCLES + DECISION_WAIT_CYCLES)
+        fail($sformatf("credit: release %0d: next vector offered %0d cycles after the last beat, expected %0d to %0d",
+                       round, delay, CREDIT_CYCLES, CREDIT_CYCLES + DECISION_WAIT_CYCLES));
+      else
+        seen[delay - CREDIT_CYCLES] = 1;
+    end
+    $display("credit: last beat to next vector, by release residue:%s", delays);
+    for (int k = 0; k < CREDIT_SPREAD; k++)
+      if (!seen[k])
+        fail($sformatf("credit: no release gave a delay of %0d cycles", CREDIT_CYCLES + k));
+
+    sink_mode = SINK_READY;
+    wait_idle(12000, "credit");
+    if (vectors_checked - checked_before != CREDIT_VECTORS)
+      fail($sformatf("credit: %0d of %0d vectors checked", vectors_checked - checked_before, CREDIT_VECTORS));
+  endtask
+
   // STALLS
   bit stall_thread_done = 0;
 
@@ -1141,6 +1295,8 @@ module slp_tb;
     sink_mode = SINK_RANDOM;
     sink_percent = 85;
     wait_idle(30000, "full stall");
+
+    credit_sweep();
   endtask
 
   // RESET_CORE
@@ -1282,6 +1438,8 @@ module slp_tb;
              core_resets, cut_ready, cut_valid);
     if (cut_ready == 0 || cut_valid == 0)
       fail("bench: no core reset fell with both stream ports seen high");
+
+    core_reset_in_handshake();
   endtask
 
   // Pulls rst_n low from now for the given number of rising edges of clk and
@@ -1332,6 +1490,128 @@ module slp_tb;
                      vectors_checked - first_checked, drops_model, residue));
     reg_expect(ADDR_DROPS, 0, $sformatf("DROPS after a short reset %0d cycles into the slot pair", residue));
     reg_expect(ADDR_STATUS, 0, $sformatf("STATUS after a short reset %0d cycles into the slot pair", residue));
+  endtask
+
+  // A core reset that splits a handshake, with the requester outside it. The
+  // first request is a STEP write of 3 or a read of GAIN1, which holds a value
+  // other than its reset value, and rst_n falls 2 to 41.5 ns after cfg_req
+  // rises, in steps of 0.5 ns, over two to four clk edges. The next request, a
+  // STEP write of 4 or a GAIN1 read, rises at the edge that finds cfg_ack low
+  // again. Each request must get exactly one acknowledge and a read the value
+  // of its register before or after the reset. The split access may have been
+  // performed before the reset, and a write then reset with the registers, but
+  // not twice. Where cfg_ack rose before rst_n fell, it was performed before.
+  // Where the registers reset at the third clk edge of the reset before the
+  // port could sample the request, it is performed after.
+  localparam int      SPLIT_STEPS = 80;
+  localparam realtime CFG_PERIOD = 8.0;
+
+  realtime core_fall_time = 0;
+  realtime core_register_reset_time = 0;    // third clk edge from the fall
+  int      edges_since_fall = 3;
+
+  always @(negedge rst_n) begin
+    core_fall_time = $realtime;
+    edges_since_fall = 0;
+  end
+
+  always @(posedge clk)
+    if (edges_since_fall < 3) begin
+      edges_since_fall++;
+      if (edges_since_fall == 3)
+        core_register_reset_time = $realtime;
+    end
+
+  // rst_n falls at least 30 ps from a clk edge, which the port monitors need.
+  task automatic core_reset_between_edges(input int edges);
+    realtime since = $realtime - clk_edge_time;
+    if (since < 0.03 || clk_period - since < 0.03)
+      #0.06;
+    core_reset(edges);
+  endtask
+
+  task automatic core_reset_in_handshake();
+    logic [31:0] data;
+    logic [31:0] gain;
+    bit          first_read, second_read;
+    int          edges;
+    realtime     offset;
+    string       first, second, what;
+    bit          acked_before, reset_before;
+    realtime     request_time, split_ack_time;
+    int          kept = 0;
+    int          reset_writes = 0;
+    int          read_before = 0;
+    int          read_after = 0;
+    ack_watch = 1;
+    @(posedge cfg_clk);
+    /* verilator unroll_disable */
+    for (int step = 0; step < SPLIT_STEPS; step++) begin
+      offset = 2.0 + 0.5 * step;
+      edges = 2 + step % 3;
+      first_read = (step % 4) >= 2;
+      second_read = step % 2;
+      gain = 1100 + step;
+      first = "STEP write of 3";
+      second = "STEP write of 4";
+      if (first_read)
+        first = "GAIN1 read";
+      if (second_read)
+        second = "GAIN1 read";
+      what = $sformatf("a core reset over %0d edges %0.2f ns into the %s", edges, offset, first);
+      if (first_read)
+        handshake(1, ADDR_GAIN + 1, gain, "the GAIN1 write before a split read", data);
+
+      // the split request
+      request_time = $realtime + REQUEST_DELAY;
+      fork
+        begin
+          #(REQUEST_DELAY + offset);
+          core_reset_between_edges(edges);
+        end
+      join_none
+      handshake(!first_read, first_read ? ADDR_GAIN + 1 : ADDR_STEP, 3, {"the request split by ", what}, data);
+      split_ack_time = ack_rise_time;
+      acked_before = split_ack_time < core_fall_time;
+      reset_before = REQUEST_DELAY + offset + 3 * clk_period < CFG_PERIOD;
+      if (first_read && data === gain && !reset_before)
+        read_before++;
+      else if (first_read && data === GAIN_RESET && !acked_before)
+        read_after++;
+      else if (first_read)
+        fail($sformatf("reset_core: GAIN1 read split by %s returned %h, expected %s", what, data,
+                       reset_before ? "1024" : acked_before ? $sformatf("%0d", gain) : $sformatf("%0d or 1024", gain)));
+
+      // the next request, at the first edge that allows it
+      handshake(!second_read, second_read ? ADDR_GAIN + 1 : ADDR_STEP, 4, {"the ", second, " after ", what}, data);
+      if (second_read && data !== GAIN_RESET)
+        fail($sformatf("reset_core: GAIN1 read after %s returned %h, expected %0d", what, data, GAIN_RESET));
+      expect_no_ack(12, {"after ", what});
+
+      handshake(0, ADDR_STEP, 0, {"the STEP read after ", what}, data);
+      if (!second_read ? data !== 4 :
+          first_read || acked_before ? data !== STEP_RESET :
+          reset_before ? data !== 3 : data !== STEP_RESET && data !== 3)
+        fail($sformatf("reset_core: STEP reads %h after %s and a %s, whose cfg_ack rose %0.2f ns after cfg_req",
+                       data, what, second, split_ack_time - request_time));
+      else if (second_read && !first_read && data === 3)
+        kept++;
+      else if (second_read && !first_read)
+        reset_writes++;
+    end
+    ack_watch = 0;
+    $display("reset_core: split STEP writes read back %0d times as 3 and %0d times as the reset value", kept,
+             reset_writes);
+    $display("reset_core: split GAIN1 reads returned %0d times the value before the reset and %0d times after it",
+             read_before, read_after);
+
+    // back to the reset values, which the model holds
+    @(posedge clk);
+    #0.3;
+    core_reset(2);
+    wait_cycles(4);
+    check_registers("after the split handshakes");
+    reg_expect(ADDR_STATUS, 0, "STATUS after the split handshakes");
   endtask
 
   // RESET_CFG
@@ -1394,6 +1674,69 @@ module slp_tb;
     pending_gain = -1;
   endtask
 
+  // Bank swaps raised while cfg_rst_n is low, by a requester outside the
+  // reset. The reset falls at 16 offsets into the cfg_clk period and stays low
+  // over two to four edges. The swap rises at the first edge that samples the
+  // reset low, or at its last low edge, and is held until cfg_ack. It must be
+  // performed exactly once after the release, as BANK and STATUS show.
+  localparam int SWAP_STEPS = 48;
+
+  task automatic swap_in_cfg_reset();
+    logic [31:0] data;
+    int          bank = active_bank;
+    int          first_checked;
+    int          low_edges, raise_edge;
+    realtime     offset, release_delay;
+    string       what;
+    ack_watch = 1;
+    /* verilator unroll_disable */
+    for (int step = 0; step < SWAP_STEPS; step++) begin
+      offset = 0.25 + 0.5 * (step % 16);
+      release_delay = 1.1 + 2.6 * (step % 3);
+      low_edges = 2 + step % 3;
+      raise_edge = (step / 16 == 1) ? low_edges - 1 : 0;
+      what = $sformatf("the swap raised at low edge %0d of a register port reset over %0d edges", raise_edge + 1,
+                       low_edges);
+      what = $sformatf("%s, which fell %0.2f ns after a cfg_clk edge", what, offset);
+
+      @(posedge cfg_clk);
+      #(offset) cfg_rst_n = 0;
+      fork
+        begin
+          repeat (low_edges) @(posedge cfg_clk);
+          #(release_delay) cfg_rst_n = 1;
+        end
+      join_none
+      repeat (raise_edge + 1) @(posedge cfg_clk);
+      if (cfg_rst_n !== 1'b0)
+        fail("bench: a swap meant for the register port reset was raised outside it");
+      handshake(1, ADDR_BANK, 1, what, data);
+      bank = 1 - bank;
+      expect_no_ack(12, {"after ", what});
+
+      handshake(0, ADDR_BANK, 0, {"the BANK read after ", what}, data);
+      if (data !== 32'(bank))
+        fail($sformatf("reset_cfg: BANK reads %h after %s, expected %0d", data, what, bank));
+      handshake(0, ADDR_STATUS, 0, {"the STATUS read after ", what}, data);
+      if (data[0] !== 1'(bank))
+        fail($sformatf("reset_cfg: STATUS reads %h after %s, expected bank %0d", data, what, bank));
+    end
+    ack_watch = 0;
+
+    // vectors on the bank that the swaps left active
+    if (bank != active_bank) begin
+      active_bank = bank;
+      start_floor = push_start_version();
+    end
+    first_checked = vectors_checked;
+    /* verilator unroll_disable */
+    for (int n = 0; n < 4; n++)
+      queue_vector(random_symbols());
+    wait_idle(4000, "vectors after the swaps in register port resets");
+    if (vectors_checked != first_checked + 4)
+      fail($sformatf("reset_cfg: %0d of 4 vectors checked after the swaps", vectors_checked - first_checked));
+  endtask
+
   task automatic test_reset_cfg();
     int old_value, new_value;
     prepare_channel(CHANNEL_BEAMS);
@@ -1441,6 +1784,8 @@ module slp_tb;
     wait_idle(20000, "traffic across register port resets");
     if (vectors_checked != 30)
       fail($sformatf("reset_cfg: %0d of 30 vectors checked", vectors_checked));
+
+    swap_in_cfg_reset();
   endtask
 
   // RESET_TAP
@@ -1480,6 +1825,137 @@ module slp_tb;
     if (vectors_checked != 16)
       fail($sformatf("reset_tap: %0d of 16 vectors checked", vectors_checked));
     reg_expect(ADDR_ID, ID_VALUE, "ID after TAP resets");
+
+    mbist_stat_in_core_reset();
+  endtask
+
+  // MBIST_STAT ACROSS A CORE RESET
+  // The run names one faulty macro by +fault_macro (u_partK.u_queue, u_chan0 or
+  // u_chan1), whose fail bit a complete run must set.
+  function automatic int fault_status_bit();
+    string name;
+    int    part = -1;
+    int    macro = -1;
+    if (!$value$plusargs("fault_macro=%s", name))
+      return -1;
+    for (int i = 0; i + 7 <= name.len(); i++) begin
+      if (name.substr(i, i + 5) == "u_part" && name.getc(i + 6) >= "0" && name.getc(i + 6) <= "7")
+        part = name.getc(i + 6) - "0";
+      if (name.substr(i, i + 6) == "u_queue")
+        macro = 0;
+      else if (name.substr(i, i + 6) == "u_chan0")
+        macro = 1;
+      else if (name.substr(i, i + 6) == "u_chan1")
+        macro = 2;
+    end
+    if (part < 0 || macro < 0)
+      return -1;
+    return 2 + 3 * part + macro;
+  endfunction
+
+  // Every capture of MBIST_STAT reads 0 or the whole status of a complete run.
+  task automatic read_mbist_stat(input logic [25:0] want, input string what, output logic [25:0] status);
+    logic [63:0] data;
+    tap_read_dr(26, 64'(junk()), data);
+    status = data[25:0];
+    if (status !== 0 && status !== want)
+      fail($sformatf("reset_tap: MBIST_STAT %b %s, expected 0 or %b", status, what, want));
+  endtask
+
+  // After a complete run that found the fault, rst_n falls 1 to 57.5 ns before
+  // the tck edge that captures MBIST_STAT, in steps of three clk periods, and
+  // stays low over three clk edges. The BIST controller resets with the top's
+  // registers, at the third clk edge. A capture at the first tck edge after
+  // that or earlier must read the run's whole status, one from the third edge
+  // on must read 0, and one at the second edge either. The next capture must
+  // read 0. Even steps clear the run bit before the reset, and odd steps leave
+  // it set, so that the reset starts the next run.
+  localparam int      STAT_STEPS = 21;
+  localparam realtime TCK_PERIOD = 20.0;
+
+  task automatic mbist_stat_in_core_reset();
+    logic [63:0] data;
+    logic [25:0] want, status;
+    longint      capture_cycle, update_cycle;
+    realtime     offset, capture_time, since_reset;
+    int          tck_edges;
+    string       what;
+    bit          run_bit = 0;
+    int          status_bit = fault_status_bit();
+    int          polls;
+    int          whole = 0;
+    if (status_bit < 0) begin
+      fail("reset_tap: +fault_macro must name one macro, u_partK.u_queue, u_partK.u_chan0 or u_partK.u_chan1");
+      return;
+    end
+    want = 26'b11 | (26'b1 << status_bit);
+    /* verilator unroll_disable */
+    for (int step = 0; step < STAT_STEPS; step++) begin
+      offset = 1.0 + 3.0 * clk_period * step;
+      what = $sformatf("with rst_n falling %0.2f ns before the capture and the run bit %0d", offset, step % 2);
+
+      // a complete run, polled
+      if (!run_bit) begin
+        tap_load_ir(IR_MBIST_CTRL);
+        tap_read_dr(1, 1, data);
+        run_bit = 1;
+      end
+      tap_load_ir(IR_MBIST_STAT);
+      polls = 0;
+      do begin
+        read_mbist_stat(want, "while a run goes on", status);
+        polls++;
+      end while (status !== want && polls < 20);
+      if (status !== want) begin
+        fail($sformatf("reset_tap: no complete run with the fault before the capture %s", what));
+        return;
+      end
+      if (step % 2 == 0) begin
+        tap_load_ir(IR_MBIST_CTRL);
+        tap_read_dr(1, 0, data);
+        run_bit = 0;
+        tap_load_ir(IR_MBIST_STAT);
+        read_mbist_stat(want, "after the run bit was cleared", status);
+        if (status !== want)
+          fail($sformatf("reset_tap: MBIST_STAT %b after the run bit was cleared, expected %b", status, want));
+      end
+
+      // The capture that the reset meets is taken three tck periods after
+      // this edge, on the way through Select-DR-Scan and Capture-DR.
+      @(posedge tck);
+      fork
+        begin
+          #(3 * TCK_PERIOD - offset);
+          core_reset_between_edges(3);
+        end
+      join_none
+      tap_enter_shift(0, capture_cycle);
+      capture_time = $realtime;
+      tap_shift_bits(26, 64'(junk()), 1, data);
+      tap_update(update_cycle);
+      if (capture_time - core_fall_time < offset - 0.1 || capture_time - core_fall_time > offset + 0.01)
+        fail($sformatf("bench: rst_n fell %0.2f ns before the capture, meant %0.2f", capture_time - core_fall_time,
+                       offset));
+      since_reset = capture_time - core_register_reset_time;
+      tck_edges = (since_reset <= 0) ? 0 : $rtoi($ceil(since_reset / TCK_PERIOD - 0.001));
+      status = data[25:0];
+      if (tck_edges <= 1 && status !== want)
+        fail($sformatf("reset_tap: MBIST_STAT %b %s, at tck edge %0d after the BIST controller reset, expected %b",
+                       status, what, tck_edges, want));
+      else if (tck_edges >= 3 && status !== 0)
+        fail($sformatf("reset_tap: MBIST_STAT %b %s, at tck edge %0d after the BIST controller reset, expected 0",
+                       status, what, tck_edges));
+      else if (status !== 0 && status !== want)
+        fail($sformatf("reset_tap: MBIST_STAT %b %s, expected 0 or %b", status, what, want));
+      if (status === want)
+        whole++;
+
+      read_mbist_stat(want, {"after the capture ", what}, status);
+      if (status !== 0)
+        fail($sformatf("reset_tap: MBIST_STAT %b after the core reset, %s, expected 0", status, what));
+    end
+    $display("reset_tap: %0d of %0d captures that a core reset met read the whole status, the rest 0", whole,
+             STAT_STEPS);
   endtask
 
   // BANK_SWAP
@@ -2030,6 +2506,7 @@ module slp_tb;
     constellation = build_constellation();
     case (test_name)
       "stalls", "bank_swap", "registers", "mbist": limit_ns = 120_000;
+      "reset_core", "reset_tap": limit_ns = 250_000;
       default: limit_ns = 80_000;
     endcase
     fork
