@@ -225,14 +225,19 @@ ones with both pins on the south edge. Each partition takes 16 chains.
 ==========  ========  =========  ===============
 flops       chains    top flops  partition flops
 ==========  ========  =========  ===============
-282         20        38         244
-281         92        37         244
-281         16        38         243
+291         67        39         252
+291         32        38         253
+290         29        38         252
 ==========  ========  =========  ===============
 
 Every chain has a lockup latch before its partition and one wherever it passes
-between clock trees (1 to 14 a chain), and 108 of the 128 chains invert from
-input to output. The chain outputs end on a buffer, not a latch.
+between clock trees (1 to 3 a chain). Each scan flop gives its chain's next
+stage its inverted output, so a chain of an odd number of flops inverts from
+input to output: the 99 chains of 291 flops invert and the 29 of 290 do not.
+The chain outputs end on a buffer, not a latch. The table and these figures are
+those of the final netlists of top_signoff_15 and part_signoff_13, and ``make
+signoff`` fails where the table differs from the netlists it has signed off
+(``scripts/scan_chains.py --compare``).
 
 Shift runs all three clocks at 100 MHz, in phase, with ``scan_en`` and
 ``test_mode`` at 1. Capture has ``scan_en`` at 0 and ``test_mode`` at 1, and

@@ -41,19 +41,19 @@ slp_part_eco,wire_length_um,127262
 slp_top,bench_interval_cycles,128
 slp_top,bench_latency_cycles,300
 slp_top,bench_mbist_cycles,3355
-slp_top,cell_area_um2,4955.79
+slp_top,cell_area_um2,4960.96
 slp_top,core_area_um2,67805
 slp_top,die_area_um2,68403
-slp_top,excepted_endpoints,6344
+slp_top,excepted_endpoints,6348
 slp_top,exceptions,22
-slp_top,hold_slack_ns,0.008623
+slp_top,hold_slack_ns,0.009063
 slp_top,max_delays_ns,18.9412
 slp_top,period_ns,0.941176
-slp_top,power_mw,244.241
-slp_top,setup_slack_ns,0.053504
-slp_top,synth_cells,14506
-slp_top,timed_endpoints,74888
-slp_top,wire_length_um,694970
+slp_top,power_mw,244.153
+slp_top,setup_slack_ns,0.083274
+slp_top,synth_cells,14493
+slp_top,timed_endpoints,74908
+slp_top,wire_length_um,701254
 slp_top_1125,bench_interval_cycles,128
 slp_top_1125,bench_latency_cycles,300
 slp_top_1125,bench_mbist_cycles,3288
