@@ -194,6 +194,16 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets steady around each capture"
 
+# The register port closes its take from the raw reset's assertion, so that a
+# request raised in a reset is never taken. This entry comes first, so that it
+# takes that one crossing.
+[[crossing]]
+scheme = "other"
+from = ["cfg_rst_n"]
+to = ["u_cfg_port.request*"]
+modes = ["func", "mbist"]
+reason = "the raw register-port reset closes the take of a new request from its assertion; a take that the assertion cuts at the edge is a request cut by the reset, the request register's address and data load without it, and the register resolves within the cfg_clk period before this half reads it again"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "cfg_rst_n"]
@@ -211,12 +221,12 @@ reason = "trst_n resets the TAP directly in assertion and release; the release i
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.request*", "u_config.core_ack*"]
-reason = "request into the core and acknowledge back to the register port, each through two flops"
+reason = "request into the core and acknowledge back to the register port, each through two flops that neither reset clears, so that each side sees the other's handshake through its own reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_port.core_we*", "u_cfg_port.core_addr*", "u_cfg_port.core_wdata*", "u_config.core_rdata*"]
-reason = "held from the request until the acknowledge falls, and read only under the synchronized request or acknowledge"
+reason = "address and data load only while no request is held and the synchronized acknowledge is low, so they stand still from the take until the acknowledge has fallen, and the core reads them only under the synchronized request; after a cfg_clk reset cuts a request they stand still for at least one cfg_clk period, over seven clk cycles, in which the core sees the request two cycles longer and finishes reading them; the read data load before the core raises its acknowledge and stay while it is high, which a core reset does not lower while the request is held, and the register port takes them only at the synchronized acknowledge's rise"
 
 # TAP AND MEMORY BIST
 [[crossing]]
@@ -237,4 +247,4 @@ reason = "a partition reads scan_in only while scan_en is high, in shift, where 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail*"]
-reason = "fail bits stand still once done is set, and the TAP reads them only under the synchronized done"
+reason = "fail bits change only on the clk edge where done rises, at a run's end, and neither a run's start nor a core reset clears them; the TAP reads them only under its synchronized done, which falls two tck edges after done does and cannot rise again before a whole run of over 3,200 clk cycles has passed"
