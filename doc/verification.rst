@@ -296,6 +296,9 @@ changes what the ports show, for these reasons:
   register port takes no new request until the acknowledge falls, which it
   does in the first cycle after the reset, so only the wait grows.
 
+Sign-off's own mutant draw left one survivor in this logic (top_signoff_15,
+mutant 109 among the survivors listed below).
+
 Figures of the top bench
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -597,10 +600,9 @@ Three control mutants survive in the partition, within the bar:
   never issues one, because its queues are empty after the reset. The bench
   keeps to that.
 
-Survivors of the top bench in the top's own draw (top_signoff_7: 15 over all
-modules, and 91, 94 and 109 in control logic). Mutant 109 first appears in this
-run. The RTL changed with the two-edge resets, so the draw need not be the one
-of the earlier runs:
+Survivors of the top bench in the top's own draw (top_signoff_15: 15 over all
+modules, and 91, 93 and 109 in control logic). The RTL changed with the register
+port's mend, so the draw need not be the one of the earlier runs:
 
 - 15, the read enable of ``u_part0``'s channel macros stuck at 1. The macros
   then read in every cycle, but the lanes accumulate and the collar compares
@@ -612,20 +614,16 @@ of the earlier runs:
   of 3,217, and both lie inside the 3,200 to 3,300 that the interface allows.
   The last compare reaches the sticky fail bits 4 cycles after the last
   operation, so the fail bits are taken complete in both.
-- 94, the load of context 0's odd x register in ``u_part1`` stuck at 1. The
+- 93, the load of context 0's odd x register in ``u_part1`` stuck at 1. The
   register then follows the spine in every cycle. The spine slice of an odd
   feed takes the context's own U result at the end of cycle 1 of its F slot,
   and changes next at the end of cycle 9 with the other context's U result.
   The last product that reads an odd feed loads its operand at the end of
   cycle 8, so the register holds the right value through every use.
-- 109, the condition that takes the fail bits at the end of a run's drain
-  stuck at 1, so ``u_mbist.fail`` follows the partitions' sticky fail bits in
-  every cycle. MBIST_STAT reads its fail bits as 0 while done is 0, and done
-  rises in the drain's last cycle, after which no compare changes the sticky
-  bits until the next run clears them, and that run clears done too. The two
-  designs differ only when the run bit falls or rises again in exactly that
-  last drain cycle, which the interface leaves undefined and which the TAP
-  cannot aim at, since the run bit reaches the core through a synchronizer.
+- 109, the enable of the register port's address and data registers stuck at
+  1 (``idle_req``). They then follow the port's inputs during a request, which
+  the four-phase rule holds stable until ``cfg_ack``, and the core reads them
+  only before it acknowledges, so no legal requester sees the change.
 
 Open points
 -----------

@@ -74,3 +74,7 @@ part_1125_signoff_1,2026-12-24,slp_part,signoff at 888.9 ps (fail: clocks slew 6
 part_1125_signoff_2,2026-12-24,slp_part,signoff at 888.9 ps (pass),30.5,0,7.7,0,0 (DRC sample),3679
 top_1125_signoff_1,2026-12-24,slp_top,signoff at 888.9 ps (pass),86.8,0,2.4,0,0 (DRC sample),5006
 top_1125_signoff_2,2026-12-24,slp_top,signoff at 888.9 ps after the LVT swaps (pass),86.8,0,2.4,0,0 (DRC sample),5006
+part_signoff_13,2026-12-25,slp_part,signoff (pass; 1.4's files rebuilt),35.3,0,7.0,0,0 (DRC sample),3644
+top_signoff_15,2026-12-25,slp_top,signoff of the mended RTL (pass),83.3,0,9.1,0,0 (DRC sample),4961
+part_1125_signoff_3,2026-12-25,slp_part,signoff at 888.9 ps (pass),30.5,0,7.7,0,0 (DRC sample),3679
+top_1125_signoff_3,2026-12-25,slp_top,signoff at 888.9 ps of the mended RTL (fail: crossings on the grade's old entries; stopped),not read,not read,not read,0,not run,not read
