@@ -9,7 +9,7 @@ single block, feeds it from bumps over its area, and connects its stream,
 register, TAP and scan ports.
 
 Every figure below names the file or run that gave it. They come from the
-files of release 1.4's whole sign-off runs, part_signoff_12 and top_signoff_14
+files of release 1.5's whole sign-off runs, part_signoff_13 and top_signoff_15
 (``build/signoff/LEVEL/``), and from our own scripts run on those files, unless
 a figure names another run.
 
@@ -85,12 +85,12 @@ the grid's shapes.
 =======  =====================================================  ====================================
 figure   value                                                  source
 =======  =====================================================  ====================================
-power    244.2 mW at TT on the workload test, of which 8 x      top_signoff_14 and part_signoff_12,
+power    244.2 mW at TT on the workload test, of which 8 x      top_signoff_15 and part_signoff_13,
          29.72 mW in the partitions                             power checks
 current  about 349 mA in each rail at 0.70 V (244.2 mW /        derived from the power figure
          0.70 V), about 25 mA a bump if shared evenly
-drop     1.36% on VDD and 1.47% on VSS in the top, against      top_signoff_14, drop check
-         its 1.8% share; 0.542% and 0.512% in a partition,      part_signoff_12, drop check
+drop     1.36% on VDD and 1.47% on VSS in the top, against      top_signoff_15, drop check
+         its 1.8% share; 0.542% and 0.512% in a partition,      part_signoff_13, drop check
          against 0.6%
 chip     1.25 x (0.542 + 1.356)% = 2.37% on VDD and 1.25 x      ``checks/ir_combined.py`` on both
 share    (0.512 + 1.473)% = 2.48% on VSS at 1.25 times the      runs
@@ -122,17 +122,17 @@ ps. Skew is the spread between the earliest and latest flop of the group.
 ============  ======  ===================  ===================  ===================
 clock         flops   SS mean (skew)       TT mean (skew)       FF mean (skew)
 ============  ======  ===================  ===================  ===================
-clk, all      37,097  377.0 (40.4)         287.7 (34.9)         236.9 (33.5)
-clk, top      4,809   380.0 (23.7)         287.6 (20.4)         234.6 (18.2)
-clk, stream   214     376.6 (11.1)         285.5 (9.0)          233.3 (7.8)
-cfg_clk       83      116.7 (11.4)         91.3 (11.1)          76.6 (11.2)
-tck           48      90.9 (1.5)           71.2 (1.3)           59.7 (1.3)
+clk, all      37,098  370.6 (43.5)         283.2 (36.8)         233.4 (32.8)
+clk, top      4,810   374.1 (24.0)         283.5 (21.0)         231.4 (19.1)
+clk, stream   210     370.6 (7.2)          281.2 (8.0)          230.0 (7.7)
+cfg_clk       83      96.9 (5.0)           75.6 (5.4)           63.6 (5.6)
+tck           48      120.0 (1.4)          96.1 (1.3)           81.9 (1.2)
 ============  ======  ===================  ===================  ===================
 
 The stream flops are those that the stream ports reach through buffers,
 inverters and at most four other gates. Sign-off reports a mean clock arrival
-of 399.3 ps on ``clk`` at SS for the top's port registers, and a port skew of
-11.5 ps (top_signoff_14, clocks check). Its figure counts the driving cell that
+of 388.3 ps on ``clk`` at SS for the top's port registers, and a port skew of
+10.3 ps (top_signoff_15, clocks check). Its figure counts the driving cell that
 it puts on the clock pin, which the figures above leave out.
 
 The partition alone has a tree of 169.8 ps mean and 30.3 ps skew at SS, from its
@@ -188,15 +188,19 @@ Each reset acts on its own domain alone, and the interface specification
 =========  ====================================================================
 reset      effect and timing
 =========  ====================================================================
-rst_n      Core state to reset values, including the BIST controller. It must
-           stay low over at least two rising edges of ``clk``. The top's
-           registers reset at the third edge from the first that samples it
-           low, the partitions' at the fourth. ``s_axis_tready`` and
-           ``m_axis_tvalid`` are low from its assertion until the second edge
-           that samples it high. Channel memory contents are kept.
+rst_n      Core state to reset values, including the BIST controller, whose
+           fail bits are kept. It must stay low over at least two rising
+           edges of ``clk``. The top's registers reset at the third edge from
+           the first that samples it low, the partitions' at the fourth.
+           ``s_axis_tready`` and ``m_axis_tvalid`` are low from its assertion
+           until the second edge that samples it high. Channel memory contents
+           are kept. A register request that the core has acknowledged keeps
+           its one acknowledge, and one not yet acknowledged is performed
+           after the reset.
 cfg_rst_n  Register port's ``cfg_clk`` half. It must stay low over at least
            two rising edges of ``cfg_clk``. ``cfg_ack`` and ``cfg_rdata`` are
-           low from its assertion. No configuration register changes.
+           low, and requests are ignored, from its assertion until the second
+           edge that samples it high. No configuration register changes.
 trst_n     TAP to Test-Logic-Reset, instruction register to IDCODE, BIST run
            bit to 0, which aborts a BIST run. The TAP answers the first ``tck``
            edge after release.
@@ -243,7 +247,7 @@ Shift runs all three clocks at 100 MHz, in phase, with ``scan_en`` and
 ``test_mode`` at 1. Capture has ``scan_en`` at 0 and ``test_mode`` at 1, and
 pulses the clocks at their functional rates. Both are static pins of the tester.
 On the final netlists our checks shifted a random pattern through every chain
-(``checks/scan_shift.py``) and ran twelve patterns with one capture each, whose
+(``checks/scan_shift.py``) and ran 46 patterns with one capture each, whose
 responses agreed with the RTL wherever both were known
 (``checks/scan_capture.py``). No automatic pattern generation has been run, so
 there are no production patterns and no fault coverage yet.
@@ -285,7 +289,7 @@ A BIST run tests all 24 macros with March C-:
 
 A run takes at least 3,200 and under 3,300 ``clk`` cycles from the run bit's
 crossing, against 20,000 allowed. The RTL bench measured 3,355 cycles
-(top_signoff_14 bench). On release 1.4's final netlist ``done`` was first read 3,340
+(top_signoff_15 bench). On release 1.5's final netlist ``done`` was first read 3,340
 ``clk`` cycles after Update-DR and still 0 at 3,213, with polls about 128
 cycles apart (``checks/mbist_march.py``). At 0.941 ns that is 3.14 us, or
 about 157 ``tck`` cycles. The same check set exactly the one fail bit of a
@@ -357,7 +361,10 @@ that the two ECOs make one chip. The benches and golden vectors of the release
 stay as they are.
 
 ``make signoff-eco-part`` and ``make signoff-eco-top`` build and sign off each
-ECO, and ``make signoff`` runs both after the release's levels:
+ECO. ``make signoff`` runs the partition's after the release's levels. The
+top's ECO of release 1.4 is part of the top's RTL from release 1.5 on, so its
+patch no longer applies, and its targets run at commit 892ad18 on release 1.4's
+layout:
 
 1. The patches are applied to a copy of the RTL, benches and design files under
    ``build/eco/LEVEL/src``, and ``build/eco/LEVEL/design.json`` points into it.
@@ -410,7 +417,7 @@ A spare flop has no reset and no true output, and it is in no scan chain.
   QN drives what that flop's QN drove in the chain.
   The chain grows by one flop, which keeps the chains within two flops of each
   other only where that chain was one of the shorter ones (the top's 128 chains
-  hold 290 and 291 flops in top_signoff_14), and its polarity at the output
+  hold 290 and 291 flops in top_signoff_15), and its polarity at the output
   turns over, so the chain table and the patterns must be written again.
 
 The spare keeps its own name in the netlist (``spare_c08_sdfhx1_0`` for the
@@ -425,8 +432,9 @@ are recorded in runs eco_part_1 and eco_top_1, those of release 1.4 in
 ``runs/release_6.rst``. A change list names nets and cells of one release's
 routed netlist, so a new layout needs its lists written again. Where the new
 register would stand on a timed path of the release, put it behind that path's
-register rather than ahead of it: release 1.4's top counts a returned credit a
-cycle later through a register in the sequencer behind ``credit_return``, since a
+register rather than ahead of it: release 1.4's top ECO counted a returned
+credit a cycle later through a register in the sequencer behind
+``credit_return`` (``credit_late``, in the RTL from release 1.5 on), since a
 spare flop ahead of it took the path from ``m_axis_tready`` and moved its slack
 by 2.6 ps at TT.
 

@@ -5,6 +5,50 @@ Each release of Uvularia-SLP holds both levels, the partition ``slp_part`` and
 the top ``slp_top``, routed to GDS and signed off. Releases are named by their
 commit. The repository holds no release tags.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 6e16659. It mends the top's register port and BIST status
+across a reset of one side (``runs/reset_1.rst``; interface specification,
+Register port, Resets and TAP):
+
+- the register port closes its take of a new request from the assertion of
+  ``cfg_rst_n``, so a request raised in that reset is performed once, after
+  it;
+- each request gets exactly one ``cfg_ack`` through a reset of either side:
+  neither handshake synchronizer is reset, the core keeps a raised acknowledge
+  and its read data through its reset while the request is held, and
+  ``cfg_ack`` stays high until the request falls;
+- the BIST fail bits change only where done rises, so MBIST_STAT never reads
+  done without the fail bits of its run;
+- the sequencer's later credit count, release 1.4's top ECO, is in the RTL, so
+  a returned credit is counted 3 cycles after the last beat;
+- ``make signoff`` compares the scan chain table for chip integration with the
+  signed-off netlists, and writes no top ECO.
+
+The partition's RTL, files and figures, and both levels' pins, pin order,
+outline, die and spare cells are those of 1.4. The top was laid out again.
+
+==============================  ================  ================  ====================
+figure                          1.4               1.5               run
+==============================  ================  ================  ====================
+top cells, own logic            14,506            14,493            top_signoff_15
+top setup, hold                 +53.5, +8.6 ps    +83.3, +9.1 ps    top_signoff_15
+flat setup, hold                +33.9, +7.0 ps    +33.9, +7.0 ps    own checks
+top hold buffers                841               793               ``make tree-report``
+top cell area                   4,955.8 um2       4,961.0 um2       top_signoff_15
+top SLVT share                  27.95%            29.00%            own checks
+top power                       244.24 mW         244.15 mW         top_signoff_15
+skew of ``clk``, all flops, SS  40.4 ps           43.5 ps           ``make clock-trees``
+==============================  ================  ================  ====================
+
+The SLVT share and the skew miss 1.4's figures, and the power still misses
+1.3's; no attempt was made on them. The layouts repeat exactly at a fixed
+thread count, and every stage of 1.5 runs at 8 threads. To rebuild it from a
+clean checkout of 6e16659, with ``build/`` empty::
+
+    make THREADS=8 SIGNOFF_FLAGS=--record signoff
+
 Release 1.4
 -----------
 
@@ -210,11 +254,15 @@ and 1.2:
 
 The released GDS and views stay the base's, never an ECO's.
 
+From release 1.5 on the top's RTL holds the top ECO's change, so ``make
+signoff`` runs the partition's ECO only. The top ECO's patches, change list and
+targets stay in the tree and run at commit 892ad18.
+
 RTL freeze
 ----------
 
 RTL freeze is declared at commit 8986187, the last commit that changed
-``rtl/`` before it. Five RTL changes followed, each with its reason:
+``rtl/`` before it. Six RTL changes followed, each with its reason:
 
 - the partition's assertions wait for a held reset (922a868; the gate-level
   bench of top_signoff_2 failed from random start states);
@@ -228,4 +276,9 @@ RTL freeze is declared at commit 8986187, the last commit that changed
   (2945d10; rst_n to s_axis_tready missed by 53 ps in capture, top_route_8);
 - the reset synchronizers' test-mode multiplexer is a kit cell (ec7de9f; the
   crossing check of top_signoff_11, where the synthesis by units kept the raw
-  reset's arm open with test_mode low).
+  reset's arm open with test_mode low);
+- the register port and the BIST status keep their handshakes across a reset
+  of one side, and the sequencer counts a returned credit through
+  ``credit_late`` (6dd8d74; a bank swap performed twice, a lost request and
+  MBIST_STAT reading done without fail bits, ``runs/reset_1.rst``, and release
+  1.4's top ECO).

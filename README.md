@@ -13,60 +13,65 @@ memory BIST controller, and places eight copies of the hardened partition
 `slp_part`, each with four complex multiply-accumulate lanes, the projection,
 the iterate update and three SRAM macros.
 
-![slp_top after routing, supply grid and fill left out (run top_signoff_14)](doc/images/slp_top.png)
+![slp_top after routing, supply grid and fill left out (run top_signoff_15)](doc/images/slp_top.png)
 
-**The design is signed off, as release 1.4 (commit 892ad18).** Both levels are
+**The design is signed off, as release 1.5 (commit 6e16659).** Both levels are
 routed to GDS with scan chains, clock trees and spare cells for metal-only
-changes. `make signoff` ran from a clean checkout of the release commit with
-`build/` empty at 8 threads, and its whole runs of both levels and of both
-metal-only ECOs are SIGNOFF PASS, as are the release runs
-(`runs/release_6.rst`).
+changes. Release 1.5 mends the top's register port and BIST status across a
+reset of one side (`runs/reset_1.rst`), holds the later credit count of 1.4's
+top ECO in its RTL, and lays the top out again; the partition's files are
+1.4's. The whole runs of both levels and of the partition's metal-only ECO are
+SIGNOFF PASS in the working build and in `make signoff` from a clean checkout
+of the release commit with `build/` empty at 8 threads (`runs/release_7.rst`).
 
 Releases with their rebuild commands, the metal-only ECO and the RTL changes
 since the freeze (commit 8986187) are in the [Uvularia-SLP release notes](doc/releases.rst).
+The top's metal-only ECO of release 1.4 runs at commit 892ad18 only.
 
 ## Targets and results
 
 ### Base grade, 1.0625 GHz
 
-Figures are those of the whole runs of that clean build (part_signoff_12,
-top_signoff_14, eco_part_3, eco_top_3). The project's own checks and the clock
-tree report ran on the same files. A "1.3 goal" is a figure that release 1.4
-was held to.
+Figures are those of the whole runs part_signoff_13 and top_signoff_15, which
+the clean build repeats, with the project's own checks and the clock tree
+report run on the same files. A "1.3 goal" is a figure that release 1.4 was
+held to, kept here beside the limit.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| vector interval (bench) | 128 cycles | 128 | top_signoff_14, 892ad18 |
-| latency, last input to last output beat | 320 cycles | 300 | top_signoff_14, 892ad18 |
-| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL) | top_signoff_14, 892ad18 |
-| partition cells | 34,000 (planned 17,000; 1.3 goal: within 3% of 17,009) | 17,146 | part_signoff_12, 892ad18 |
-| top cells, own logic | 28,000 (planned 14,000) | 14,506 | top_signoff_14, 892ad18 |
-| spare cells | about 2% of the synthesized cells, every logic cell within 20 um of a whole cluster | 350 in 25 clusters (partition), 390 in 39 (top); reach 13.1 and 17.1 um | own checks, 892ad18 |
-| SLVT share | 32% (1.3 goal at the top: 28.1%) | 17.4% part, 27.95% top (final netlists) | own checks, 892ad18 |
-| partition starting utilization | 54% | 54.4% | own checks, 892ad18 |
-| pins and pin order of both levels | those of 1.0 | 1,199 and 448 pins as in 1.0 | `scripts/pin_order.py --compare`, 892ad18 |
-| scan chains | 300 flops, balanced within 2 | 16 chains of 252 to 253 (partition), 128 of 290 to 291 (top), flushed through the final netlists | own checks, 892ad18 |
-| scan capture on the final top netlist | pass, and fails with a clock gate's enable stuck | agrees with the RTL in 46 patterns; both stuck gates seen | own checks, 892ad18 |
-| die area | 68,413 um2 | 6,640.7 um2 partition, 68,403 um2 top | top_signoff_14, 892ad18 |
-| partition setup and hold, all modes and corners | 0 ps (1.3 goal: at least +25 and +4.8 ps) | +35.3 ps, +7.0 ps | part_signoff_12, 892ad18 |
-| partition power on the workload | 1.3 goal: at most 29.83 mW | 29.72 mW | part_signoff_12, 892ad18 |
-| partition static drop | 0.6% | 0.542% | part_signoff_12, 892ad18 |
-| partition routing, DRC, LVS, equivalence, rtl, crossings, gate-level bench | pass | pass | part_signoff_12, 892ad18 |
-| partition coverage, lines and branches (own bench) | 90% | 96.7%, 95.7% | part_signoff_12, 892ad18 |
-| top setup and hold, all modes and corners | 0 ps (1.3 goal: at least +25 and +5 ps) | +53.5 ps (SS), +8.6 ps (FF) | top_signoff_14, 892ad18 |
-| flat setup and hold across the hierarchy | 0 ps (1.3 goal: at least +20 and +4 ps) | +33.9 ps, +7.0 ps | own checks, 892ad18 |
-| top hold buffers (`scripts/top_tree.py`) | 1.3 goal: at most 1.2's 2,669 | 841 | `make tree-report`, 892ad18 |
-| top cell area | 1.3 goal: at most 4,986.2 um2 | 4,955.8 um2 | top_signoff_14, 892ad18 |
-| top power at TT on the workload | 1.3 goal: at most 243.87 mW | 244.24 mW (missed, `tb/pending`) | top_signoff_14, 892ad18 |
-| skew of `clk` over all flops at SS (`doc/reports/clock_trees.txt`) | 1.3 goal: at most 40.1 ps | 40.4 ps (missed, `tb/pending`) | `make clock-trees`, 892ad18 |
-| top static drop | 1.8% | 1.47% | top_signoff_14, 892ad18 |
-| combined drop at 1.25 times the load | 3% | 2.37% VDD, 2.48% VSS | own checks, 892ad18 |
-| top routing check, DRC (sampled windows), LVS, crossings | pass | pass | top_signoff_14, 892ad18 |
-| RTL coverage of the top bench, lines and branches | 90% | 99.8%, 97.9% | top_signoff_14, 892ad18 |
-| metal-only ECO of each level, signed off in full | pass, every slack within 2 ps of the release | pass at both levels | eco_part_3, eco_top_3 |
+| vector interval (bench) | 128 cycles | 128 | top_signoff_15 |
+| latency, last input to last output beat | 320 cycles | 300 | top_signoff_15 |
+| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL), 3,340 (final netlist) | top_signoff_15, own checks |
+| partition cells | 34,000 (planned 17,000; 1.3 goal: within 3% of 17,009) | 17,146 | part_signoff_13 |
+| top cells, own logic | 28,000 (planned 14,000) | 14,493 | top_signoff_15 |
+| spare cells | about 2% of the synthesized cells, every logic cell within 20 um of a whole cluster | 350 in 25 clusters (partition), 390 in 39 (top); reach 13.1 and 17.0 um | own checks |
+| SLVT share | 32% (1.3 goal at the top: 28.1%) | 17.4% part, 29.00% top (final netlists; the top misses the 1.3 goal) | own checks |
+| partition starting utilization | 54% | 54.4% | own checks |
+| pins and pin order of both levels | those of 1.0 | 1,199 and 448 pins as in 1.0 | `scripts/pin_order.py --compare` |
+| scan chains | 300 flops, balanced within 2 | 16 chains of 252 to 253 (partition), 128 of 290 to 291 (top), flushed through the final netlists; `doc/pins/slp_top_chains.csv` as the netlists give it | own checks, `scripts/scan_chains.py --compare` |
+| scan capture on the final top netlist | pass, and fails with a clock gate's enable stuck | agrees with the RTL in 46 patterns; both stuck gates seen | own checks |
+| die area | 68,413 um2 | 6,640.7 um2 partition, 68,403 um2 top | top_signoff_15 |
+| partition setup and hold, all modes and corners | 0 ps (1.3 goal: at least +25 and +4.8 ps) | +35.3 ps, +7.0 ps | part_signoff_13 |
+| partition power on the workload | 1.3 goal: at most 29.83 mW | 29.72 mW | part_signoff_13 |
+| partition static drop | 0.6% | 0.542% | part_signoff_13 |
+| partition routing, DRC, LVS, equivalence, rtl, crossings, gate-level bench | pass | pass | part_signoff_13 |
+| partition coverage, lines and branches (own bench) | 90% | 96.7%, 95.7% | part_signoff_13 |
+| top setup and hold, all modes and corners | 0 ps (1.3 goal: at least +25 and +5 ps) | +83.3 ps (SS), +9.1 ps (FF) | top_signoff_15 |
+| flat setup and hold across the hierarchy | 0 ps (1.3 goal: at least +20 and +4 ps) | +33.9 ps, +7.0 ps | own checks |
+| top hold buffers (`scripts/top_tree.py`) | 1.3 goal: at most 1.2's 2,669 | 793 | `make tree-report` |
+| top cell area | 1.3 goal: at most 4,986.2 um2 | 4,961.0 um2 | top_signoff_15 |
+| top power at TT on the workload | 1.3 goal: at most 243.87 mW | 244.15 mW (missed, `tb/pending`) | top_signoff_15 |
+| skew of `clk` over all flops at SS (`doc/reports/clock_trees.txt`) | 1.3 goal: at most 40.1 ps | 43.5 ps (missed, `tb/pending`) | `make clock-trees` |
+| top static drop | 1.8% | 1.47% | top_signoff_15 |
+| combined drop at 1.25 times the load | 3% | 2.37% VDD, 2.48% VSS | own checks |
+| top routing check, DRC (sampled windows), LVS, crossings | pass | pass | top_signoff_15 |
+| RTL coverage of the top bench, lines and branches | 90% | 99.8%, 98.0% | top_signoff_15 |
+| metal-only ECO of the partition, signed off in full | pass, every slack within 2 ps of the release | pass | eco_part_4 |
 
-The two missed goals are listed in `tb/pending` with their causes. Neither is a
-sign-off check.
+Three 1.3 goals are missed: the top's power and the skew of `clk`, which are
+listed in `tb/pending` with the figures of release 1.4, and the top's SLVT
+share, which release 1.4 met with 27.95% (`runs/reset_1.rst`). No attempt was
+made on them for release 1.5. None of them is a sign-off check.
 
 ### Speed grade, 1.125 GHz
 
@@ -109,10 +114,10 @@ layout through placement and its equivalence with the RTL, the early sign-off
 and the floorplan and scan check. It ends with a line `N passed, N failed`.
 
 `make signoff` runs outside CI. It builds both levels to GDS, signs off the
-partition, the top and both metal-only ECOs, writes the chip top's views into
-`build/handoff/`, runs the project's own checks and ends with the top's tree
-report, which fails above 1.2's 2,669 hold buffers. It took 102 minutes at 8
-threads (release_6).
+partition, the top and the partition's metal-only ECO, writes the chip top's
+views into `build/handoff/`, compares both levels' pins and the top's scan
+chain table with `doc/pins/`, runs the project's own checks and ends with the
+top's tree report, which fails above 1.2's 2,669 hold buffers.
 
 `make GRADE=1125 signoff` builds the 1.125 GHz grade of the same RTL, outline
 and pins into `build/g1125/`, signs off both levels with
