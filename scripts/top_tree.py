@@ -167,7 +167,7 @@ def latency_rows(name, corner, data, arcs):
     flops = [p[1] + x for p, x in zip(pins, inside)]
     rows.append(f"{name:<6} {corner:<3} {'partition pins + view':<24} {len(pins):>6} "
                 f"{min(flops):>8.1f} {mean(flops):>8.1f} {max(flops):>8.1f}")
-    for group in sorted(groups, key=lambda g: -len(groups[g])):
+    for group in sorted(groups, key=lambda g: (-len(groups[g]), g)):
         values = [v[0] for v in groups[group]]
         if len(values) < 8:
             continue
@@ -192,7 +192,7 @@ def hold_table(builds):
         for hold, (x, y, start, end, slack) in sessions[("FF", "flow")]["holds"].items():
             table[(point_group(start), point_group(end, True))] += 1
         counts[name] = table
-    keys = sorted({k for table in counts.values() for k in table}, key=lambda k: -max(t[k] for t in counts.values()))
+    keys = sorted({k for table in counts.values() for k in table}, key=lambda k: (-max(t[k] for t in counts.values()), k))
     names = list(builds)
     rows = [f"{'start':<16} {'end':<20} " + " ".join(f"{n:>7}" for n in names)]
     shown = 0
@@ -251,7 +251,7 @@ def path_rows(name, data, group, delay):
             f"{sum(cells.values())} cells ({buffers} buffers, {slvt} SLVT), {wire:.1f} um between cell centres",
             f"{'':<6} start at {points[0][3]}, end at {points[-1][3]}; nearest spare cluster "
             + ", ".join(f"{d:.1f} um" for d in near),
-            f"{'':<6} cells: " + ", ".join(f"{c.replace('_ASAP7_75t', '')} {n}" for c, n in sorted(cells.items(), key=lambda x: -x[1]))]
+            f"{'':<6} cells: " + ", ".join(f"{c.replace('_ASAP7_75t', '')} {n}" for c, n in sorted(cells.items(), key=lambda x: (-x[1], x[0])))]
     return rows
 
 
