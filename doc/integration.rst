@@ -454,16 +454,17 @@ timing views, parasitics and GDS.
 views                       ``build/handoff/``     ``build/g1125/handoff/``
 sign-off configurations     ``slp_top``,           ``slp_top_1125``,
                             ``slp_part``           ``slp_part_1125``
-top power at TT (workload)  244.24 mW              258.90 mW
-top setup, hold             +53.5, +8.6 ps         +86.8, +2.4 ps
-flat setup, hold            +33.9, +7.0 ps         +30.5, +2.4 ps
-skew of ``clk``, all flops  40.4 ps                39.7 ps
+top power at TT (workload)  244.15 mW              259.02 mW
+top setup, hold             +83.3, +9.1 ps         +64.8, +8.9 ps
+flat setup, hold            +33.9, +7.0 ps         +30.5, +7.7 ps
+skew of ``clk``, all flops  43.5 ps                30.5 ps
 combined drop at 1.25x      2.37% VDD, 2.48% VSS   2.49% VDD, 2.60% VSS
 ==========================  =====================  =====================
 
-The base grade's figures are release 1.4's (top_signoff_14 and its own checks),
-and the 1.125 GHz grade's are those of top_1125_signoff_2 and part_1125_signoff_2
-with the checks run on their files in the working build. Take every view of the
+The base grade's figures are release 1.5's (top_signoff_15 and its own checks),
+and the 1.125 GHz grade's are those of top_1125_signoff_4 and part_1125_signoff_3
+with the checks run on their files in the working build of commit 3528f15, from
+the same RTL. The grade has not been built from a clean checkout. Take every view of the
 block from one grade's folder: a top is signed off only with the partition
 views of its own grade, and the two grades' GDS are not interchangeable. The
 chip's register port and TAP periods (8 ns and 20 ns) and every port budget at
@@ -478,10 +479,12 @@ Not measured
   written.
 - Production scan patterns and their fault coverage.
 
-Both levels are signed off as release 1.4 (part_signoff_12 and top_signoff_14,
-and the release runs of release_6). The hand-off files above are those of these
-runs, made at commit 892ad18. Pins, pin order, the partition's outline and the
-top's die are those of release 1.1 (commit eb6f982). Release 1.4 changed the top's
-synthesis, the scan order of both levels and both levels' repair margins.
-Release 1.0 (commit 74708b6) had no spare cells; its pins and outline are those
-of 1.1.
+Both levels are signed off as release 1.5 (part_signoff_13 and top_signoff_15
+in the working build, repeated by part_signoff_14 and top_signoff_16 from a
+clean checkout, ``runs/release_7.rst``). The hand-off files above are those of
+these runs, made at commit 6e16659. Pins, pin order, the partition's outline
+and the top's die are those of release 1.1 (commit eb6f982), and the
+partition's layout is release 1.4's. Release 1.5 changed the top's RTL, in the
+register port, the BIST status and the credit count, and laid the top out
+again. Release 1.0 (commit 74708b6) had no spare cells; its pins and outline
+are those of 1.1.

@@ -78,3 +78,7 @@ part_signoff_13,2026-12-25,slp_part,signoff (pass; 1.4's files rebuilt),35.3,0,7
 top_signoff_15,2026-12-25,slp_top,signoff of the mended RTL (pass),83.3,0,9.1,0,0 (DRC sample),4961
 part_1125_signoff_3,2026-12-25,slp_part,signoff at 888.9 ps (pass),30.5,0,7.7,0,0 (DRC sample),3679
 top_1125_signoff_3,2026-12-25,slp_top,signoff at 888.9 ps of the mended RTL (fail: crossings on the grade's old entries; stopped),not read,not read,not read,0,not run,not read
+part_signoff_14,2026-12-25,slp_part,signoff from a clean checkout of 6e16659 (pass),35.3,0,7.0,0,0 (DRC sample),3644
+top_signoff_16,2026-12-25,slp_top,signoff from a clean checkout of 6e16659 (pass),83.3,0,9.1,0,0 (DRC sample),4961
+eco_part_4,2026-12-25,slp_part,metal-only ECO signoff from a clean checkout of 6e16659 (pass),35.3,0,7.0,0,0 (DRC sample),3644
+top_1125_signoff_4,2026-12-25,slp_top,signoff at 888.9 ps of the mended RTL (pass),64.8,0,8.9,0,0 (DRC sample),5054

@@ -57,19 +57,19 @@ slp_top,wire_length_um,701254
 slp_top_1125,bench_interval_cycles,128
 slp_top_1125,bench_latency_cycles,300
 slp_top_1125,bench_mbist_cycles,3288
-slp_top_1125,cell_area_um2,5006.22
+slp_top_1125,cell_area_um2,5053.52
 slp_top_1125,core_area_um2,67805
 slp_top_1125,die_area_um2,68403
-slp_top_1125,excepted_endpoints,6344
+slp_top_1125,excepted_endpoints,6336
 slp_top_1125,exceptions,22
-slp_top_1125,hold_slack_ns,0.002383
+slp_top_1125,hold_slack_ns,0.008885
 slp_top_1125,max_delays_ns,18.8889
 slp_top_1125,period_ns,0.888889
-slp_top_1125,power_mw,258.903
-slp_top_1125,setup_slack_ns,0.086811
-slp_top_1125,synth_cells,14569
-slp_top_1125,timed_endpoints,74892
-slp_top_1125,wire_length_um,705906
+slp_top_1125,power_mw,259.022
+slp_top_1125,setup_slack_ns,0.06481
+slp_top_1125,synth_cells,14720
+slp_top_1125,timed_endpoints,74896
+slp_top_1125,wire_length_um,705107
 slp_top_eco,bench_interval_cycles,128
 slp_top_eco,bench_latency_cycles,300
 slp_top_eco,bench_mbist_cycles,3355

@@ -75,32 +75,34 @@ made on them for release 1.5. None of them is a sign-off check.
 
 ### Speed grade, 1.125 GHz
 
-The grade is the same RTL, outline and pins at a core period of 888.889 ps,
-built by `make GRADE=1125` (`runs/grade_1.rst`). Its figures are those of the
-whole runs part_1125_signoff_2 and top_1125_signoff_2 in the working build of
-commit 376783a, with the project's own checks run on their files. No clean
-build of the grade has run yet, so the grade is not released.
+The grade is release 1.5's RTL, outline and pins at a core period of 888.889
+ps, built by `make GRADE=1125` (`runs/grade_1.rst`, `runs/grade_2.rst`). Its
+figures are those of the whole runs part_1125_signoff_3 and top_1125_signoff_4
+in the working build of commit 3528f15, with the project's own checks and the
+reports run on their files. No clean build of the grade has run, so the grade
+is not released.
 
-| target | limit | 1.4 (1.0625 GHz) | grade (1.125 GHz) | run |
+| target | limit | 1.5 (1.0625 GHz) | grade (1.125 GHz) | run |
 |---|---|---|---|---|
-| sign-off, both levels | SIGNOFF PASS under the grade's limits | pass | pass | part_1125_signoff_2, top_1125_signoff_2 |
-| partition setup, hold | 0 ps | +35.3, +7.0 ps | +30.5, +7.7 ps | part_1125_signoff_2 |
-| top setup, hold | 0 ps | +53.5, +8.6 ps | +86.8, +2.4 ps | top_1125_signoff_2 |
-| flat setup (SS), hold (FF), every mode | 0 ps | +33.9, +7.0 ps | +30.5, +2.4 ps | own checks |
-| SLVT share | 32% at each level | 17.4% part, 27.95% top | 17.38% part, 29.73% top | own checks |
+| sign-off, both levels | SIGNOFF PASS under the grade's limits | pass | pass | part_1125_signoff_3, top_1125_signoff_4 |
+| partition setup, hold | 0 ps | +35.3, +7.0 ps | +30.5, +7.7 ps | part_1125_signoff_3 |
+| top setup, hold | 0 ps | +83.3, +9.1 ps | +64.8, +8.9 ps | top_1125_signoff_4 |
+| flat setup (SS), hold (FF), every mode | 0 ps | +33.9, +7.0 ps | +30.5, +7.7 ps | own checks |
+| SLVT share | 32% at each level | 17.4% part, 29.00% top | 17.38% part, 29.80% top | own checks |
 | scan chains, flushed through the final netlists | 300 flops, balanced within 2 | 252 to 253, 290 to 291 | 252 to 253, 290 to 291 | own checks |
-| March C- on 24 macros, final netlist | 20,000 cycles | 3,355 | 3,340 | own checks |
+| March C- on 24 macros, final netlist | 20,000 cycles | 3,340 | 3,340 | own checks |
 | combined drop at 1.25 times the grade's power | 3% a rail | 2.37% VDD, 2.48% VSS | 2.49% VDD, 2.60% VSS | own checks |
 | pins and pin order | those of 1.0 | as in 1.0 | as in 1.0 | `scripts/pin_order.py --compare` |
-| partition power, cells, cell area | report | 29.72 mW, 17,146, 3,643.9 um2 | 31.50 mW, 17,430, 3,678.8 um2 | part_1125_signoff_2 |
-| partition skew of `clk` at SS, static drop | report | 30.3 ps, 0.542% | 29.1 ps, 0.557% | `make clock-trees`, part_1125_signoff_2 |
-| top power, cells, cell area | report | 244.24 mW, 14,506, 4,955.8 um2 | 258.90 mW, 14,569, 5,006.2 um2 | top_1125_signoff_2 |
-| top hold buffers, skew of `clk` over all flops at SS | report | 841, 40.4 ps | 689, 39.7 ps | `make tree-report`, `make clock-trees` |
+| partition power, cells, cell area | report | 29.72 mW, 17,146, 3,643.9 um2 | 31.50 mW, 17,430, 3,678.8 um2 | part_1125_signoff_3 |
+| partition skew of `clk` at SS, static drop | report | 30.3 ps, 0.542% | 29.1 ps, 0.557% | `make clock-trees`, part_1125_signoff_3 |
+| top power, cells, cell area | report | 244.15 mW, 14,493, 4,961.0 um2 | 259.02 mW, 14,720, 5,053.5 um2 | top_1125_signoff_4 |
+| top hold buffers, skew of `clk` over all flops at SS | report | 793, 43.5 ps | 867, 30.5 ps | `make tree-report`, `make clock-trees` |
 | partition starting utilization | 54% within 1 point | 54.4% | 55.05% (missed, `tb/pending`) | own checks |
 
 The grade's partition netlist is 1.1% larger than the base grade's in the same
 outline, so the floorplan check's starting utilization misses its figure, which
-the specification derives for the base grade.
+the specification derives for the base grade. The grade's scan chain table is
+not written: `doc/pins/slp_top_chains.csv` is the base grade's.
 
 ## Build and test
 
@@ -117,7 +119,8 @@ and the floorplan and scan check. It ends with a line `N passed, N failed`.
 partition, the top and the partition's metal-only ECO, writes the chip top's
 views into `build/handoff/`, compares both levels' pins and the top's scan
 chain table with `doc/pins/`, runs the project's own checks and ends with the
-top's tree report, which fails above 1.2's 2,669 hold buffers.
+top's tree report, which fails above 1.2's 2,669 hold buffers. It took 71
+minutes at 8 threads (release_7).
 
 `make GRADE=1125 signoff` builds the 1.125 GHz grade of the same RTL, outline
 and pins into `build/g1125/`, signs off both levels with
