@@ -48,6 +48,11 @@ thread count, and every stage of 1.5 runs at 8 threads. To rebuild it from a
 clean checkout of 6e16659, with ``build/`` empty::
 
     make THREADS=8 SIGNOFF_FLAGS=--record signoff
+    signoff run signoff/slp_part.toml --release -j 8 --out build/release/slp_part
+    signoff run signoff/slp_top.toml --release -j 8 --out build/release/slp_top
+
+That build took 71 minutes, and its whole runs and both release runs are
+SIGNOFF PASS (``runs/release_7.rst``).
 
 Release 1.4
 -----------

@@ -29,3 +29,14 @@ equal counts kept the order in which they were found; ``scripts/top_tree.py``
 now breaks such ties by name.
 
 The top's metal-only ECO is not part of this build: its change is in the RTL.
+
+Release runs
+------------
+
+After make, ``signoff run signoff/LEVEL.toml --release -j 8`` ran on the same
+clone and build, one level at a time:
+
+- slp_part: SIGNOFF PASS, 29 passed, the record check among them
+  (``release_7_part.txt``);
+- slp_top: SIGNOFF PASS, 30 passed, the record check among them
+  (``release_7_top.txt``).
