@@ -20,10 +20,10 @@ routed to GDS with scan chains, clock trees and spare cells for metal-only
 changes. Release 1.5 mends the top's register port and BIST status across a
 reset of one side (`runs/reset_1.rst`), holds the later credit count of 1.4's
 top ECO in its RTL, and lays the top out again; the partition's files are
-1.4's. The whole runs of both levels and of the partition's metal-only ECO are
-SIGNOFF PASS in the working build and in `make signoff` from a clean checkout
-of the release commit with `build/` empty at 8 threads, as are the release runs
-(`runs/release_7.rst`).
+1.4's. The whole runs of both levels are SIGNOFF PASS in the working build.
+They, the partition's metal-only ECO and the release runs are SIGNOFF PASS
+again in `make signoff` from a clean checkout of the release commit with
+`build/` empty at 8 threads (`runs/release_7.rst`).
 
 Releases with their rebuild commands, the metal-only ECO and the RTL changes
 since the freeze (commit 8986187) are in the [Uvularia-SLP release notes](doc/releases.rst).
