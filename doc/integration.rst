@@ -194,9 +194,9 @@ rst_n      Core state to reset values, including the BIST controller, whose
            the first that samples it low, the partitions' at the fourth.
            ``s_axis_tready`` and ``m_axis_tvalid`` are low from its assertion
            until the second edge that samples it high. Channel memory contents
-           are kept. A register request that the core has acknowledged keeps
-           its one acknowledge, and one not yet acknowledged is performed
-           after the reset.
+           are kept. Each register request gets one acknowledge, and a
+           register write still requested when the core leaves its reset is
+           in effect when its handshake ends.
 cfg_rst_n  Register port's ``cfg_clk`` half. It must stay low over at least
            two rising edges of ``cfg_clk``. ``cfg_ack`` and ``cfg_rdata`` are
            low, and requests are ignored, from its assertion until the second

@@ -148,11 +148,16 @@ rst_n         Core state to reset values: sequencer, contexts, queue occupancy
               assertion, and until the second rising edge of clk at which it is
               sampled high, s_axis_tready and m_axis_tvalid are low.
               s_axis_tready rises at the third rising edge of clk that samples
-              rst_n high, if the queues have room. A request that the core has
-              acknowledged when its registers reset keeps that acknowledge and
-              is not performed again, and its effect is reset with the
-              registers. A request that the core has not yet acknowledged is
-              performed after the reset.
+              rst_n high, if the queues have room. A register request gets
+              exactly one cfg_ack through the reset. A register write whose
+              cfg_req is still high at that third edge, where the core leaves
+              its reset, is performed once after the reset and is in effect
+              when its handshake ends (a BANK swap leaves bank 1). One whose
+              cfg_req fell before that edge may have been reset with the
+              registers. A CHANNEL write is in effect in the bank that was
+              the shadow bank when the core performed it, as the channel
+              memory is kept. A read held across the reset returns its
+              register's value from before the reset or from after it.
 cfg_rst_n     Register port's cfg_clk half: cfg_ack and cfg_rdata are low from
               its assertion, and requests are ignored from its assertion until
               the second rising edge of cfg_clk at which it is sampled high. It

@@ -421,8 +421,11 @@ Resets:
 The register-port handshake carries on through a reset of either side, so that
 each request gets exactly one acknowledge. The request and acknowledge
 synchronizers are reset by neither reset. While the request is held, the core
-keeps a raised acknowledge, and its read data, through a core reset, and the
-port keeps ``cfg_ack`` high from its rise until the request falls. The raw
+keeps a raised acknowledge, and its read data, through a core reset. It then
+performs a held register write once more in its first cycle after the reset,
+since the reset undid it, but not a CHANNEL write, whose effect lies in the
+channel memory that the reset keeps. The port keeps ``cfg_ack`` high from its
+rise until the request falls. The raw
 ``cfg_rst_n`` closes the port's take of a new request from its assertion, and
 the synchronized reset keeps it closed until its release.
 

@@ -72,16 +72,21 @@ module slp_config
   assign channel_write = core_we && is_channel;
   assign perform = state == IDLE && core_req && !(channel_write && shadow_busy);
 
-  // A core reset keeps a raised acknowledge while the request is still held,
-  // so that one request never gets two: the register port's request survives
-  // the reset (slp_cfg_port), and a request performed before the reset is then
-  // not performed again, its effect being reset. A request not yet acknowledged
-  // is performed after the reset. The read data stay with the acknowledge.
+  // A core reset keeps a raised acknowledge and its read data while the
+  // request is still held, so that one request never gets two: the register
+  // port's request survives the reset (slp_cfg_port). A held register write
+  // is then performed once more in the first cycle after the reset, since the
+  // reset has undone it. A channel write is not, as its effect lies in the
+  // channel memory, which the reset keeps. A request not yet acknowledged is
+  // performed after the reset.
   logic hold;
   logic clear;
+  logic replay;
+  logic redo;
 
   assign hold = state == ACK && core_req;
   assign clear = rst && !hold;
+  assign redo = replay && !rst;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -107,6 +112,12 @@ module slp_config
     end
   end
 
+  // Set at each reset edge that keeps a held acknowledge. The port keeps the
+  // request's address and data until the acknowledge has fallen, so they are
+  // still the request's own in the cycle after the reset.
+  always_ff @(posedge clk)
+    replay <= rst && hold;
+
   // REGISTERS
   // Fields are selected by comparing the address with constant indexes, which
   // every reader of the RTL sizes alike; a product of the width and the address
@@ -117,7 +128,7 @@ module slp_config
       step <= STEP_RESET;
       radius <= RADIUS_RESET;
       gains <= {16{GAIN_RESET}};
-    end else if (perform && core_we) begin
+    end else if ((perform || redo) && core_we) begin
       if (core_addr == ADDR_BANK && core_wdata[0])
         active_bank <= !active_bank;
       if (core_addr == ADDR_STEP)

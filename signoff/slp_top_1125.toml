@@ -226,7 +226,7 @@ reason = "request into the core and acknowledge back to the register port, each 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_port.core_we*", "u_cfg_port.core_addr*", "u_cfg_port.core_wdata*", "u_config.core_rdata*"]
-reason = "address and data load only while no request is held and the synchronized acknowledge is low, so they stand still from the take until the acknowledge has fallen, and the core reads them only under the synchronized request; after a cfg_clk reset cuts a request they stand still for at least one cfg_clk period, over seven clk cycles, in which the core sees the request two cycles longer and finishes reading them; the read data load before the core raises its acknowledge and stay while it is high, which a core reset does not lower while the request is held, and the register port takes them only at the synchronized acknowledge's rise"
+reason = "address and data load only while no request is held and the synchronized acknowledge is low, so they stand still from the take until the acknowledge has fallen, and the core reads them only under the synchronized request, or in its first cycle after a core reset that kept its acknowledge of that request, while the acknowledge is still high; after a cfg_clk reset cuts a request they stand still for at least one cfg_clk period, over seven clk cycles, in which the core sees the request two cycles longer and finishes reading them; the read data load before the core raises its acknowledge and stay while it is high, which a core reset does not lower while the request is held, and the register port takes them only at the synchronized acknowledge's rise"
 
 # TAP AND MEMORY BIST
 [[crossing]]
