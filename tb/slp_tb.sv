@@ -134,7 +134,7 @@ module slp_tb;
   // version, and every gain write a gain version. An output vector must match
   // one version of each, at least the newest acknowledged before its last
   // input beat and never older than the one the previous vector used.
-  localparam int VERSIONS = 160;
+  localparam int VERSIONS = 1024;
 
   logic [23:0] bank_chan [2][256];
   int          active_bank = 0;
@@ -1440,6 +1440,8 @@ module slp_tb;
       fail("bench: no core reset fell with both stream ports seen high");
 
     core_reset_in_handshake();
+    held_writes_across_reset();
+    channel_write_across_reset();
   endtask
 
   // Pulls rst_n low from now for the given number of rising edges of clk and
@@ -1498,11 +1500,9 @@ module slp_tb;
   // rises, in steps of 0.5 ns, over two to four clk edges. The next request, a
   // STEP write of 4 or a GAIN1 read, rises at the edge that finds cfg_ack low
   // again. Each request must get exactly one acknowledge and a read the value
-  // of its register before or after the reset. The split access may have been
-  // performed before the reset, and a write then reset with the registers, but
-  // not twice. Where cfg_ack rose before rst_n fell, it was performed before.
-  // Where the registers reset at the third clk edge of the reset before the
-  // port could sample the request, it is performed after.
+  // of its register before or after the reset. A split write whose cfg_req is
+  // still high when the core leaves its reset must read back as written. One
+  // whose cfg_req fell before may have been reset with the registers.
   localparam int      SPLIT_STEPS = 80;
   localparam realtime CFG_PERIOD = 8.0;
 
@@ -1522,6 +1522,32 @@ module slp_tb;
         core_register_reset_time = $realtime;
     end
 
+  // core release and request fall
+  realtime core_leave_time = 0;             // third clk edge that samples rst_n high
+  realtime cfg_req_fall_time = 0;
+  int      edges_sampled_high = 0;
+
+  always @(negedge rst_n)
+    edges_sampled_high = 0;
+
+  always @(posedge clk)
+    if (rst_n && edges_sampled_high < 3) begin
+      edges_sampled_high++;
+      if (edges_sampled_high == 3)
+        core_leave_time = $realtime;
+    end
+
+  always @(negedge cfg_req)
+    cfg_req_fall_time = $realtime;
+
+  // Whether the last core reset found the request that fell at the given time
+  // still high when the core left it.
+  function automatic bit held_past_release(realtime request_fall);
+    if (core_leave_time < core_fall_time)
+      fail("bench: a request was judged before the core left its reset");
+    return request_fall > core_leave_time;
+  endfunction
+
   // rst_n falls at least 30 ps from a clk edge, which the port monitors need.
   task automatic core_reset_between_edges(input int edges);
     realtime since = $realtime - clk_edge_time;
@@ -1537,8 +1563,10 @@ module slp_tb;
     int          edges;
     realtime     offset;
     string       first, second, what;
-    bit          acked_before, reset_before;
-    realtime     request_time, split_ack_time;
+    bit          acked_before, reset_before, held;
+    realtime     request_time, split_ack_time, split_fall_time;
+    int          held_kept = 0;
+    int          held_lost = 0;
     int          kept = 0;
     int          reset_writes = 0;
     int          read_before = 0;
@@ -1572,6 +1600,7 @@ module slp_tb;
       join_none
       handshake(!first_read, first_read ? ADDR_GAIN + 1 : ADDR_STEP, 3, {"the request split by ", what}, data);
       split_ack_time = ack_rise_time;
+      split_fall_time = cfg_req_fall_time;
       acked_before = split_ack_time < core_fall_time;
       reset_before = REQUEST_DELAY + offset + 3 * clk_period < CFG_PERIOD;
       if (first_read && data === gain && !reset_before)
@@ -1589,19 +1618,27 @@ module slp_tb;
       expect_no_ack(12, {"after ", what});
 
       handshake(0, ADDR_STEP, 0, {"the STEP read after ", what}, data);
+      held = held_past_release(split_fall_time);
+      if (second_read && !first_read && held && data !== 3)
+        held_lost++;
       if (!second_read ? data !== 4 :
-          first_read || acked_before ? data !== STEP_RESET :
-          reset_before ? data !== 3 : data !== STEP_RESET && data !== 3)
-        fail($sformatf("reset_core: STEP reads %h after %s and a %s, whose cfg_ack rose %0.2f ns after cfg_req",
-                       data, what, second, split_ack_time - request_time));
+          first_read ? data !== STEP_RESET :
+          held ? data !== 3 : data !== STEP_RESET && data !== 3)
+        fail($sformatf("reset_core: STEP reads %h after %s and a %s, whose cfg_ack rose %0.2f ns after cfg_req%s",
+                       data, what, second, split_ack_time - request_time,
+                       held ? " and whose cfg_req was still high when the core left its reset" : ""));
+      else if (second_read && !first_read && held)
+        held_kept++;
       else if (second_read && !first_read && data === 3)
         kept++;
       else if (second_read && !first_read)
         reset_writes++;
     end
     ack_watch = 0;
-    $display("reset_core: split STEP writes read back %0d times as 3 and %0d times as the reset value", kept,
-             reset_writes);
+    $display("reset_core: split STEP writes held past the core's release read back %0d times as 3 and %0d otherwise",
+             held_kept, held_lost);
+    $display("reset_core: split STEP writes released before it read back %0d times as 3 and %0d as the reset value",
+             kept, reset_writes);
     $display("reset_core: split GAIN1 reads returned %0d times the value before the reset and %0d times after it",
              read_before, read_after);
 
@@ -1612,6 +1649,218 @@ module slp_tb;
     wait_cycles(4);
     check_registers("after the split handshakes");
     reg_expect(ADDR_STATUS, 0, "STATUS after the split handshakes");
+  endtask
+
+  // HELD WRITES ACROSS A CORE RESET
+  // Register writes from reset values, each split by a core reset that falls
+  // 2 to 45 ns after cfg_req rises, over two to four clk edges. A write whose
+  // cfg_req is still high when the core leaves its reset must read back as
+  // written, and a bank swap must leave bank 1 active in BANK and STATUS. One
+  // whose cfg_req fell before may read either value. A reset over two edges
+  // then returns the registers to the values the model holds, and the next
+  // step reads its register before writing it.
+  localparam int HELD_OFFSETS = 87;
+  localparam int HELD_MESSAGES = 10;
+
+  bit      split_reset_done = 0;
+  realtime earliest_perform_time = 0;
+  int      held_steps = 0;
+  int      held_failures = 0;
+  int      prior_wrong = 0;
+  int      held_again = 0;
+  int      held_after = 0;
+  int      held_again_wrong = 0;
+  int      held_after_wrong = 0;
+  int      released_new = 0;
+  int      released_old = 0;
+  int      released_wrong = 0;
+
+  function automatic void held_fail(string message);
+    held_failures++;
+    if (held_failures <= HELD_MESSAGES)
+      fail(message);
+  endfunction
+
+  // One write split by a core reset, the requester holding cfg_req until
+  // cfg_ack. The write rises at the edge that ends a read of check_address,
+  // whose value is returned. The task returns once the core has left the
+  // reset and the port has stayed quiet, with whether cfg_req was still high
+  // at the core's release and whether the core could have performed the write
+  // before its registers reset. The port samples cfg_req at a cfg_clk edge,
+  // and the core can act on it after two synchronizer flops, so at the third
+  // clk edge from there at the earliest.
+  task automatic split_write(input logic [11:0] address, input logic [31:0] value, input logic [11:0] check_address,
+                             input realtime offset, input int edges, input string what,
+                             output logic [31:0] prior, output bit held, output bit reached, output realtime ack_delay);
+    logic [31:0] data;
+    realtime     request_time, fall_time;
+    split_reset_done = 0;
+    @(posedge cfg_clk);
+    handshake(0, check_address, 0, {"the read before ", what}, prior);
+    request_time = $realtime + REQUEST_DELAY;
+    fork
+      begin
+        #(REQUEST_DELAY + offset);
+        core_reset_between_edges(edges);
+        split_reset_done = 1;
+      end
+      begin
+        @(posedge cfg_clk);
+        repeat (3) @(posedge clk);
+        earliest_perform_time = $realtime;
+      end
+    join_none
+    handshake(1, address, value, what, data);
+    ack_delay = ack_rise_time - request_time;
+    fall_time = cfg_req_fall_time;
+    wait (split_reset_done);
+    wait_cycles(4);
+    expect_no_ack(3, {"after ", what});
+    held = held_past_release(fall_time);
+    reached = core_register_reset_time > earliest_perform_time;
+  endtask
+
+  task automatic held_write_step(input logic [11:0] address, input logic [31:0] value, input string name,
+                                 input realtime offset, input int edges);
+    logic [31:0] prior, data, status;
+    logic [31:0] old_value = model_read(address);
+    bit          held, reached, wrong;
+    realtime     ack_delay;
+    string       what, expected;
+    what = $sformatf("the %s split by a core reset over %0d edges %0.2f ns after cfg_req", name, edges, offset);
+    split_write(address, value, address, offset, edges, what, prior, held, reached, ack_delay);
+    if (prior !== old_value) begin
+      prior_wrong++;
+      held_fail($sformatf("reset_core: register %h reads %0d before %s, expected %0d", address, prior, what,
+                          old_value));
+    end
+    handshake(0, address, 0, {"the read after ", what}, data);
+    wrong = held ? data !== value : data !== value && data !== old_value;
+    expected = held ? $sformatf("%0d", value) : $sformatf("%0d or %0d", value, old_value);
+    if (wrong)
+      held_fail($sformatf("reset_core: %s reads %0d after %s (cfg_ack at %0.2f ns, cfg_req %s), expected %s",
+                          name, data, what, ack_delay, held ? "held past the core's release" : "fallen before it",
+                          expected));
+    if (address == ADDR_BANK) begin
+      handshake(0, ADDR_STATUS, 0, {"the STATUS read after ", what}, status);
+      if (held ? status[0] !== 1'b1 : status[0] !== data[0]) begin
+        if (!wrong)
+          held_fail($sformatf("reset_core: STATUS reads %h after %s (cfg_ack at %0.2f ns), where BANK reads %0d",
+                              status, what, ack_delay, data));
+        wrong = 1;
+      end
+    end
+    held_steps++;
+    if (held && reached) begin
+      held_again++;
+      held_again_wrong += wrong;
+    end else if (held) begin
+      held_after++;
+      held_after_wrong += wrong;
+    end else if (wrong) begin
+      released_wrong++;
+    end else if (data === value) begin
+      released_new++;
+    end else begin
+      released_old++;
+    end
+
+    // back to the reset values
+    @(posedge clk);
+    #0.3;
+    core_reset(2);
+    wait_cycles(4);
+  endtask
+
+  task automatic held_writes_across_reset();
+    realtime offset;
+    int      edges;
+    ack_watch = 1;
+    held_write_step(ADDR_BANK, 1, "BANK swap", 13.5, 4);
+    held_write_step(ADDR_GAIN + 12, 959, "GAIN12 write of 959", 13.5, 4);
+    /* verilator unroll_disable */
+    for (int kind = 0; kind < 4; kind++) begin
+      /* verilator unroll_disable */
+      for (int n = 0; n < HELD_OFFSETS; n++) begin
+        offset = 2.0 + 0.5 * n + 0.125 * kind;
+        edges = 2 + (n + kind) % 3;
+        case (kind)
+          0: held_write_step(ADDR_BANK, 1, "BANK swap", offset, edges);
+          1: held_write_step(ADDR_STEP, 6, "STEP write of 6", offset, edges);
+          2: held_write_step(ADDR_RADIUS + 2, 1200, "RADIUS2 write of 1200", offset, edges);
+          default: held_write_step(ADDR_GAIN + 12, 959, "GAIN12 write of 959", offset, edges);
+        endcase
+      end
+    end
+    ack_watch = 0;
+    $display("reset_core: %0d writes split by a core reset, %0d failed, %0d found a register off its reset value",
+             held_steps, held_again_wrong + held_after_wrong + released_wrong, prior_wrong);
+    $display("reset_core: %0d held past the core's release after the core could perform them (again after), %0d wrong",
+             held_again, held_again_wrong);
+    $display("reset_core: %0d held past the core's release before the core could perform them (only after), %0d wrong",
+             held_after, held_after_wrong);
+    $display("reset_core: %0d released before the core's release (either value), %0d as written, %0d reset, %0d wrong",
+             held_steps - held_again - held_after, released_new, released_old, released_wrong);
+    if (held_failures > HELD_MESSAGES)
+      fail($sformatf("reset_core: %0d more writes split by a core reset failed", held_failures - HELD_MESSAGES));
+    if (held_again == 0 || held_after == 0 || released_new + released_old == 0)
+      fail("bench: the held writes missed a case");
+    check_registers("after the held writes");
+    reg_expect(ADDR_STATUS, 0, "STATUS after the held writes");
+  endtask
+
+  // CHANNEL WRITES ACROSS A CORE RESET
+  // Channel elements written into shadow bank 1, each split by a core reset.
+  // Memory contents are kept by the reset, so every write must land in bank 1
+  // whatever the timing. Vectors on bank 0 show that it was left alone, and
+  // vectors on bank 1 after a swap that every new element is there.
+  localparam int CHANNEL_OFFSETS = 12;
+
+  task automatic channel_write_across_reset();
+    logic [23:0] element;
+    int          index, first_checked;
+    logic [31:0] prior;
+    bit          held, reached;
+    realtime     ack_delay;
+    int          held_count = 0;
+    if (active_bank != 0)
+      fail("bench: bank 0 is not active before the split channel writes");
+    ack_watch = 1;
+    /* verilator unroll_disable */
+    for (int n = 0; n < CHANNEL_OFFSETS; n++) begin
+      index = (37 * n + 5) % 256;
+      element = {12'(-1100 - 61 * n), 12'(1300 + 47 * n)};
+      if (element == bank_chan[1][index])
+        element = ~element;
+      split_write(ADDR_CHANNEL + index, {8'h0, element}, ADDR_BANK, 2.5 + 3.7 * n, 2 + n % 3,
+                  $sformatf("the CHANNEL write of element %0d split by a core reset %0.2f ns after cfg_req", index,
+                            2.5 + 3.7 * n), prior, held, reached, ack_delay);
+      if (prior !== 0)
+        fail($sformatf("reset_core: BANK reads %h before the CHANNEL write of element %0d", prior, index));
+      model_write(ADDR_CHANNEL + index, {8'h0, element});
+      held_count += held;
+      @(posedge clk);
+      #0.3;
+      core_reset(2);
+      wait_cycles(4);
+    end
+    ack_watch = 0;
+    $display("reset_core: %0d of %0d split CHANNEL writes held past the core's release", held_count, CHANNEL_OFFSETS);
+
+    sink_mode = SINK_READY;
+    first_checked = vectors_checked;
+    /* verilator unroll_disable */
+    for (int n = 0; n < 4; n++)
+      queue_vector(random_symbols());
+    wait_idle(4000, "vectors on bank 0 after the split channel writes");
+    swap_banks();
+    /* verilator unroll_disable */
+    for (int n = 0; n < 4; n++)
+      queue_vector(random_symbols());
+    wait_idle(4000, "vectors on bank 1 after the split channel writes");
+    if (vectors_checked != first_checked + 8)
+      fail($sformatf("reset_core: %0d of 8 vectors checked after the split channel writes",
+                     vectors_checked - first_checked));
   endtask
 
   // RESET_CFG
