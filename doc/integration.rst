@@ -229,17 +229,17 @@ ones with both pins on the south edge. Each partition takes 16 chains.
 ==========  ========  =========  ===============
 flops       chains    top flops  partition flops
 ==========  ========  =========  ===============
-291         67        39         252
+291         68        39         252
 291         32        38         253
-290         29        38         252
+290         28        38         252
 ==========  ========  =========  ===============
 
 Every chain has a lockup latch before its partition and one wherever it passes
 between clock trees (1 to 3 a chain). Each scan flop gives its chain's next
 stage its inverted output, so a chain of an odd number of flops inverts from
-input to output: the 99 chains of 291 flops invert and the 29 of 290 do not.
+input to output: the 100 chains of 291 flops invert and the 28 of 290 do not.
 The chain outputs end on a buffer, not a latch. The table and these figures are
-those of the final netlists of top_signoff_15 and part_signoff_13, and ``make
+those of the final netlists of top_signoff_17 and part_signoff_13, and ``make
 signoff`` fails where the table differs from the netlists it has signed off
 (``scripts/scan_chains.py --compare``).
 
