@@ -70,7 +70,9 @@ reset_core  a core reset that cuts an input vector and a TAP scan, with a BANK
             vectors on the reset settings and reads of DROPS and STATUS, then
             a reset with a vector held at the stalled sink. Both stream ports
             must have been high at the fall of some reset. Then 80 core resets
-            that split a register access, swept against ``cfg_req``
+            that split a register access, swept against ``cfg_req``, 350 that
+            split a BANK, STEP, RADIUS2 or GAIN12 write, and 12 that split a
+            CHANNEL write, followed by vectors on both banks
 reset_cfg   register port resets over two edges that cut reads and setting
             writes, and one that falls while ``cfg_ack`` is high with a read's
             data, with traffic running. Then 48 bank swaps raised while
@@ -138,16 +140,8 @@ bench: register port resets over one edge          reset_cfg   cfg_rst_n held lo
 bench: the cut acknowledge moved off ``cfg_ack``   reset_cfg   no register port reset fell with cfg_ack high
 =================================================  ==========  ==================================================
 
-No place was found where the RTL disagrees with the new reset rules. A write
-that meets a core reset is allowed either outcome, performed before the reset
-and then reset, or held and performed after it. We swept 420 STEP writes
-against core resets of 2, 12 and 30 edges that fell 6 to 30 ns after
-``cfg_req`` rose, in a scratch copy of the bench that also watched the
-acknowledge inside the design. Every write ended at one of the two values, and
-the handshake monitor never fired. The bench itself does not repeat this
-sweep, because it reads signals inside the design. The reset_core run now
-sweeps core resets against register accesses from the ports alone, as the
-next section describes.
+The reset_core run also sweeps core resets against register accesses from
+the ports alone, as the next section describes.
 
 Register port and MBIST_STAT across resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,9 +155,11 @@ specification give for a reset of one side:
   performed exactly once after the release
 - every request gets exactly one ``cfg_ack`` however a core reset splits its
   handshake. A read returns the value of its register before or after the
-  reset. A request that the core acknowledged before its registers reset is
-  not performed again, and one that it had not acknowledged is performed
-  after the reset
+  reset. A register write whose ``cfg_req`` is still high at the third clk
+  edge that samples ``rst_n`` high, where the core leaves its reset, reads
+  back as written, and a bank swap leaves bank 1 in BANK and STATUS[0]. One
+  whose ``cfg_req`` fell before may read either value. A CHANNEL write lands
+  in the shadow bank of its time, which the reset keeps
 - after a core reset, MBIST_STAT reads the completed run's whole status until
   two rising edges of ``tck`` after the BIST controller resets, at the third
   clk edge of the reset, and then 0 until a run completes
@@ -191,9 +187,22 @@ reset_cfg   ``cfg_rst_n`` over   48 steps, falling 0.25 to 7.75 ns after a      
 reset_core  ``rst_n`` over       80 steps, falling 2 to 41.5 ns after            a split GAIN1 read returns the value
             2 to 4 edges         ``cfg_req`` rises in steps of 0.5 ns. The       written before it or 1024, and a GAIN1
                                  split access is a STEP write of 3 or a read     read after it 1024. STEP reads 4 after a
-                                 of GAIN1, and the next access, raised at the    STEP write of 4, and otherwise 2 or 3 (2
-                                 edge that finds ``cfg_ack`` low, a STEP write   after a GAIN1 read). After the sweep every
-                                 of 4 or a read of GAIN1                         register holds its reset value
+                                 of GAIN1, and the next access, raised at the    STEP write of 4, 2 after a GAIN1 read, 3
+                                 edge that finds ``cfg_ack`` low, a STEP write   after a write of 3 whose ``cfg_req`` was
+                                 of 4 or a read of GAIN1                         held past the core's release, and
+                                                                                 otherwise 2 or 3. After the sweep every
+                                                                                 register holds its reset value
+reset_core  ``rst_n`` over       350 steps: the example of the next paragraph    the register reads its reset value before
+            2 to 4 edges         for a BANK swap and a GAIN12 write, then 87     the write, one ``cfg_ack``, none in the 3
+                                 for each of a BANK swap, STEP 6, RADIUS2 1200   edges after it, and the write read back
+                                 and GAIN12 959, falling 2 to 45.4 ns after      as written, with STATUS[0] 1 after a
+                                 ``cfg_req`` in steps of 0.5 ns. A reset over    swap, where ``cfg_req`` was held past
+                                 two edges follows each step                     the core's release, either value where
+                                                                                 it fell before
+reset_core  ``rst_n`` over       12 CHANNEL writes of distinctive elements       one ``cfg_ack``. Four vectors on bank 0
+            2 to 4 edges         into shadow bank 1, falling 2.5 to 43.2 ns      and, after a swap, four on bank 1 match
+                                 after ``cfg_req``                               the model, which holds every element in
+                                                                                 bank 1
 reset_tap   ``rst_n`` over       21 steps, falling 1 to 57.47 ns before the      the capture reads the run's status
             3 edges              ``tck`` edge that captures MBIST_STAT, in       (0x0000007) up to the first ``tck`` edge
                                  steps of three clk periods, each after a        after the controller's reset, 0 from the
@@ -203,14 +212,17 @@ reset_tap   ``rst_n`` over       21 steps, falling 1 to 57.47 ns before the     
                                                                                  0x0000007
 ==========  ===================  ==============================================  ===========================================
 
-In reset_core the outcome of the split access is bound at both ends of the
-sweep. Where ``cfg_ack`` rose before ``rst_n`` fell, the core performed the
-access before its registers reset, so it must not be performed again and the
-split write leaves STEP at 2. Where the registers reset, at the third clk edge
-of the reset, before the first ``cfg_clk`` edge that could sample the request,
-the access is performed after the reset, so STEP reads 3 and the split read
-returns 1024. The second bound applies to the resets up to 4.5 ns after
-``cfg_req``.
+In reset_core the bench takes the core's release as the third clk edge that
+samples ``rst_n`` high, and a write's ``cfg_req`` as held past it where it
+falls later. In a BANK swap raised at 0 ns, with ``rst_n`` low from 13.5 ns
+over four edges, the core has performed the swap before its registers reset,
+and ``cfg_ack`` rises at 31.8 ns. BANK must then read 1. Where the registers
+reset before the first ``cfg_clk`` edge that could sample the request, the
+split read returns 1024. That bound applies to the resets up to 4.5 ns after
+``cfg_req``. The bench counts the held writes that the core could have
+performed before its registers reset, at the third clk edge after the
+``cfg_clk`` edge that samples ``cfg_req`` at the earliest, apart from those
+it could not. The count is its own estimate, and no check depends on it.
 
 The faulty macro of reset_tap is a cell of ``u_part0``'s queue, word 250 bit
 13, stuck at 1, so a complete run reads 0x0000007 (done, any fail, fail bit 0).
@@ -222,16 +234,30 @@ command takes at most twelve runs.
 
 On the RTL, the 15 captures with the reset up to 40.53 ns before them read the
 whole status, 7 of them at the second ``tck`` edge after the controller's
-reset, and the 6 from 43.35 ns on read 0. Of the 20 split STEP writes
-followed by a read, 3 were performed after the reset and 17 before it, and 34
-of the 40 split reads returned the value before the reset. The three runs also
-pass in the simulator that ``make bench`` uses, run by hand with that target's
-command, where 4 of the 20 writes were performed after the reset.
+reset, and the 6 from 43.35 ns on read 0. All 20 split STEP writes followed
+by a read read back 3, 16 of them held past the core's release, and 34 of the
+40 split reads returned the value before the reset. Of the 350 split register
+writes, 217 were held past the core's release after the core could have
+performed them, 49 before it could, and 84 were released before it, 3 of which
+read the reset value. 10 of the 12 split CHANNEL writes were held past the
+release. The runs also pass in the simulator of ``make bench``, where the same
+counts are 213, 51 and 86 (3 at the reset value), and 9 of 12.
 
-Each sweep was seen to fail on the RTL before the mend (commit e651d9f), built
-from a scratch copy of ``rtl/`` with the Verilator command of ``tb/run.sh``, and
-in the simulator of ``make bench``. With the bench's print limit lifted in a
-scratch copy, the failing steps in Verilator were:
+The held-write checks fail on the access logic of release 1.5 (commit
+6e16659's ``slp_config.sv`` in a scratch copy of ``rtl/``), where a write that
+the core performed before its registers reset was reset and not performed
+again. In Verilator, 13 of the 16 split STEP writes held past the release read
+2, and 217 of the 350 split writes, every one held past the release after the
+core could have performed it, read the value from before the write. In the
+simulator of ``make bench`` the counts were 12 and 213. The first held-write
+failure is the example above: BANK reads 0 after the swap, expected 1. The
+CHANNEL checks pass there, as that logic did not replay channel writes either.
+
+Each of the three sweeps was seen to fail on the RTL before release 1.5's
+mend (commit e651d9f), with the bench of commit 9def17b, built from a scratch
+copy of ``rtl/`` with the Verilator command of ``tb/run.sh``, and in the
+simulator of ``make bench``. With the bench's print limit lifted in a scratch
+copy, the failing steps in Verilator were:
 
 ==========  ============  =========================================================================
 run         steps failed  first failure
@@ -249,9 +275,24 @@ reset_tap   14 of 21      MBIST_STAT 0x0000001 with the reset 3.82 ns before the
                           every step up to 40.53 ns
 ==========  ============  =========================================================================
 
-We also ran the twelve runs on scratch copies of ``rtl/`` with one change to
-the mended logic each. Each change below failed exactly one run, the new
-sweep named:
+Scratch copies of the present ``slp_config.sv`` with one change each fail
+reset_core in Verilator:
+
+=============================================================  ======================================
+change                                                         reset_core
+=============================================================  ======================================
+a held write performed twice                                   54 BANK swap steps       
+no replay after the reset                                      as on release 1.5's logic
+BANK swaps left out of the replay                              54 steps
+a channel write replayed into the active bank                  4 mismatches on the bank 0 vectors
+the first channel write after a reset into bank 0              8 mismatches on both banks' vectors
+the replay flag kept into later resets                         295 steps, a register off its reset
+                                                               value before its write
+=============================================================  ======================================
+
+With release 1.5's bench we also ran the twelve runs on scratch copies of
+``rtl/`` with one change to that release's new logic each. Each change below
+failed exactly one run, the sweep named:
 
 ===================================================================  ==========  ====================================
 change                                                               caught by   first failure
