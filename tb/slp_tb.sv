@@ -852,10 +852,15 @@ module slp_tb;
   // again, where the next request may rise.
   localparam realtime REQUEST_DELAY = 0.2;
 
+  // address left on cfg_addr when the request falls
+  bit          idle_address_set = 0;
+  logic [11:0] idle_address = 0;
+
   task automatic handshake(input bit write, input logic [11:0] address, input logic [31:0] data, input string what,
                            output logic [31:0] rdata);
-    int rises = ack_rises;
-    int waited = 0;
+    int          rises = ack_rises;
+    int          waited = 0;
+    logic [11:0] junk_address;
     #(REQUEST_DELAY);
     cfg_we <= write;
     cfg_addr <= address;
@@ -871,7 +876,11 @@ module slp_tb;
     #(REQUEST_DELAY);
     cfg_req <= 0;
     cfg_we <= 1'(junk());
-    cfg_addr <= 12'(junk());
+
+    // The junk address is drawn even when idle_address replaces it, so that
+    // the junk stream of the later stimulus does not change.
+    junk_address = 12'(junk());
+    cfg_addr <= idle_address_set ? idle_address : junk_address;
     cfg_wdata <= junk();
     waited = 0;
     do begin
@@ -1653,13 +1662,20 @@ module slp_tb;
 
   // HELD WRITES ACROSS A CORE RESET
   // Register writes from reset values, each split by a core reset that falls
-  // 2 to 45 ns after cfg_req rises, over two to four clk edges. A write whose
+  // 2 to 49 ns after cfg_req rises, over two to four clk edges. A write whose
   // cfg_req is still high when the core leaves its reset must read back as
   // written, and a bank swap must leave bank 1 active in BANK and STATUS. One
   // whose cfg_req fell before may read either value. A reset over two edges
   // then returns the registers to the values the model holds, and the next
   // step reads its register before writing it.
-  localparam int HELD_OFFSETS = 87;
+  //
+  // Whenever the requester lowers cfg_req in these steps it leaves a decoy
+  // address on cfg_addr, that of GAIN3 (GAIN4 for a GAIN3 write), and each
+  // step reads the decoy after its own register. The decoy must hold the
+  // model's value, its reset value of 1024, which no step writes. A port whose
+  // address flops follow cfg_addr after the take would make the core's repeat
+  // of a held write land on the decoy.
+  localparam int HELD_OFFSETS = 95;
   localparam int HELD_MESSAGES = 10;
 
   bit      split_reset_done = 0;
@@ -1674,6 +1690,9 @@ module slp_tb;
   int      released_new = 0;
   int      released_old = 0;
   int      released_wrong = 0;
+  int      decoy_again_wrong = 0;
+  int      decoy_after_wrong = 0;
+  int      decoy_released_wrong = 0;
 
   function automatic void held_fail(string message);
     held_failures++;
@@ -1724,10 +1743,14 @@ module slp_tb;
                                  input realtime offset, input int edges);
     logic [31:0] prior, data, status;
     logic [31:0] old_value = model_read(address);
+    logic [11:0] decoy = (address == ADDR_GAIN + 3) ? ADDR_GAIN + 4 : ADDR_GAIN + 3;
+    logic [31:0] decoy_data;
     bit          held, reached, wrong;
     realtime     ack_delay;
     string       what, expected;
     what = $sformatf("the %s split by a core reset over %0d edges %0.2f ns after cfg_req", name, edges, offset);
+    idle_address = decoy;
+    idle_address_set = 1;
     split_write(address, value, address, offset, edges, what, prior, held, reached, ack_delay);
     if (prior !== old_value) begin
       prior_wrong++;
@@ -1750,6 +1773,23 @@ module slp_tb;
         wrong = 1;
       end
     end
+
+    // decoy register
+    handshake(0, decoy, 0, {"the decoy read after ", what}, decoy_data);
+    idle_address_set = 0;
+    if (decoy_data !== model_read(decoy)) begin
+      held_fail($sformatf("reset_core: GAIN%0d reads %0d after %s (cfg_ack at %0.2f ns, cfg_req %s), expected %0d",
+                          decoy - ADDR_GAIN, decoy_data, what, ack_delay,
+                          held ? string'("held past the core's release") : string'("fallen before it"),
+                          model_read(decoy)));
+      if (held && reached)
+        decoy_again_wrong++;
+      else if (held)
+        decoy_after_wrong++;
+      else
+        decoy_released_wrong++;
+    end
+
     held_steps++;
     if (held && reached) begin
       held_again++;
@@ -1801,6 +1841,9 @@ module slp_tb;
              held_after, held_after_wrong);
     $display("reset_core: %0d released before the core's release (either value), %0d as written, %0d reset, %0d wrong",
              held_steps - held_again - held_after, released_new, released_old, released_wrong);
+    $display("reset_core: %0d decoy gain registers off their model value, %0d again after, %0d only after, %0d released",
+             decoy_again_wrong + decoy_after_wrong + decoy_released_wrong, decoy_again_wrong, decoy_after_wrong,
+             decoy_released_wrong);
     if (held_failures > HELD_MESSAGES)
       fail($sformatf("reset_core: %0d more writes split by a core reset failed", held_failures - HELD_MESSAGES));
     if (held_again == 0 || held_after == 0 || released_new + released_old == 0)
