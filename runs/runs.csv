@@ -82,3 +82,8 @@ part_signoff_14,2026-12-25,slp_part,signoff from a clean checkout of 6e16659 (pa
 top_signoff_16,2026-12-25,slp_top,signoff from a clean checkout of 6e16659 (pass),83.3,0,9.1,0,0 (DRC sample),4961
 eco_part_4,2026-12-25,slp_part,metal-only ECO signoff from a clean checkout of 6e16659 (pass),35.3,0,7.0,0,0 (DRC sample),3644
 top_1125_signoff_4,2026-12-25,slp_top,signoff at 888.9 ps of the mended RTL (pass),64.8,0,8.9,0,0 (DRC sample),5054
+top_signoff_17,2026-12-25,slp_top,signoff of the new top layout with the replay of held writes (fail: record only; run without --record),63.0,0,5.0,0,0 (DRC sample),4954
+part_signoff_15,2026-12-25,slp_part,signoff from a clean checkout of bd02eb9 (pass),35.3,0,7.0,0,0 (DRC sample),3644
+top_signoff_18,2026-12-25,slp_top,signoff from a clean checkout of bd02eb9 (pass),63.0,0,5.0,0,0 (DRC sample),4954
+eco_part_5,2026-12-25,slp_part,metal-only ECO signoff from a clean checkout of bd02eb9 (pass),35.3,0,7.0,0,0 (DRC sample),3644
+top_1125_signoff_5,2026-12-25,slp_top,signoff at 888.9 ps of release 1.6's RTL (pass),64.3,0,6.1,0,0 (DRC sample),5078

@@ -41,35 +41,35 @@ slp_part_eco,wire_length_um,127262
 slp_top,bench_interval_cycles,128
 slp_top,bench_latency_cycles,300
 slp_top,bench_mbist_cycles,3355
-slp_top,cell_area_um2,4960.96
+slp_top,cell_area_um2,4953.86
 slp_top,core_area_um2,67805
 slp_top,die_area_um2,68403
-slp_top,excepted_endpoints,6348
+slp_top,excepted_endpoints,6340
 slp_top,exceptions,22
-slp_top,hold_slack_ns,0.009063
+slp_top,hold_slack_ns,0.004983
 slp_top,max_delays_ns,18.9412
 slp_top,period_ns,0.941176
-slp_top,power_mw,244.153
-slp_top,setup_slack_ns,0.083274
-slp_top,synth_cells,14493
+slp_top,power_mw,244.192
+slp_top,setup_slack_ns,0.063024
+slp_top,synth_cells,14450
 slp_top,timed_endpoints,74908
-slp_top,wire_length_um,701254
+slp_top,wire_length_um,693854
 slp_top_1125,bench_interval_cycles,128
 slp_top_1125,bench_latency_cycles,300
 slp_top_1125,bench_mbist_cycles,3288
-slp_top_1125,cell_area_um2,5053.52
+slp_top_1125,cell_area_um2,5078.16
 slp_top_1125,core_area_um2,67805
 slp_top_1125,die_area_um2,68403
-slp_top_1125,excepted_endpoints,6336
+slp_top_1125,excepted_endpoints,6328
 slp_top_1125,exceptions,22
-slp_top_1125,hold_slack_ns,0.008885
+slp_top_1125,hold_slack_ns,0.00609
 slp_top_1125,max_delays_ns,18.8889
 slp_top_1125,period_ns,0.888889
-slp_top_1125,power_mw,259.022
-slp_top_1125,setup_slack_ns,0.06481
-slp_top_1125,synth_cells,14720
-slp_top_1125,timed_endpoints,74896
-slp_top_1125,wire_length_um,705107
+slp_top_1125,power_mw,258.966
+slp_top_1125,setup_slack_ns,0.064283
+slp_top_1125,synth_cells,14482
+slp_top_1125,timed_endpoints,74904
+slp_top_1125,wire_length_um,707585
 slp_top_eco,bench_interval_cycles,128
 slp_top_eco,bench_latency_cycles,300
 slp_top_eco,bench_mbist_cycles,3355
