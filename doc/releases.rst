@@ -5,6 +5,52 @@ Each release of Uvularia-SLP holds both levels, the partition ``slp_part`` and
 the top ``slp_top``, routed to GDS and signed off. Releases are named by their
 commit. The repository holds no release tags.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit bd02eb9. A register write held across a core reset is
+performed after it again, as release 1.4's rule gave and release 1.5 had
+narrowed to the writes that the core had not yet acknowledged
+(``runs/reset_2.rst``; interface specification, Resets):
+
+- the core performs a held register write once more in its first cycle after
+  the reset, which undid it, and keeps its one acknowledge, so a write whose
+  request is still held when the core leaves its reset is in effect when its
+  handshake ends;
+- a CHANNEL write is not repeated, since the reset keeps the channel memory,
+  and a held read keeps the data it was acknowledged with;
+- the top bench's reset_core run checks both, and its split-handshake check
+  follows the rule.
+
+The partition's RTL, files and figures, and both levels' pins, pin order,
+outline, die and spare cells are those of 1.5. The top was laid out again.
+
+==============================  ================  ================  ====================
+figure                          1.5               1.6               run
+==============================  ================  ================  ====================
+top cells, own logic            14,493            14,450            top_signoff_18
+top setup, hold                 +83.3, +9.1 ps    +63.0, +4.98 ps   top_signoff_18
+flat setup, hold                +33.9, +7.0 ps    +33.9, +5.0 ps    own checks
+top hold buffers                793               893               ``make tree-report``
+top cell area                   4,961.0 um2       4,953.9 um2       top_signoff_18
+top SLVT share                  29.00%            28.11%            own checks
+top power                       244.15 mW         244.19 mW         top_signoff_18
+skew of ``clk``, all flops, SS  43.5 ps           43.8 ps           ``make clock-trees``
+==============================  ================  ================  ====================
+
+Four figures miss the goals that release 1.4 was held to: the top's hold
+slack (+5 ps), its SLVT share (28.1%), its power (243.87 mW) and the skew of
+``clk`` (40.1 ps). No attempt was made on them, and ``tb/pending`` lists each.
+Every stage of 1.6 runs at 8 threads. To rebuild it from a clean checkout of
+bd02eb9, with ``build/`` empty::
+
+    make THREADS=8 SIGNOFF_FLAGS=--record signoff
+    signoff run signoff/slp_part.toml --release -j 8 --out build/release/slp_part
+    signoff run signoff/slp_top.toml --release -j 8 --out build/release/slp_top
+
+That build took 61 minutes, and its whole runs and both release runs are
+SIGNOFF PASS (``runs/release_8.rst``).
+
 Release 1.5
 -----------
 
@@ -267,7 +313,7 @@ RTL freeze
 ----------
 
 RTL freeze is declared at commit 8986187, the last commit that changed
-``rtl/`` before it. Six RTL changes followed, each with its reason:
+``rtl/`` before it. Seven RTL changes followed, each with its reason:
 
 - the partition's assertions wait for a held reset (922a868; the gate-level
   bench of top_signoff_2 failed from random start states);
@@ -287,3 +333,6 @@ RTL freeze is declared at commit 8986187, the last commit that changed
   ``credit_late`` (6dd8d74; a bank swap performed twice, a lost request and
   MBIST_STAT reading done without fail bits, ``runs/reset_1.rst``, and release
   1.4's top ECO).
+- the core performs a register write held across its reset once more after
+  it (b34d9b5; an acknowledged BANK swap left BANK at 0 after a core reset,
+  ``runs/reset_2.rst``).

@@ -70,7 +70,7 @@ reset_core  a core reset that cuts an input vector and a TAP scan, with a BANK
             vectors on the reset settings and reads of DROPS and STATUS, then
             a reset with a vector held at the stalled sink. Both stream ports
             must have been high at the fall of some reset. Then 80 core resets
-            that split a register access, swept against ``cfg_req``, 350 that
+            that split a register access, swept against ``cfg_req``, 382 that
             split a BANK, STEP, RADIUS2 or GAIN12 write, and 12 that split a
             CHANNEL write, followed by vectors on both banks
 reset_cfg   register port resets over two edges that cut reads and setting
@@ -192,13 +192,14 @@ reset_core  ``rst_n`` over       80 steps, falling 2 to 41.5 ns after           
                                  of 4 or a read of GAIN1                         held past the core's release, and
                                                                                  otherwise 2 or 3. After the sweep every
                                                                                  register holds its reset value
-reset_core  ``rst_n`` over       350 steps: the example of the next paragraph    the register reads its reset value before
-            2 to 4 edges         for a BANK swap and a GAIN12 write, then 87     the write, one ``cfg_ack``, none in the 3
+reset_core  ``rst_n`` over       382 steps: the example of the next paragraph    the register reads its reset value before
+            2 to 4 edges         for a BANK swap and a GAIN12 write, then 95     the write, one ``cfg_ack``, none in the 3
                                  for each of a BANK swap, STEP 6, RADIUS2 1200   edges after it, and the write read back
-                                 and GAIN12 959, falling 2 to 45.4 ns after      as written, with STATUS[0] 1 after a
-                                 ``cfg_req`` in steps of 0.5 ns. A reset over    swap, where ``cfg_req`` was held past
-                                 two edges follows each step                     the core's release, either value where
-                                                                                 it fell before
+                                 and GAIN12 959, falling 2 to 49.4 ns after      as written, with STATUS[0] 1 after a
+                                 ``cfg_req`` in steps of 0.5 ns. The requester   swap, where ``cfg_req`` was held past
+                                 leaves GAIN3's address on ``cfg_addr`` (GAIN4   the core's release, either value where
+                                 for a GAIN3 write) as it lowers ``cfg_req``.    it fell before. The decoy holds 1024
+                                 A reset over two edges follows each step
 reset_core  ``rst_n`` over       12 CHANNEL writes of distinctive elements       one ``cfg_ack``. Four vectors on bank 0
             2 to 4 edges         into shadow bank 1, falling 2.5 to 43.2 ns      and, after a swap, four on bank 1 match
                                  after ``cfg_req``                               the model, which holds every element in
@@ -236,20 +237,20 @@ On the RTL, the 15 captures with the reset up to 40.53 ns before them read the
 whole status, 7 of them at the second ``tck`` edge after the controller's
 reset, and the 6 from 43.35 ns on read 0. All 20 split STEP writes followed
 by a read read back 3, 16 of them held past the core's release, and 34 of the
-40 split reads returned the value before the reset. Of the 350 split register
-writes, 217 were held past the core's release after the core could have
-performed them, 49 before it could, and 84 were released before it, 3 of which
-read the reset value. 10 of the 12 split CHANNEL writes were held past the
-release. The runs also pass in the simulator of ``make bench``, where the same
-counts are 213, 51 and 86 (3 at the reset value), and 9 of 12.
+40 split reads returned the value before the reset. Of the 382 split register
+writes, 212 were held past the core's release after the core could have
+performed them, 52 before it could, and 118 were released before it, 34 of
+which read the reset value. 10 of the 12 split CHANNEL writes were held past
+the release. The runs also pass in the simulator of ``make bench``, where the
+same counts are 214, 49 and 119 (33 at the reset value), and 10 of 12.
 
 The held-write checks fail on the access logic of release 1.5 (commit
 6e16659's ``slp_config.sv`` in a scratch copy of ``rtl/``), where a write that
 the core performed before its registers reset was reset and not performed
 again. In Verilator, 13 of the 16 split STEP writes held past the release read
-2, and 217 of the 350 split writes, every one held past the release after the
+2, and 212 of the 382 split writes, every one held past the release after the
 core could have performed it, read the value from before the write. In the
-simulator of ``make bench`` the counts were 12 and 213. The first held-write
+simulator of ``make bench`` the counts were 12 and 214. The first held-write
 failure is the example above: BANK reads 0 after the swap, expected 1. The
 CHANNEL checks pass there, as that logic did not replay channel writes either.
 
@@ -275,13 +276,14 @@ reset_tap   14 of 21      MBIST_STAT 0x0000001 with the reset 3.82 ns before the
                           every step up to 40.53 ns
 ==========  ============  =========================================================================
 
-Scratch copies of the present ``slp_config.sv`` with one change each fail
-reset_core in Verilator:
+Scratch copies of the present ``slp_config.sv`` with one change each failed
+reset_core in Verilator, with the sweep of commit 7766676 (87 offsets a
+register, no decoy):
 
 =============================================================  ======================================
 change                                                         reset_core
 =============================================================  ======================================
-a held write performed twice                                   54 BANK swap steps       
+a held write performed twice                                   54 BANK swap steps
 no replay after the reset                                      as on release 1.5's logic
 BANK swaps left out of the replay                              54 steps
 a channel write replayed into the active bank                  4 mismatches on the bank 0 vectors
@@ -289,6 +291,13 @@ the first channel write after a reset into bank 0              8 mismatches on b
 the replay flag kept into later resets                         295 steps, a register off its reset
                                                                value before its write
 =============================================================  ======================================
+
+A scratch copy of ``slp_cfg_port.sv`` whose address flops load in every cycle,
+survivor 108 of sign-off's draw made by hand, fails reset_core in 22 steps in
+both simulators, each a decoy that reads the held write's data. In those
+steps the core's last reset edge falls after the ``cfg_clk`` edge that samples
+``cfg_req`` low and before the core's request falls, a window of about two clk
+cycles some 42 ns after ``cfg_req``. The sweep before the decoy passed it.
 
 With release 1.5's bench we also ran the twelve runs on scratch copies of
 ``rtl/`` with one change to that release's new logic each. Each change below
@@ -337,16 +346,16 @@ changes what the ports show, for these reasons:
   register port takes no new request until the acknowledge falls, which it
   does in the first cycle after the reset, so only the wait grows.
 
-Sign-off's own mutant draw left one survivor in this logic (top_signoff_15,
-mutant 109 among the survivors listed below).
+Sign-off's own mutant draw left one survivor in this logic in release 1.5's
+run top_signoff_15 and again, as survivor 108, in top_signoff_17, before the
+decoy was added. It is caught in top_signoff_18 (the survivors listed below).
 
 Figures of the top bench
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-All twelve runs pass on the RTL, built and run by ``tb/run.sh`` with seed 1 on
-the bench with the two-edge resets. The sign-off command's bench check on the
-same bench gave the same three figures, with 7.2 s and 9.3 s of simulation in
-two runs.
+All twelve runs pass on the RTL, built and run by ``tb/run.sh`` with seed 1.
+The sign-off command's bench check on the same bench gave the same three
+figures in top_signoff_18.
 
 ===================  =========  ===================================================
 figure               value      meaning
@@ -357,16 +366,15 @@ latency_cycles       300        longest last input beat to last output beat, of 
 mbist_cycles         3355       first capture of done after Update-DR, polled about
                                 every 127 cycles; the poll before it, at 3227, had
                                 no done
-run time, 12 runs    7.2 s      wall time on a shared machine, of the 40 s allowed,
-                                for 434 us of simulated time
+run time, 12 runs    10.9 s     wall time of ``tb/run.sh``'s runs, of the 40 s
+                                allowed, for about 724 us of simulated time
 ===================  =========  ===================================================
 
-With the three sweeps of the section above, the twelve runs of ``tb/run.sh``
-simulate 603 us, against 446 us for the bench before them. Of the added
-157 us, the sweep of reset_tap takes 112 us, that of reset_core 28 us and that
-of reset_cfg 17 us. In two passes on the shared machine, each run right after
-the bench before the sweeps, the runs took 9.8 s and 11.1 s of wall time,
-against 7.5 s and 9.3 s.
+The reset sweeps take most of the simulated time. The three of the section
+above added 157 us to the 446 us of the bench before them, 112 us of it in
+reset_tap. The held-write and CHANNEL sweeps of reset_core add 121 us more, so
+that reset_core alone simulates about 200 us of its 250 us limit. The times
+are Verilator's rounded end times of each run.
 
 Partition bench
 ---------------
@@ -641,9 +649,9 @@ Three control mutants survive in the partition, within the bar:
   never issues one, because its queues are empty after the reset. The bench
   keeps to that.
 
-Survivors of the top bench in the top's own draw (top_signoff_15: 15 over all
-modules, and 91, 93 and 109 in control logic). The RTL changed with the register
-port's mend, so the draw need not be the one of the earlier runs:
+Survivors of the top bench in the top's own draw (top_signoff_18: 15 over all
+modules, and 91 and 93 in control logic, 29 of 30 and 18 of 20 caught). The
+draw follows the RTL's text, so it changed with each mend of the register port:
 
 - 15, the read enable of ``u_part0``'s channel macros stuck at 1. The macros
   then read in every cycle, but the lanes accumulate and the collar compares
@@ -661,10 +669,9 @@ port's mend, so the draw need not be the one of the earlier runs:
   and changes next at the end of cycle 9 with the other context's U result.
   The last product that reads an odd feed loads its operand at the end of
   cycle 8, so the register holds the right value through every use.
-- 109, the enable of the register port's address and data registers stuck at
-  1 (``idle_req``). They then follow the port's inputs during a request, which
-  the four-phase rule holds stable until ``cfg_ack``, and the core reads them
-  only before it acknowledges, so no legal requester sees the change.
+The enable of the register port's address registers stuck at 1 (``idle_req``,
+survivor 109 of top_signoff_15 and 108 of top_signoff_17) is caught in
+top_signoff_18 by the decoy address of reset_core's held-write sweep.
 
 Open points
 -----------

@@ -13,17 +13,17 @@ memory BIST controller, and places eight copies of the hardened partition
 `slp_part`, each with four complex multiply-accumulate lanes, the projection,
 the iterate update and three SRAM macros.
 
-![slp_top after routing, supply grid and fill left out (run top_signoff_15)](doc/images/slp_top.png)
+![slp_top after routing, supply grid and fill left out (run top_signoff_18)](doc/images/slp_top.png)
 
-**The design is signed off, as release 1.5 (commit 6e16659).** Both levels are
+**The design is signed off, as release 1.6 (commit bd02eb9).** Both levels are
 routed to GDS with scan chains, clock trees and spare cells for metal-only
-changes. Release 1.5 mends the top's register port and BIST status across a
-reset of one side (`runs/reset_1.rst`), holds the later credit count of 1.4's
-top ECO in its RTL, and lays the top out again; the partition's files are
-1.4's. The whole runs of both levels are SIGNOFF PASS in the working build.
-They, the partition's metal-only ECO and the release runs are SIGNOFF PASS
-again in `make signoff` from a clean checkout of the release commit with
-`build/` empty at 8 threads (`runs/release_7.rst`).
+changes. In release 1.6 a register write held across a core reset is
+performed after the reset, with one acknowledge (`runs/reset_2.rst`), and the
+top is laid out again; the partition's files are 1.4's. The whole runs of
+both levels and the partition's metal-only ECO are SIGNOFF PASS in `make
+signoff` from a clean checkout of the release commit with `build/` empty at 8
+threads, and so are the release runs of both levels on that build
+(`runs/release_8.rst`).
 
 Releases with their rebuild commands, the metal-only ECO and the RTL changes
 since the freeze (commit 8986187) are in the [Uvularia-SLP release notes](doc/releases.rst).
@@ -33,71 +33,72 @@ The top's metal-only ECO of release 1.4 runs at commit 892ad18 only.
 
 ### Base grade, 1.0625 GHz
 
-Figures are those of the whole runs part_signoff_13 and top_signoff_15, which
-the clean build repeats, with the project's own checks and the clock tree
-report run on the same files. A "1.3 goal" is a figure that release 1.4 was
+Figures are those of the whole runs part_signoff_15 and top_signoff_18 of the
+clean build, with the project's own checks and the clock tree report run on
+the same files. A "1.3 goal" is a figure that release 1.4 was
 held to, kept here beside the limit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| vector interval (bench) | 128 cycles | 128 | top_signoff_15 |
-| latency, last input to last output beat | 320 cycles | 300 | top_signoff_15 |
-| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL), 3,340 (final netlist) | top_signoff_15, own checks |
-| partition cells | 34,000 (planned 17,000; 1.3 goal: within 3% of 17,009) | 17,146 | part_signoff_13 |
-| top cells, own logic | 28,000 (planned 14,000) | 14,493 | top_signoff_15 |
+| vector interval (bench) | 128 cycles | 128 | top_signoff_18 |
+| latency, last input to last output beat | 320 cycles | 300 | top_signoff_18 |
+| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL), 3,340 (final netlist) | top_signoff_18, own checks |
+| partition cells | 34,000 (planned 17,000; 1.3 goal: within 3% of 17,009) | 17,146 | part_signoff_15 |
+| top cells, own logic | 28,000 (planned 14,000) | 14,450 | top_signoff_18 |
 | spare cells | about 2% of the synthesized cells, every logic cell within 20 um of a whole cluster | 350 in 25 clusters (partition), 390 in 39 (top); reach 13.1 and 17.0 um | own checks |
-| SLVT share | 32% (1.3 goal at the top: 28.1%) | 17.4% part, 29.00% top (final netlists; the top misses the 1.3 goal) | own checks |
+| SLVT share | 32% (1.3 goal at the top: 28.1%) | 17.4% part, 28.11% top (final netlists; the top misses the 1.3 goal, `tb/pending`) | own checks |
 | partition starting utilization | 54% | 54.4% | own checks |
 | pins and pin order of both levels | those of 1.0 | 1,199 and 448 pins as in 1.0 | `scripts/pin_order.py --compare` |
 | scan chains | 300 flops, balanced within 2 | 16 chains of 252 to 253 (partition), 128 of 290 to 291 (top), flushed through the final netlists; `doc/pins/slp_top_chains.csv` as the netlists give it | own checks, `scripts/scan_chains.py --compare` |
 | scan capture on the final top netlist | pass, and fails with a clock gate's enable stuck | agrees with the RTL in 46 patterns; both stuck gates seen | own checks |
-| die area | 68,413 um2 | 6,640.7 um2 partition, 68,403 um2 top | top_signoff_15 |
-| partition setup and hold, all modes and corners | 0 ps (1.3 goal: at least +25 and +4.8 ps) | +35.3 ps, +7.0 ps | part_signoff_13 |
-| partition power on the workload | 1.3 goal: at most 29.83 mW | 29.72 mW | part_signoff_13 |
-| partition static drop | 0.6% | 0.542% | part_signoff_13 |
-| partition routing, DRC, LVS, equivalence, rtl, crossings, gate-level bench | pass | pass | part_signoff_13 |
-| partition coverage, lines and branches (own bench) | 90% | 96.7%, 95.7% | part_signoff_13 |
-| top setup and hold, all modes and corners | 0 ps (1.3 goal: at least +25 and +5 ps) | +83.3 ps (SS), +9.1 ps (FF) | top_signoff_15 |
-| flat setup and hold across the hierarchy | 0 ps (1.3 goal: at least +20 and +4 ps) | +33.9 ps, +7.0 ps | own checks |
-| top hold buffers (`scripts/top_tree.py`) | 1.3 goal: at most 1.2's 2,669 | 793 | `make tree-report` |
-| top cell area | 1.3 goal: at most 4,986.2 um2 | 4,961.0 um2 | top_signoff_15 |
-| top power at TT on the workload | 1.3 goal: at most 243.87 mW | 244.15 mW (missed, `tb/pending`) | top_signoff_15 |
-| skew of `clk` over all flops at SS (`doc/reports/clock_trees.txt`) | 1.3 goal: at most 40.1 ps | 43.5 ps (missed, `tb/pending`) | `make clock-trees` |
-| top static drop | 1.8% | 1.47% | top_signoff_15 |
+| die area | 68,413 um2 | 6,640.7 um2 partition, 68,403 um2 top | top_signoff_18 |
+| partition setup and hold, all modes and corners | 0 ps (1.3 goal: at least +25 and +4.8 ps) | +35.3 ps, +7.0 ps | part_signoff_15 |
+| partition power on the workload | 1.3 goal: at most 29.83 mW | 29.72 mW | part_signoff_15 |
+| partition static drop | 0.6% | 0.542% | part_signoff_15 |
+| partition routing, DRC, LVS, equivalence, rtl, crossings, gate-level bench | pass | pass | part_signoff_15 |
+| partition coverage, lines and branches (own bench) | 90% | 96.7%, 95.7% | part_signoff_15 |
+| top setup and hold, all modes and corners | 0 ps (1.3 goal: at least +25 and +5 ps) | +63.0 ps (SS), +4.98 ps (FF) (hold misses the 1.3 goal, `tb/pending`) | top_signoff_18 |
+| flat setup and hold across the hierarchy | 0 ps (1.3 goal: at least +20 and +4 ps) | +33.9 ps, +5.0 ps | own checks |
+| top hold buffers (`scripts/top_tree.py`) | 1.3 goal: at most 1.2's 2,669 | 893 | `make tree-report` |
+| top cell area | 1.3 goal: at most 4,986.2 um2 | 4,953.9 um2 | top_signoff_18 |
+| top power at TT on the workload | 1.3 goal: at most 243.87 mW | 244.19 mW (missed, `tb/pending`) | top_signoff_18 |
+| skew of `clk` over all flops at SS (`doc/reports/clock_trees.txt`) | 1.3 goal: at most 40.1 ps | 43.8 ps (missed, `tb/pending`) | `make clock-trees` |
+| top static drop | 1.8% | 1.47% | top_signoff_18 |
 | combined drop at 1.25 times the load | 3% | 2.37% VDD, 2.48% VSS | own checks |
-| top routing check, DRC (sampled windows), LVS, crossings | pass | pass | top_signoff_15 |
-| RTL coverage of the top bench, lines and branches | 90% | 99.8%, 98.0% | top_signoff_15 |
-| metal-only ECO of the partition, signed off in full | pass, every slack within 2 ps of the release | pass | eco_part_4 |
+| top routing check, DRC (sampled windows), LVS, crossings | pass | pass | top_signoff_18 |
+| RTL coverage of the top bench, lines and branches | 90% | 99.8%, 98.0% | top_signoff_18 |
+| metal-only ECO of the partition, signed off in full | pass, every slack within 2 ps of the release | pass | eco_part_5 |
 
-Three 1.3 goals are missed: the top's power and the skew of `clk`, which are
-listed in `tb/pending` with the figures of release 1.4, and the top's SLVT
-share, which release 1.4 met with 27.95% (`runs/reset_1.rst`). No attempt was
-made on them for release 1.5. None of them is a sign-off check.
+Four 1.3 goals are missed, each listed in `tb/pending` with its figure: the
+top's hold slack, by 0.02 ps, its SLVT share, by 0.01 points, its power and
+the skew of `clk`. No attempt was made on them for release 1.6. None of them
+is a sign-off check.
 
 ### Speed grade, 1.125 GHz
 
-The grade is release 1.5's RTL, outline and pins at a core period of 888.889
-ps, built by `make GRADE=1125` (`runs/grade_1.rst`, `runs/grade_2.rst`). Its
-figures are those of the whole runs part_1125_signoff_3 and top_1125_signoff_4
-in the working build of commit 3528f15, with the project's own checks and the
-reports run on their files. No clean build of the grade has run, so the grade
-is not released.
+The grade is release 1.6's RTL, outline and pins at a core period of 888.889
+ps, built by `make GRADE=1125` (`runs/grade_1.rst` to `runs/grade_3.rst`). Its
+figures are those of the whole runs part_1125_signoff_3 and top_1125_signoff_5
+in the working build, with the project's own checks and the reports run on
+their files. The partition's files are those of part_1125_signoff_3, whose
+RTL release 1.6 did not change, and the top was laid out from release 1.6's
+RTL. No clean build of the grade has run, so the grade is not released.
 
-| target | limit | 1.5 (1.0625 GHz) | grade (1.125 GHz) | run |
+| target | limit | 1.6 (1.0625 GHz) | grade (1.125 GHz) | run |
 |---|---|---|---|---|
-| sign-off, both levels | SIGNOFF PASS under the grade's limits | pass | pass | part_1125_signoff_3, top_1125_signoff_4 |
+| sign-off, both levels | SIGNOFF PASS under the grade's limits | pass | pass | part_1125_signoff_3, top_1125_signoff_5 |
 | partition setup, hold | 0 ps | +35.3, +7.0 ps | +30.5, +7.7 ps | part_1125_signoff_3 |
-| top setup, hold | 0 ps | +83.3, +9.1 ps | +64.8, +8.9 ps | top_1125_signoff_4 |
-| flat setup (SS), hold (FF), every mode | 0 ps | +33.9, +7.0 ps | +30.5, +7.7 ps | own checks |
-| SLVT share | 32% at each level | 17.4% part, 29.00% top | 17.38% part, 29.80% top | own checks |
+| top setup, hold | 0 ps | +63.0, +4.98 ps | +64.3, +6.1 ps | top_1125_signoff_5 |
+| flat setup (SS), hold (FF), every mode | 0 ps | +33.9, +5.0 ps | +30.5, +4.0 ps | own checks |
+| SLVT share | 32% at each level | 17.4% part, 28.11% top | 17.38% part, 29.76% top | own checks |
 | scan chains, flushed through the final netlists | 300 flops, balanced within 2 | 252 to 253, 290 to 291 | 252 to 253, 290 to 291 | own checks |
 | March C- on 24 macros, final netlist | 20,000 cycles | 3,340 | 3,340 | own checks |
 | combined drop at 1.25 times the grade's power | 3% a rail | 2.37% VDD, 2.48% VSS | 2.49% VDD, 2.60% VSS | own checks |
 | pins and pin order | those of 1.0 | as in 1.0 | as in 1.0 | `scripts/pin_order.py --compare` |
 | partition power, cells, cell area | report | 29.72 mW, 17,146, 3,643.9 um2 | 31.50 mW, 17,430, 3,678.8 um2 | part_1125_signoff_3 |
 | partition skew of `clk` at SS, static drop | report | 30.3 ps, 0.542% | 29.1 ps, 0.557% | `make clock-trees`, part_1125_signoff_3 |
-| top power, cells, cell area | report | 244.15 mW, 14,493, 4,961.0 um2 | 259.02 mW, 14,720, 5,053.5 um2 | top_1125_signoff_4 |
-| top hold buffers, skew of `clk` over all flops at SS | report | 793, 43.5 ps | 867, 30.5 ps | `make tree-report`, `make clock-trees` |
+| top power, cells, cell area | report | 244.19 mW, 14,450, 4,953.9 um2 | 258.97 mW, 14,482, 5,078.2 um2 | top_1125_signoff_5 |
+| top hold buffers, skew of `clk` over all flops at SS | report | 893, 43.8 ps | 1,310, 36.4 ps | `make tree-report`, `make clock-trees` |
 | partition starting utilization | 54% within 1 point | 54.4% | 55.05% (missed, `tb/pending`) | own checks |
 
 The grade's partition netlist is 1.1% larger than the base grade's in the same
@@ -120,8 +121,8 @@ and the floorplan and scan check. It ends with a line `N passed, N failed`.
 partition, the top and the partition's metal-only ECO, writes the chip top's
 views into `build/handoff/`, compares both levels' pins and the top's scan
 chain table with `doc/pins/`, runs the project's own checks and ends with the
-top's tree report, which fails above 1.2's 2,669 hold buffers. It took 71
-minutes at 8 threads (release_7).
+top's tree report, which fails above 1.2's 2,669 hold buffers. It took 61
+minutes at 8 threads (release_8).
 
 `make GRADE=1125 signoff` builds the 1.125 GHz grade of the same RTL, outline
 and pins into `build/g1125/`, signs off both levels with
