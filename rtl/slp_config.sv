@@ -65,26 +65,28 @@ module slp_config
   logic   shadow_busy;
   logic   perform;
   logic   channel_write;
+  logic   column_due;
 
   assign shadow_bank = !active_bank;
   assign shadow_busy = (ctx_busy[0] && ctx_bank[0] == shadow_bank)
                     || (ctx_busy[1] && ctx_bank[1] == shadow_bank);
   assign channel_write = core_we && is_channel;
-  assign perform = state == IDLE && core_req && !(channel_write && shadow_busy);
+  assign perform = state == IDLE && core_req && !column_due && !(channel_write && shadow_busy);
 
   // A core reset keeps a raised acknowledge and its read data while the
   // request is still held, so that one request never gets two: the register
   // port's request survives the reset (slp_cfg_port). A held register write
   // is then performed once more in the first cycle after the reset, since the
   // reset has undone it. A channel write is not, as its effect lies in the
-  // channel memory, which the reset keeps. A request not yet acknowledged is
-  // performed after the reset.
+  // channel memory, which the reset keeps. A held channel write between its
+  // two copies stays in COLUMN and is acknowledged after the reset. A request
+  // not yet performed is performed after the reset.
   logic hold;
   logic clear;
   logic replay;
   logic redo;
 
-  assign hold = state == ACK && core_req;
+  assign hold = (state == ACK || state == COLUMN) && core_req;
   assign clear = rst && !hold;
   assign redo = replay && !rst;
 
@@ -116,7 +118,7 @@ module slp_config
   // request's address and data until the acknowledge has fallen, so they are
   // still the request's own in the cycle after the reset.
   always_ff @(posedge clk)
-    replay <= rst && hold;
+    replay <= rst && hold && state == ACK;
 
   // REGISTERS
   // Fields are selected by comparing the address with constant indexes, which
@@ -187,31 +189,54 @@ module slp_config
   assign beam = core_addr[7:4];
   assign feed = core_addr[3:0];
   assign row_part = beam[3:1];
-  assign column_part = feed[3:1];
   assign row_cycle = {beam[0], feed[0], feed[3]};
-  assign column_cycle = {beam[0], feed[0], beam[3]};
   assign row_lane = feed[2:1];
-  assign column_lane = beam[2:1];
+
+  // The column copy is due from the row copy until it is issued, and a core
+  // reset in between only delays it, so that both copies land in one bank. Its
+  // element, bank and data are kept from the row copy, since the reset moves
+  // the shadow bank and a register-port reset can free the port's fields.
+  // These flops are loaded with every row copy, so they need no reset.
+  logic [3:0] column_beam;
+  logic [3:0] column_feed;
+  logic       column_bank;
+
+  always_ff @(posedge clk)
+    if (!rst && perform && channel_write) begin
+      column_beam <= beam;
+      column_feed <= feed;
+      column_bank <= shadow_bank;
+    end
+
+  always_ff @(posedge clk)
+    if (!rst)
+      column_due <= perform && channel_write;
+
+  assign column_part = column_feed[3:1];
+  assign column_cycle = {column_beam[0], column_feed[0], column_beam[3]};
+  assign column_lane = column_beam[2:1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       chan_we <= '0;
       chan_addr <= '0;
       chan_half <= 1'b0;
-      chan_data <= '0;
     end else begin
       chan_we <= '0;
       if (perform && channel_write) begin
         chan_we[2*row_part + row_lane[1]] <= 1'b1;
         chan_addr <= {shadow_bank, 1'b0, 1'b0, row_cycle};
         chan_half <= row_lane[0];
-        chan_data <= core_wdata[2*H_W-1:0];
-      end else if (state == COLUMN) begin
+      end else if (column_due) begin
         chan_we[2*column_part + column_lane[1]] <= 1'b1;
-        chan_addr <= {shadow_bank, 1'b0, 1'b1, column_cycle};
+        chan_addr <= {column_bank, 1'b0, 1'b1, column_cycle};
         chan_half <= column_lane[0];
       end
     end
   end
+
+  always_ff @(posedge clk)
+    if (!rst && perform && channel_write)
+      chan_data <= core_wdata[2*H_W-1:0];
 
 endmodule
