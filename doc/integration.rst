@@ -196,7 +196,10 @@ rst_n      Core state to reset values, including the BIST controller, whose
            until the second edge that samples it high. Channel memory contents
            are kept. Each register request gets one acknowledge, and a
            register write still requested when the core leaves its reset is
-           in effect when its handshake ends.
+           in effect when its handshake ends. A CHANNEL write that the reset
+           splits is in effect in both its copies in one bank, the shadow
+           bank when the core performed it, and the other bank keeps its
+           element.
 cfg_rst_n  Register port's ``cfg_clk`` half. It must stay low over at least
            two rising edges of ``cfg_clk``. ``cfg_ack`` and ``cfg_rdata`` are
            low, and requests are ignored, from its assertion until the second

@@ -154,10 +154,16 @@ rst_n         Core state to reset values: sequencer, contexts, queue occupancy
               its reset, is performed once after the reset and is in effect
               when its handshake ends (a BANK swap leaves bank 1). One whose
               cfg_req fell before that edge may have been reset with the
-              registers. A CHANNEL write is in effect in the bank that was
-              the shadow bank when the core performed it, as the channel
-              memory is kept. A read held across the reset returns its
-              register's value from before the reset or from after it.
+              registers. A CHANNEL write is in effect in both its copies in
+              the bank that was the shadow bank when the core performed it,
+              and the other bank keeps its element, as the channel memory is
+              kept: where the core performed it before the top's registers
+              reset, the shadow bank before the reset, else bank 1. It is
+              in that bank where its cfg_ack rose before rst_n fell (the
+              shadow bank before the reset) or its cfg_req rose after the
+              top's registers reset (bank 1); in between, either. A read held
+              across the reset returns its register's value from before the
+              reset or from after it.
 cfg_rst_n     Register port's cfg_clk half: cfg_ack and cfg_rdata are low from
               its assertion, and requests are ignored from its assertion until
               the second rising edge of cfg_clk at which it is sampled high. It

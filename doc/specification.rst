@@ -424,7 +424,11 @@ synchronizers are reset by neither reset. While the request is held, the core
 keeps a raised acknowledge, and its read data, through a core reset. It then
 performs a held register write once more in its first cycle after the reset,
 since the reset undid it, but not a CHANNEL write, whose effect lies in the
-channel memory that the reset keeps. The port keeps ``cfg_ack`` high from its
+channel memory that the reset keeps. A CHANNEL write's column copy is due from
+its row copy until it is issued, with the element, bank and data of the row
+copy, and a core reset between the two only delays it to the core's first
+cycle after the reset. Both copies therefore land in the bank that was the
+shadow bank when the core performed the write. The port keeps ``cfg_ack`` high from its
 rise until the request falls. The raw
 ``cfg_rst_n`` closes the port's take of a new request from its assertion, and
 the synchronized reset keeps it closed until its release.
