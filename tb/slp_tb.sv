@@ -134,7 +134,7 @@ module slp_tb;
   // version, and every gain write a gain version. An output vector must match
   // one version of each, at least the newest acknowledged before its last
   // input beat and never older than the one the previous vector used.
-  localparam int VERSIONS = 1024;
+  localparam int VERSIONS = 2048;
 
   logic [23:0] bank_chan [2][256];
   int          active_bank = 0;
@@ -1451,6 +1451,7 @@ module slp_tb;
     core_reset_in_handshake();
     held_writes_across_reset();
     channel_write_across_reset();
+    bank0_writes_across_reset();
   endtask
 
   // Pulls rst_n low from now for the given number of rising edges of clk and
@@ -1904,6 +1905,247 @@ module slp_tb;
     if (vectors_checked != first_checked + 8)
       fail($sformatf("reset_core: %0d of 8 vectors checked after the split channel writes",
                      vectors_checked - first_checked));
+  endtask
+
+  // CHANNEL WRITES INTO BANK 0 ACROSS A CORE RESET
+  // With bank 1 active, each step writes a new element into shadow bank 0 and
+  // splits the write with a core reset, after which bank 0 is active again.
+  // The element must then hold in both its copies in exactly one bank, and the
+  // other bank must keep its old element. A write whose cfg_ack rose before
+  // rst_n fell belongs in bank 0, one whose cfg_req rose after the top's
+  // registers reset belongs in bank 1, and one in between may be in either.
+  //
+  // The bank is found from the ports. A vector on bank 0 may match bank 0 with
+  // either element, which gives the bank, and a vector on bank 1 after a swap
+  // must then agree with that choice. Both vectors are drawn so that the old
+  // and the new element give different outputs. A write cut between its row
+  // and column copies makes the forward product and the update use different
+  // elements, so it matches neither.
+  //
+  // rst_n falls from 14 ns before cfg_req rises (the requester then waits
+  // whole cfg_clk periods before raising it) to 50 ns after, and in quarter
+  // nanosecond steps over the cycles in which the core can perform the write.
+  // On odd steps the request rises one cfg_clk period later, which moves it
+  // against the clk edges (by half a clk period at 1.0625 GHz). The first
+  // step, 8.64 ns over two edges, cut a write between its copies with cfg_clk
+  // at 7.963 ns.
+  localparam int BANK0_MESSAGES = 8;
+
+  int bank0_steps = 0;
+  int bank0_failures = 0;
+  int bank0_landed [2] = '{0, 0};
+  int bank0_wrong = 0;
+  int bank0_acked = 0;                      // acknowledged before rst_n fell
+  int bank0_late = 0;                       // requested after the registers reset
+  int bank0_between [2] = '{0, 0};
+  int bank0_between_wrong = 0;
+
+  function automatic void bank0_fail(string message);
+    bank0_failures++;
+    if (bank0_failures <= BANK0_MESSAGES)
+      fail(message);
+  endfunction
+
+  // Symbols whose output vector differs between two start versions.
+  function automatic logic [95:0] telling_symbols(int first, int second);
+    logic [23:0] chan [256];
+    int          radius [4];
+    longint      x_i [16], x_q [16];
+    logic [63:0] beats [2][8];
+    logic [95:0] symbols = 0;
+    /* verilator unroll_disable */
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      symbols = random_symbols();
+      /* verilator unroll_disable */
+      for (int which = 0; which < 2; which++) begin
+        int version = which ? second : first;
+        for (int k = 0; k < 256; k++)
+          chan[k] = start_chan[version][k];
+        for (int q = 0; q < 4; q++)
+          radius[q] = start_radius[version][q];
+        precode(constellation, chan, symbols, start_step[version], radius, x_i, x_q);
+        /* verilator unroll_disable */
+        for (int j = 0; j < 8; j++)
+          beats[which][j] = output_beat(x_i, x_q, model_gain, j);
+      end
+      if (beats[0] != beats[1])
+        return symbols;
+    end
+    fail($sformatf("bench: no vector tells start versions %0d and %0d apart", first, second));
+    return symbols;
+  endfunction
+
+  task automatic wait_drained(input int limit, input string what);
+    int waited = 0;
+    while (!traffic_idle() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!traffic_idle())
+      fail($sformatf("%s: %s not out after %0d cycles", test_name, what, limit));
+  endtask
+
+  task automatic bank0_write_step(input int index, input logic [23:0] element, input realtime offset,
+                                  input int edges, input int phase);
+    logic [31:0] data;
+    logic [23:0] old [2];
+    logic [23:0] kept;
+    int          errors_before = errors;
+    int          failures_before = bank0_failures;
+    int          lead, required, chosen, first, second, first_matches, second_matches;
+    int          shows [2];                 // new element 1, old 0, neither -1
+    bit          acked_before, requested_after, failed;
+    realtime     request_time, ack_time;
+    string       what, window, timing;
+    string       element_name [2] = '{"old", "new"};
+    what = $sformatf(
+      "the CHANNEL write of H[%0d,%0d] = %h into bank 0 split by a core reset over %0d edges %0.2f ns after cfg_req",
+      index / 16, index % 16, element, edges, offset);
+    old[0] = bank_chan[0][index];
+    old[1] = bank_chan[1][index];
+
+    // split write, on either phase of cfg_clk against clk
+    @(posedge cfg_clk);
+    repeat (phase) @(posedge cfg_clk);
+    handshake(0, ADDR_BANK, 0, {"the BANK read before ", what}, data);
+    if (data !== 1)
+      fail($sformatf("reset_core: BANK reads %h before %s, expected 1", data, what));
+    lead = (offset < 0) ? int'($ceil(-offset / CFG_PERIOD)) : 0;
+    split_reset_done = 0;
+    fork
+      begin
+        #(REQUEST_DELAY + lead * CFG_PERIOD + offset);
+        core_reset_between_edges(edges);
+        split_reset_done = 1;
+      end
+    join_none
+    repeat (lead) @(posedge cfg_clk);
+    request_time = $realtime + REQUEST_DELAY;
+    handshake(1, ADDR_CHANNEL + index, {8'h0, element}, what, data);
+    ack_time = ack_rise_time;
+    wait (split_reset_done);
+    wait_cycles(4);
+    expect_no_ack(3, {"after ", what});
+    acked_before = ack_time < core_fall_time;
+    requested_after = request_time > core_register_reset_time;
+    required = acked_before ? 0 : requested_after ? 1 : -1;
+    window = acked_before ? "acknowledged before rst_n fell" :
+             requested_after ? "requested after the top's registers reset" : "either bank allowed";
+    timing = $sformatf("cfg_ack %0.2f ns after cfg_req", ack_time - request_time);
+
+    // One vector on bank 0, active after the reset, then one on bank 1 after
+    // a swap. The model's element is the start version of each and the other
+    // choice a second version, which the scoreboard also accepts.
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < 2; bank++) begin
+      if (bank == 1) begin
+        // Where bank 0 matched neither, the element can be whole in bank 1 alone.
+        chosen = (required >= 0) ? required : (shows[0] == 1) ? 0 : 1;
+        bank_chan[chosen][index] = element;
+        swap_banks();
+      end
+      kept = bank_chan[bank][index];
+      first = start_floor;
+      bank_chan[bank][index] = (kept == element) ? old[bank] : element;
+      second = push_start_version();
+      bank_chan[bank][index] = kept;
+      first_matches = start_matches[first];
+      second_matches = start_matches[second];
+      queue_vector(telling_symbols(first, second));
+      wait_drained(1000, $sformatf("the vector on bank %0d after %s", bank, what));
+      if (start_matches[first] > first_matches)
+        shows[bank] = kept == element;
+      else if (start_matches[second] > second_matches)
+        shows[bank] = kept != element;
+      else
+        shows[bank] = -1;
+    end
+
+    // one bank with the new element in both copies
+    if (shows[0] < 0)
+      bank0_fail($sformatf("reset_core: a vector on bank 0 matches neither the old nor the new element after %s (%s, %s)",
+                           what, window, timing));
+    else if (required >= 0 && shows[0] != 1 - required)
+      bank0_fail($sformatf("reset_core: the element is in bank %0d after %s, which was %s (%s)", 1 - shows[0], what,
+                           window, timing));
+    if (shows[1] < 0)
+      bank0_fail($sformatf("reset_core: a vector on bank 1 matches neither the old nor the new element after %s (%s, %s)",
+                           what, window, timing));
+    else if (shows[1] != chosen)
+      bank0_fail($sformatf("reset_core: a vector on bank 1 has the %s element after %s, which belongs in bank %0d (%s, %s)",
+                           element_name[shows[1]], what, chosen, window, timing));
+
+    // counts
+    failed = errors != errors_before || bank0_failures != failures_before;
+    bank0_steps++;
+    if (required == 0)
+      bank0_acked++;
+    else if (required == 1)
+      bank0_late++;
+    if (!failed) begin
+      bank0_landed[chosen]++;
+      if (required < 0)
+        bank0_between[chosen]++;
+    end else begin
+      bank0_wrong++;
+      if (required < 0)
+        bank0_between_wrong++;
+    end
+
+    // Rewrite the element in both banks after a failure, as the model holds
+    // them, so that the next steps start from a known channel.
+    if (failed) begin
+      reg_write(ADDR_CHANNEL + index, {8'h0, bank_chan[0][index]});
+      swap_banks();
+      reg_write(ADDR_CHANNEL + index, {8'h0, bank_chan[1][index]});
+      swap_banks();
+    end
+  endtask
+
+  task automatic bank0_writes_across_reset();
+    realtime     offsets [$];
+    int          index, first_checked;
+    logic [23:0] element;
+    offsets = '{8.64, -14.0, -10.0, -6.0, -3.0, -1.0, 1.0, 3.0, 5.0};
+    /* verilator unroll_disable */
+    for (int n = 0; n < 25; n++)
+      offsets.push_back(6.0 + 0.25 * n);
+    offsets = {offsets, 14.0, 18.0, 22.0, 26.0, 30.0, 33.0, 40.0, 50.0};
+
+    // bank 1 active from a known state
+    @(posedge clk);
+    #0.3;
+    core_reset(2);
+    wait_cycles(4);
+    swap_banks();
+    reg_expect(ADDR_BANK, 1, "BANK before the channel writes into bank 0");
+    sink_mode = SINK_READY;
+    first_checked = vectors_checked;
+    ack_watch = 1;
+    /* verilator unroll_disable */
+    for (int step = 0; step < offsets.size(); step++) begin
+      index = (94 + 53 * step) % 256;
+      element = (step == 0) ? 24'h04FE7B : channel_element(CHANNEL_FULL, 0);
+      if (element == bank_chan[0][index] || element == bank_chan[1][index])
+        element = ~element;
+      bank0_write_step(index, element, offsets[step], (step == 0) ? 2 : 2 + step % 3, step % 2);
+    end
+    ack_watch = 0;
+    wait_idle(1000, "vectors after the channel writes into bank 0");
+    $display("reset_core: %0d CHANNEL writes into bank 0 split by a core reset, %0d in bank 0, %0d in bank 1, %0d wrong",
+             bank0_steps, bank0_landed[0], bank0_landed[1], bank0_wrong);
+    $display("reset_core: %0d acknowledged before rst_n fell (bank 0), %0d requested after the registers reset (bank 1)",
+             bank0_acked, bank0_late);
+    $display("reset_core: %0d in between (either bank), %0d in bank 0, %0d in bank 1, %0d wrong",
+             bank0_steps - bank0_acked - bank0_late, bank0_between[0], bank0_between[1], bank0_between_wrong);
+    if (bank0_failures > BANK0_MESSAGES)
+      fail($sformatf("reset_core: %0d more checks of channel writes into bank 0 failed",
+                     bank0_failures - BANK0_MESSAGES));
+    if (vectors_checked != first_checked + 2 * bank0_steps)
+      fail($sformatf("reset_core: %0d of %0d vectors checked after the channel writes into bank 0",
+                     vectors_checked - first_checked, 2 * bank0_steps));
+    if (bank0_acked == 0 || bank0_late == 0 || bank0_between[0] == 0 || bank0_between[1] == 0)
+      fail("bench: the channel writes into bank 0 missed a case");
   endtask
 
   // RESET_CFG
