@@ -39,6 +39,27 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+
+# PORT BUFFERS AGAIN
+# Setup repair may take out the buffer that the clock tree stage gave a port: at
+# the 1.125 GHz grade scan_in[80] came out driving a scan flop straight. Such a
+# port gets a buffer again, as in the clock tree stage.
+set bare 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set net [get_nets -of_objects $port]
+  set direction [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+  set pins [get_pins -quiet -of_objects $net -filter "direction == $direction"]
+  if {[llength $pins] == 0} { continue }
+  if {[llength $pins] == 1 && [get_property [get_cells -of_objects $pins] is_buffer]} { continue }
+  set name port_rebuffer_[incr bare]
+  if {$direction eq "input"} {
+    insert_buffer -net [get_full_name $net] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name $name -net_name $name
+  } else {
+    insert_buffer -load_pins [get_full_name $port] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name $name -net_name $name
+  }
+}
+puts "Port buffers added after repair: $bare"
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
 check_placement -verbose
