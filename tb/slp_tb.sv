@@ -1452,6 +1452,7 @@ module slp_tb;
     held_writes_across_reset();
     channel_write_across_reset();
     bank0_writes_across_reset();
+    channel_writes_cut_in_core_reset();
   endtask
 
   // Pulls rst_n low from now for the given number of rising edges of clk and
@@ -2146,6 +2147,344 @@ module slp_tb;
                      vectors_checked - first_checked, 2 * bank0_steps));
     if (bank0_acked == 0 || bank0_late == 0 || bank0_between[0] == 0 || bank0_between[1] == 0)
       fail("bench: the channel writes into bank 0 missed a case");
+  endtask
+
+  // CHANNEL WRITES CUT BY A REGISTER PORT RESET IN A CORE RESET
+  // With bank 1 active, each step raises a CHANNEL write into shadow bank 0
+  // and lets rst_n fall a swept time after cfg_req rises. The core reset lasts
+  // 110 to 150 clk cycles. In it the requester drops cfg_req together with a
+  // register port reset over two or three cfg_clk edges, which cuts the write,
+  // and raises a new request once the port takes requests again: a GAIN write
+  // of a word whose low 24 bits differ from the element, or a CHANNEL write of
+  // another element. The port samples the new request well before rst_n rises.
+  //
+  // The cut write must be whole in bank 0 or in no bank, and bank 1 must keep
+  // its element. The new request must get one cfg_ack after the core's reset
+  // and be in effect with its own address and data, a new element in both
+  // copies in bank 1. A vector on bank 0 and, after a swap, one on bank 1 are
+  // drawn so that every outcome gives a different output.
+  //
+  // The core can perform the write at the earliest at the third clk edge after
+  // the cfg_clk edge that samples the request, and its registers reset at the
+  // third clk edge from the fall of rst_n. The clk edges between the two are
+  // the step's margin, and a write found in effect at a negative margin fails.
+  // The smallest margin with the write in effect marks a core that performed
+  // it at the last edge before its registers reset, which is where a reset can
+  // come between the two copies. The sweep must reach that margin with both
+  // kinds of new request, and abandon the write at one edge fewer.
+  //
+  // Offsets run from 6.5 to 10.25 ns in quarter nanoseconds, once with the
+  // request raised early in a clk cycle and once late, as the margin of an
+  // offset moves by half an edge between the two. The first step, at 3 ns,
+  // resets the core before the port samples the request, so its write must be
+  // abandoned. The last, at 15 ns, gives the core time to perform it in full.
+  localparam int PORT_CUT_MESSAGES = 8;
+  localparam int PORT_CUT_LOWEST = -8;      // smallest margin counted
+  localparam int PORT_CUT_MARGINS = 24;
+
+  int      port_cut_steps = 0;
+  int      port_cut_failures = 0;
+  int      port_cut_wrong = 0;
+  int      port_cut_effect [2] = '{0, 0};         // by new request, GAIN 0 and CHANNEL 1
+  int      port_cut_abandoned [2] = '{0, 0};
+  int      port_cut_margin_effect [2][PORT_CUT_MARGINS];
+  int      port_cut_margin_abandoned [PORT_CUT_MARGINS];
+  bit      port_cut_taken = 0;
+  realtime port_cut_release_time = 0;
+
+  function automatic void port_cut_fail(string message);
+    port_cut_failures++;
+    if (port_cut_failures <= PORT_CUT_MESSAGES)
+      fail(message);
+  endfunction
+
+  // Symbols whose output vectors on the given start versions all differ (-1
+  // for an unused third).
+  function automatic logic [95:0] distinct_symbols(int first, int second, int third);
+    int          versions [3];
+    logic [23:0] chan [256];
+    int          radius [4];
+    longint      x_i [16], x_q [16];
+    logic [63:0] beats [3][8];
+    logic [95:0] symbols = 0;
+    versions = '{first, second, third};
+    /* verilator unroll_disable */
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      symbols = random_symbols();
+      /* verilator unroll_disable */
+      for (int which = 0; which < 3; which++)
+        if (versions[which] >= 0) begin
+          for (int k = 0; k < 256; k++)
+            chan[k] = start_chan[versions[which]][k];
+          for (int q = 0; q < 4; q++)
+            radius[q] = start_radius[versions[which]][q];
+          precode(constellation, chan, symbols, start_step[versions[which]], radius, x_i, x_q);
+          /* verilator unroll_disable */
+          for (int j = 0; j < 8; j++)
+            beats[which][j] = output_beat(x_i, x_q, model_gain, j);
+        end
+      if (beats[0] != beats[1] && (third < 0 || (beats[0] != beats[2] && beats[1] != beats[2])))
+        return symbols;
+    end
+    fail($sformatf("bench: no vector tells start versions %0d, %0d and %0d apart", first, second, third));
+    return symbols;
+  endfunction
+
+  // One vector, with the index of the version it matched, or -1.
+  task automatic vector_outcome(input int first, input int second, input int third, input string what,
+                                output int outcome);
+    int versions [3];
+    int matched [3];
+    versions = '{first, second, third};
+    for (int which = 0; which < 3; which++)
+      matched[which] = (versions[which] >= 0) ? start_matches[versions[which]] : 0;
+    queue_vector(distinct_symbols(first, second, third));
+    wait_drained(1000, what);
+    outcome = -1;
+    for (int which = 0; which < 3; which++)
+      if (versions[which] >= 0 && start_matches[versions[which]] > matched[which])
+        outcome = which;
+  endtask
+
+  task automatic port_cut_step(input int step, input realtime offset, input bit late, input bit channel_next,
+                               input int core_edges, input int port_edges, input realtime port_delay);
+    int          index = (11 + 71 * step) % 256;
+    int          other = (index + 145) % 256;
+    int          feed = (3 + 5 * step) % 16;
+    logic [23:0] element = {12'(1500 - 37 * step), 12'(-1700 + 29 * step)};
+    logic [23:0] next_element = {12'(-900 + 41 * step), 12'(800 - 23 * step)};
+    logic [11:0] next_address;
+    logic [31:0] next_data, data;
+    logic [23:0] old_index [2];
+    logic [23:0] old_other [2];
+    int          rises, margin, first, cut, misplaced, bank0, bank1;
+    int          errors_before = errors;
+    int          failures_before = port_cut_failures;
+    realtime     next_time;
+    bit          failed;
+    string       what, next_name;
+
+    if (element == bank_chan[0][index] || element == bank_chan[1][index])
+      element = ~element;
+    if (next_element == bank_chan[0][other] || next_element == bank_chan[1][other] || next_element == element)
+      next_element = ~next_element;
+    old_index = '{bank_chan[0][index], bank_chan[1][index]};
+    old_other = '{bank_chan[0][other], bank_chan[1][other]};
+    next_address = channel_next ? ADDR_CHANNEL + 12'(other) : ADDR_GAIN + 12'(feed);
+    next_data = channel_next ? {8'h0, next_element} : 32'(1100 + 13 * step);
+    next_name = channel_next ? $sformatf("CHANNEL write of H[%0d,%0d] = %h", other / 16, other % 16, next_element) :
+                               $sformatf("GAIN%0d write of %0d", feed, next_data);
+    what = $sformatf("the CHANNEL write of H[%0d,%0d] = %h cut by a register port reset in a core reset", index / 16,
+                     index % 16, element);
+    what = $sformatf("%s %0.2f ns after cfg_req", what, offset);
+
+    // request raised early or late in a clk cycle
+    if (active_bank != 1)
+      fail($sformatf("bench: bank 1 is not active before %s", what));
+    @(posedge cfg_clk);
+    if (($realtime - clk_edge_time > clk_period / 2) != late)
+      @(posedge cfg_clk);
+
+    // cut write
+    rises = ack_rises;
+    split_reset_done = 0;
+    fork
+      begin
+        #(REQUEST_DELAY + offset);
+        core_reset_between_edges(core_edges);
+        port_cut_release_time = $realtime;
+        split_reset_done = 1;
+      end
+    join_none
+    #(REQUEST_DELAY);
+    cfg_we <= 1;
+    cfg_addr <= ADDR_CHANNEL + 12'(index);
+    cfg_wdata <= {8'h0, element};
+    cfg_req <= 1;
+    @(posedge cfg_clk);
+    fork
+      begin
+        repeat (3) @(posedge clk);
+        earliest_perform_time = $realtime;
+      end
+    join_none
+    if (rst_n) begin
+      wait (!rst_n);
+      @(posedge cfg_clk);
+    end
+
+    // The acknowledge takes two cfg_clk edges to cross back, so none can have
+    // risen before this cut.
+    #(port_delay);
+    if (ack_rises != rises)
+      fail($sformatf("bench: %s was acknowledged before the register port reset", what));
+    if (rst_n !== 1'b0)
+      fail($sformatf("bench: the core left its reset before the register port reset in %s", what));
+    cfg_rst_n = 0;
+    cfg_req = 0;
+    cfg_we = 1'(junk());
+    cfg_addr = 12'(junk());
+    cfg_wdata = junk();
+    repeat (port_edges) @(posedge cfg_clk);
+    #1.3 cfg_rst_n = 1;
+
+    // new request, from the second edge that samples the port's release
+    repeat (2) @(posedge cfg_clk);
+    if (ack_rises != rises)
+      port_cut_fail($sformatf("reset_core: cfg_ack rose %0d times for %s", ack_rises - rises, what));
+    port_cut_taken = 0;
+    fork
+      begin
+        #(REQUEST_DELAY);
+        @(posedge cfg_clk);
+        port_cut_taken = rst_n === 1'b0;
+      end
+    join_none
+    next_time = $realtime + REQUEST_DELAY;
+    handshake(1, next_address, next_data, {"the ", next_name, " after ", what}, data);
+    wait (split_reset_done);
+    if (!port_cut_taken || next_time <= core_register_reset_time)
+      fail($sformatf("bench: the %s after %s was not raised within the core reset", next_name, what));
+    if (ack_rise_time < port_cut_release_time)
+      port_cut_fail($sformatf("reset_core: the %s after %s was acknowledged before rst_n rose", next_name, what));
+    expect_no_ack(6, {"after the ", next_name, " after ", what});
+    margin = int'($floor((core_register_reset_time - earliest_perform_time) / clk_period + 0.5));
+
+    // new request in effect
+    if (channel_next) begin
+      bank_chan[1][other] = next_element;
+    end else begin
+      handshake(0, next_address, 0, {"the read after the ", next_name}, data);
+      if (data !== next_data)
+        port_cut_fail($sformatf("reset_core: GAIN%0d reads %0d after the %s after %s", feed, data, next_name, what));
+      model_gain[feed] = next_data[11:0];
+      gain_floor = push_gain_version();
+    end
+
+    // bank 0, active after the reset: old or new element, nothing of the new request
+    first = start_floor;
+    bank_chan[0][index] = element;
+    cut = push_start_version();
+    bank_chan[0][index] = old_index[0];
+    misplaced = -1;
+    if (channel_next) begin
+      bank_chan[0][other] = next_element;
+      misplaced = push_start_version();
+      bank_chan[0][other] = old_other[0];
+    end
+    vector_outcome(first, cut, misplaced, $sformatf("the vector on bank 0 after %s", what), bank0);
+    if (bank0 < 0)
+      port_cut_fail($sformatf("reset_core: a vector on bank 0 matches neither element after %s and the %s", what,
+                              next_name));
+    else if (bank0 == 2)
+      port_cut_fail($sformatf("reset_core: the %s after %s is in bank 0", next_name, what));
+    else if (bank0 == 1 && earliest_perform_time > core_register_reset_time)
+      port_cut_fail($sformatf("reset_core: %s is in effect, though the core saw it after its reset", what));
+    if (bank0 == 1)
+      bank_chan[0][index] = element;
+
+    // bank 1: its own element, and the new one of a CHANNEL request
+    swap_banks();
+    first = start_floor;
+    bank_chan[1][index] = element;
+    cut = push_start_version();
+    bank_chan[1][index] = old_index[1];
+    if (channel_next) begin
+      bank_chan[1][other] = old_other[1];
+      misplaced = push_start_version();
+      bank_chan[1][other] = next_element;
+    end
+    vector_outcome(first, cut, misplaced, $sformatf("the vector on bank 1 after %s", what), bank1);
+    if (bank1 < 0)
+      port_cut_fail($sformatf("reset_core: a vector on bank 1 matches no expected channel after %s and the %s",
+                              what, next_name));
+    else if (bank1 == 1)
+      port_cut_fail($sformatf("reset_core: bank 1 has the element of %s, followed by the %s", what, next_name));
+    else if (bank1 == 2)
+      port_cut_fail($sformatf("reset_core: the %s after %s is not in bank 1", next_name, what));
+
+    // counts
+    failed = errors != errors_before || port_cut_failures != failures_before;
+    margin = (margin < PORT_CUT_LOWEST) ? PORT_CUT_LOWEST :
+             (margin >= PORT_CUT_LOWEST + PORT_CUT_MARGINS) ? PORT_CUT_LOWEST + PORT_CUT_MARGINS - 1 : margin;
+    port_cut_steps++;
+    if (failed) begin
+      port_cut_wrong++;
+    end else if (bank0 == 1) begin
+      port_cut_effect[channel_next]++;
+      port_cut_margin_effect[channel_next][margin - PORT_CUT_LOWEST]++;
+    end else begin
+      port_cut_abandoned[channel_next]++;
+      port_cut_margin_abandoned[margin - PORT_CUT_LOWEST]++;
+    end
+
+    // Rewrite both elements in both banks after a failure, as the model holds
+    // them, so that the next steps start from a known channel.
+    if (failed) begin
+      reg_write(ADDR_CHANNEL + index, {8'h0, bank_chan[0][index]});
+      reg_write(ADDR_CHANNEL + other, {8'h0, bank_chan[0][other]});
+      swap_banks();
+      reg_write(ADDR_CHANNEL + index, {8'h0, bank_chan[1][index]});
+      reg_write(ADDR_CHANNEL + other, {8'h0, bank_chan[1][other]});
+      swap_banks();
+    end
+  endtask
+
+  task automatic channel_writes_cut_in_core_reset();
+    realtime offsets [$];
+    bit      late [$];
+    int      first_checked, closest, step;
+    offsets = '{3.0};
+    late = '{0};
+    /* verilator unroll_disable */
+    for (int pass = 0; pass < 2; pass++) begin
+      /* verilator unroll_disable */
+      for (int n = 0; n < 16; n++) begin
+        offsets.push_back(6.5 + 0.25 * n);
+        late.push_back(pass == 1);
+      end
+    end
+    offsets.push_back(15.0);
+    late.push_back(0);
+
+    if (active_bank != 1)
+      swap_banks();
+    sink_mode = SINK_READY;
+    first_checked = vectors_checked;
+    ack_watch = 1;
+    /* verilator unroll_disable */
+    for (step = 0; step < offsets.size(); step++)
+      port_cut_step(step, offsets[step], late[step], step % 2, 110 + 20 * (step % 3), 2 + step % 2,
+                    1.5 + 2.0 * (step % 3));
+    ack_watch = 0;
+    wait_idle(1000, "vectors after the CHANNEL writes cut in a core reset");
+
+    // sweep coverage
+    closest = -1;
+    for (int m = PORT_CUT_MARGINS - 1; m >= 0; m--)
+      if (port_cut_margin_effect[0][m] + port_cut_margin_effect[1][m] > 0)
+        closest = m;
+    $display("reset_core: %0d CHANNEL writes cut in a core reset, %0d in effect in bank 0, %0d abandoned, %0d wrong",
+             port_cut_steps, port_cut_effect[0] + port_cut_effect[1], port_cut_abandoned[0] + port_cut_abandoned[1],
+             port_cut_wrong);
+    $display("reset_core: with a GAIN write next %0d in effect and %0d abandoned, with a CHANNEL write next %0d and %0d",
+             port_cut_effect[0], port_cut_abandoned[0], port_cut_effect[1], port_cut_abandoned[1]);
+    for (int m = 0; m < PORT_CUT_MARGINS; m++)
+      if (port_cut_margin_effect[0][m] + port_cut_margin_effect[1][m] + port_cut_margin_abandoned[m] > 0)
+        $display("reset_core: margin %0d clk edges, %0d in effect (%0d with a GAIN write next, %0d CHANNEL), %0d abandoned",
+                 m + PORT_CUT_LOWEST, port_cut_margin_effect[0][m] + port_cut_margin_effect[1][m],
+                 port_cut_margin_effect[0][m], port_cut_margin_effect[1][m], port_cut_margin_abandoned[m]);
+    if (port_cut_failures > PORT_CUT_MESSAGES)
+      fail($sformatf("reset_core: %0d more checks of CHANNEL writes cut in a core reset failed",
+                     port_cut_failures - PORT_CUT_MESSAGES));
+    if (vectors_checked != first_checked + 2 * port_cut_steps)
+      fail($sformatf("reset_core: %0d of %0d vectors checked after the CHANNEL writes cut in a core reset",
+                     vectors_checked - first_checked, 2 * port_cut_steps));
+    if (closest < 1 || port_cut_margin_effect[0][closest] == 0 || port_cut_margin_effect[1][closest] == 0 ||
+        port_cut_margin_abandoned[closest - 1] == 0)
+      fail($sformatf("bench: the cut CHANNEL writes missed the last edge before the registers reset (%0d wrong steps)",
+                     port_cut_wrong));
+    check_registers("after the CHANNEL writes cut in a core reset");
   endtask
 
   // RESET_CFG
@@ -3040,7 +3379,8 @@ module slp_tb;
     constellation = build_constellation();
     case (test_name)
       "stalls", "bank_swap", "registers", "mbist": limit_ns = 120_000;
-      "reset_core", "reset_tap": limit_ns = 250_000;
+      "reset_core": limit_ns = 320_000;
+      "reset_tap": limit_ns = 250_000;
       default: limit_ns = 80_000;
     endcase
     fork
