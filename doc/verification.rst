@@ -72,7 +72,10 @@ reset_core  a core reset that cuts an input vector and a TAP scan, with a BANK
             must have been high at the fall of some reset. Then 80 core resets
             that split a register access, swept against ``cfg_req``, 382 that
             split a BANK, STEP, RADIUS2 or GAIN12 write, and 12 that split a
-            CHANNEL write, followed by vectors on both banks
+            CHANNEL write, followed by vectors on both banks. Then 42 that
+            split a CHANNEL write into bank 0 with bank 1 active, and 34 long
+            ones in which a register port reset cuts such a write and a new
+            request is taken, each followed by a vector on each bank
 reset_cfg   register port resets over two edges that cut reads and setting
             writes, and one that falls while ``cfg_ack`` is high with a read's
             data, with traffic running. Then 48 bank swaps raised while
@@ -158,8 +161,11 @@ specification give for a reset of one side:
   reset. A register write whose ``cfg_req`` is still high at the third clk
   edge that samples ``rst_n`` high, where the core leaves its reset, reads
   back as written, and a bank swap leaves bank 1 in BANK and STATUS[0]. One
-  whose ``cfg_req`` fell before may read either value. A CHANNEL write lands
-  in the shadow bank of its time, which the reset keeps
+  whose ``cfg_req`` fell before may read either value. A CHANNEL write is
+  whole, in both copies, in the bank that was the shadow bank when the core
+  performed it, and the other bank keeps its element. A register port reset
+  that cuts it while the core is in reset leaves it whole in that bank or in
+  none
 - after a core reset, MBIST_STAT reads the completed run's whole status until
   two rising edges of ``tck`` after the BIST controller resets, at the third
   clk edge of the reset, and then 0 until a run completes
@@ -204,6 +210,25 @@ reset_core  ``rst_n`` over       12 CHANNEL writes of distinctive elements      
             2 to 4 edges         into shadow bank 1, falling 2.5 to 43.2 ns      and, after a swap, four on bank 1 match
                                  after ``cfg_req``                               the model, which holds every element in
                                                                                  bank 1
+reset_core  ``rst_n`` over       42 CHANNEL writes of new elements into shadow   one ``cfg_ack``. A vector on bank 0 and,
+            2 to 4 edges         bank 0 with bank 1 active, falling 14 ns        after a swap, one on bank 1, each drawn
+                                 before to 50 ns after ``cfg_req``, in steps     so that the old and the new element give
+                                 of 0.25 ns from 6 to 12 ns, on both phases      different outputs, show the new element
+                                 of ``cfg_clk`` against clk. The first step      in exactly one bank and the old one in
+                                 is H[5,14] = 0x04FE7B at 8.64 ns over two       the other: bank 0 where ``cfg_ack`` rose
+                                 edges                                           before ``rst_n`` fell, bank 1 where
+                                                                                 ``cfg_req`` rose after the top's
+                                                                                 registers reset, either in between
+reset_core  ``rst_n`` over 110   34 CHANNEL writes into shadow bank 0 with       no ``cfg_ack`` for the cut write, one
+            to 150 edges, and    bank 1 active, falling 3 to 15 ns after         after the core's release for the new
+            ``cfg_rst_n`` over   ``cfg_req``, 6.5 to 10.25 ns in steps of        request. GAIN reads back as written.
+            2 or 3 edges in it   0.25 ns on both phases. ``cfg_req`` falls       Vectors on both banks show the cut write
+                                 with the register port reset, and a GAIN        whole in bank 0 or in no bank, bank 1's
+                                 write or a CHANNEL write of another element     old element, and the new element whole
+                                 is raised once the port takes requests and      in bank 1. The sweep must find the write
+                                 taken before ``rst_n`` rises                    in effect at the smallest margin with
+                                                                                 both kinds of new request, and abandoned
+                                                                                 at one edge fewer
 reset_tap   ``rst_n`` over       21 steps, falling 1 to 57.47 ns before the      the capture reads the run's status
             3 edges              ``tck`` edge that captures MBIST_STAT, in       (0x0000007) up to the first ``tck`` edge
                                  steps of three clk periods, each after a        after the controller's reset, 0 from the
@@ -299,6 +324,43 @@ steps the core's last reset edge falls after the ``cfg_clk`` edge that samples
 ``cfg_req`` low and before the core's request falls, a window of about two clk
 cycles some 42 ns after ``cfg_req``. The sweep before the decoy passed it.
 
+Of the 42 CHANNEL writes into bank 0, 3 were acknowledged before ``rst_n``
+fell and 4 requested after the top's registers reset. Of the 35 in between,
+21 landed in bank 0 and 14 in bank 1, and none was split, in Verilator and in
+the simulator of ``make bench``. On the access logic of release 1.6 (commit
+bd02eb9's ``slp_config.sv`` in a scratch copy of ``rtl/``), where a reset
+between the row and the column copy dropped the column copy and the held
+write was performed again into bank 1, reset_core fails: in Verilator 5 steps,
+from 8.00 to 9.00 ns, leave bank 0 matching neither element, and in the
+simulator of ``make bench`` 4, among them the first step at 8.64 ns, which
+Verilator passes.
+
+Of the 34 CHANNEL writes cut by a register port reset in a core reset, 18
+were in effect in bank 0 and 16 abandoned, each half with a GAIN write as the
+new request and half with a CHANNEL write. In Verilator 8 writes were in
+effect at the smallest margin, one clk edge between the earliest edge at
+which the core could perform the write and its registers' reset, and 8 of
+one edge fewer were abandoned.
+
+Scratch copies of the present ``slp_config.sv`` with one change each failed
+reset_core in both simulators:
+
+=============================================================  ======================================
+change                                                         reset_core
+=============================================================  ======================================
+the column copy into the shadow bank after the reset           5 split steps into bank 0
+the due column copy cleared by the reset                       5 split steps, the old element in
+                                                               bank 1
+the held write performed again after a completed one           20 steps with the new element in bank 1
+the column copy's data loaded in every cycle (survivor 101     steps cut by a register port reset, the
+of the working build's draw)                                   column copy with the new request's data
+the column copy's element and bank loaded in every cycle       5 split steps into bank 0
+a new request performed before the due column copy             steps cut by a register port reset with
+                                                               a CHANNEL write next
+state COLUMN held through the reset without the request        the new request not performed (GAIN11
+                                                               reads 1024, a CHANNEL element missing)
+=============================================================  ======================================
+
 With release 1.5's bench we also ran the twelve runs on scratch copies of
 ``rtl/`` with one change to that release's new logic each. Each change below
 failed exactly one run, the sweep named:
@@ -366,15 +428,17 @@ latency_cycles       300        longest last input beat to last output beat, of 
 mbist_cycles         3355       first capture of done after Update-DR, polled about
                                 every 127 cycles; the poll before it, at 3227, had
                                 no done
-run time, 12 runs    10.9 s     wall time of ``tb/run.sh``'s runs, of the 40 s
-                                allowed, for about 724 us of simulated time
+run time, 12 runs    16.5 s     wall time of ``tb/run.sh``'s runs, of the 40 s
+                                allowed, for about 789 us of simulated time, with
+                                an 8-thread layout run on the same machine
 ===================  =========  ===================================================
 
 The reset sweeps take most of the simulated time. The three of the section
 above added 157 us to the 446 us of the bench before them, 112 us of it in
-reset_tap. The held-write and CHANNEL sweeps of reset_core add 121 us more, so
-that reset_core alone simulates about 200 us of its 250 us limit. The times
-are Verilator's rounded end times of each run.
+reset_tap. The held-write and CHANNEL sweeps of reset_core add 121 us more,
+and the two sweeps of CHANNEL writes into bank 0 65 us, so that reset_core
+alone simulates about 265 us of its 320 us limit. The times are Verilator's
+rounded end times of each run.
 
 Partition bench
 ---------------
