@@ -172,7 +172,7 @@ check-pins: $(B)/slp_part/pnr/3_2_scan.odb
 # scaler paths, from the routed top and the hand-off views, with a picture; it fails
 # above 1.2's 2,669 hold buffers.
 tree-report:
-	$(PYTHON_EXE) scripts/top_tree.py --build 1.6=build $(if $(GRADE),--build $(GRADE)=$(B)) --max-hold 2669 \
+	$(PYTHON_EXE) scripts/top_tree.py --build base=build $(if $(GRADE),--build $(GRADE)=$(B)) --max-hold 2669 \
 	  --out doc/reports/top_tree$(GRADE_SUFFIX).txt --picture doc/images/top_tree$(GRADE_SUFFIX).png
 
 spares-report:
