@@ -41,19 +41,19 @@ slp_part_eco,wire_length_um,127262
 slp_top,bench_interval_cycles,128
 slp_top,bench_latency_cycles,300
 slp_top,bench_mbist_cycles,3355
-slp_top,cell_area_um2,4953.86
+slp_top,cell_area_um2,4947.48
 slp_top,core_area_um2,67805
 slp_top,die_area_um2,68403
-slp_top,excepted_endpoints,6340
+slp_top,excepted_endpoints,6460
 slp_top,exceptions,22
-slp_top,hold_slack_ns,0.004983
+slp_top,hold_slack_ns,0.007139
 slp_top,max_delays_ns,18.9412
 slp_top,period_ns,0.941176
-slp_top,power_mw,244.192
-slp_top,setup_slack_ns,0.063024
-slp_top,synth_cells,14450
-slp_top,timed_endpoints,74908
-slp_top,wire_length_um,693854
+slp_top,power_mw,244.1
+slp_top,setup_slack_ns,0.066005
+slp_top,synth_cells,14543
+slp_top,timed_endpoints,74984
+slp_top,wire_length_um,695713
 slp_top_1125,bench_interval_cycles,128
 slp_top_1125,bench_latency_cycles,300
 slp_top_1125,bench_mbist_cycles,3288
