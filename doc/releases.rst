@@ -5,6 +5,54 @@ Each release of Uvularia-SLP holds both levels, the partition ``slp_part`` and
 the top ``slp_top``, routed to GDS and signed off. Releases are named by their
 commit. The repository holds no release tags.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit d3c0bfd. A CHANNEL write that a core reset splits
+between its two copies now lands whole in one bank (``runs/reset_3.rst``;
+interface specification, Resets):
+
+- the column copy is due from the row copy until it is issued, with the
+  row copy's element, bank and data, so a core reset between the two only
+  delays it to the core's first cycle after the reset;
+- the request stays in state COLUMN through the reset while it is held, gets
+  one acknowledge and is not performed again, and the other bank keeps its
+  element;
+- the top bench's reset_core run checks CHANNEL writes into bank 0 split by a
+  core reset, and such writes cut by a register port reset during a long core
+  reset.
+
+The partition's RTL, files and figures, and both levels' pins, pin order,
+outline, die and spare cells are those of 1.6. The top was laid out again,
+and ten scan chains hold one flop more.
+
+==============================  ================  ================  ====================
+figure                          1.6               1.7               run
+==============================  ================  ================  ====================
+top cells, own logic            14,450            14,543            top_signoff_20
+top setup, hold                 +63.0, +4.98 ps   +66.0, +7.14 ps   top_signoff_20
+flat setup, hold                +33.9, +5.0 ps    +33.9, +7.0 ps    own checks
+top hold buffers                893               1,022             ``make tree-report``
+top cell area                   4,953.9 um2       4,947.5 um2       top_signoff_20
+top SLVT share                  28.11%            27.42%            own checks
+top power                       244.19 mW         244.10 mW         top_signoff_20
+skew of ``clk``, all flops, SS  43.8 ps           44.8 ps           ``make clock-trees``
+==============================  ================  ================  ====================
+
+Two figures miss the goals that release 1.4 was held to: the top's power
+(243.87 mW) and the skew of ``clk`` (40.1 ps). No attempt was made on them,
+and ``tb/pending`` lists each. The hold slack and the SLVT share, which 1.6
+missed, meet their goals. Every stage of 1.7 runs at 8 threads. To rebuild it
+from a clean checkout of d3c0bfd, with ``build/`` empty::
+
+    make THREADS=8 SIGNOFF_FLAGS=--record signoff
+    signoff run signoff/slp_part.toml --release -j 8 --out build/release/slp_part
+    signoff run signoff/slp_top.toml --release -j 8 --out build/release/slp_top
+
+That build took 73 minutes, and its whole runs and both release runs are
+SIGNOFF PASS (``runs/release_9.rst``). Its tree report labels the build 1.6;
+the label is ``base`` from the next commit on.
+
 Release 1.6
 -----------
 
@@ -313,7 +361,7 @@ RTL freeze
 ----------
 
 RTL freeze is declared at commit 8986187, the last commit that changed
-``rtl/`` before it. Seven RTL changes followed, each with its reason:
+``rtl/`` before it. Eight RTL changes followed, each with its reason:
 
 - the partition's assertions wait for a held reset (922a868; the gate-level
   bench of top_signoff_2 failed from random start states);
@@ -332,7 +380,10 @@ RTL freeze is declared at commit 8986187, the last commit that changed
   of one side, and the sequencer counts a returned credit through
   ``credit_late`` (6dd8d74; a bank swap performed twice, a lost request and
   MBIST_STAT reading done without fail bits, ``runs/reset_1.rst``, and release
-  1.4's top ECO).
+  1.4's top ECO);
 - the core performs a register write held across its reset once more after
   it (b34d9b5; an acknowledged BANK swap left BANK at 0 after a core reset,
-  ``runs/reset_2.rst``).
+  ``runs/reset_2.rst``);
+- a CHANNEL write's column copy is due until issued, through a core reset
+  (da1ed0d; a core reset between the two copies left bank 0 with two
+  different copies of an element, ``runs/reset_3.rst``).

@@ -13,17 +13,17 @@ memory BIST controller, and places eight copies of the hardened partition
 `slp_part`, each with four complex multiply-accumulate lanes, the projection,
 the iterate update and three SRAM macros.
 
-![slp_top after routing, supply grid and fill left out (run top_signoff_18)](doc/images/slp_top.png)
+![slp_top after routing, supply grid and fill left out (run top_signoff_20)](doc/images/slp_top.png)
 
-**The design is signed off, as release 1.6 (commit bd02eb9).** Both levels are
+**The design is signed off, as release 1.7 (commit d3c0bfd).** Both levels are
 routed to GDS with scan chains, clock trees and spare cells for metal-only
-changes. In release 1.6 a register write held across a core reset is
-performed after the reset, with one acknowledge (`runs/reset_2.rst`), and the
-top is laid out again; the partition's files are 1.4's. The whole runs of
-both levels and the partition's metal-only ECO are SIGNOFF PASS in `make
-signoff` from a clean checkout of the release commit with `build/` empty at 8
-threads, and so are the release runs of both levels on that build
-(`runs/release_8.rst`).
+changes. In release 1.7 a CHANNEL write that a core reset splits between its
+two copies lands whole in one bank, with one acknowledge (`runs/reset_3.rst`),
+and the top is laid out again; the partition's files are 1.4's. The whole
+runs of both levels and the partition's metal-only ECO are SIGNOFF PASS in
+`make signoff` from a clean checkout of the release commit with `build/` empty
+at 8 threads, and so are the release runs of both levels on that build
+(`runs/release_9.rst`).
 
 Releases with their rebuild commands, the metal-only ECO and the RTL changes
 since the freeze (commit 8986187) are in the [Uvularia-SLP release notes](doc/releases.rst).
@@ -33,46 +33,45 @@ The top's metal-only ECO of release 1.4 runs at commit 892ad18 only.
 
 ### Base grade, 1.0625 GHz
 
-Figures are those of the whole runs part_signoff_15 and top_signoff_18 of the
+Figures are those of the whole runs part_signoff_16 and top_signoff_20 of the
 clean build, with the project's own checks and the clock tree report run on
 the same files. A "1.3 goal" is a figure that release 1.4 was
 held to, kept here beside the limit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| vector interval (bench) | 128 cycles | 128 | top_signoff_18 |
-| latency, last input to last output beat | 320 cycles | 300 | top_signoff_18 |
-| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL), 3,340 (final netlist) | top_signoff_18, own checks |
-| partition cells | 34,000 (planned 17,000; 1.3 goal: within 3% of 17,009) | 17,146 | part_signoff_15 |
-| top cells, own logic | 28,000 (planned 14,000) | 14,450 | top_signoff_18 |
-| spare cells | about 2% of the synthesized cells, every logic cell within 20 um of a whole cluster | 350 in 25 clusters (partition), 390 in 39 (top); reach 13.1 and 17.0 um | own checks |
-| SLVT share | 32% (1.3 goal at the top: 28.1%) | 17.4% part, 28.11% top (final netlists; the top misses the 1.3 goal, `tb/pending`) | own checks |
+| vector interval (bench) | 128 cycles | 128 | top_signoff_20 |
+| latency, last input to last output beat | 320 cycles | 300 | top_signoff_20 |
+| March C- on 24 macros | 20,000 cycles | 3,355 (bench, RTL), 3,340 (final netlist) | top_signoff_20, own checks |
+| partition cells | 34,000 (planned 17,000; 1.3 goal: within 3% of 17,009) | 17,146 | part_signoff_16 |
+| top cells, own logic | 28,000 (planned 14,000) | 14,543 | top_signoff_20 |
+| spare cells | about 2% of the synthesized cells, every logic cell within 20 um of a whole cluster | 350 in 25 clusters (partition), 390 in 39 (top); reach 13.1 and 17.1 um | own checks |
+| SLVT share | 32% (1.3 goal at the top: 28.1%) | 17.4% part, 27.42% top (final netlists) | own checks |
 | partition starting utilization | 54% | 54.4% | own checks |
 | pins and pin order of both levels | those of 1.0 | 1,199 and 448 pins as in 1.0 | `scripts/pin_order.py --compare` |
 | scan chains | 300 flops, balanced within 2 | 16 chains of 252 to 253 (partition), 128 of 290 to 291 (top), flushed through the final netlists; `doc/pins/slp_top_chains.csv` as the netlists give it | own checks, `scripts/scan_chains.py --compare` |
 | scan capture on the final top netlist | pass, and fails with a clock gate's enable stuck | agrees with the RTL in 46 patterns; both stuck gates seen | own checks |
-| die area | 68,413 um2 | 6,640.7 um2 partition, 68,403 um2 top | top_signoff_18 |
-| partition setup and hold, all modes and corners | 0 ps (1.3 goal: at least +25 and +4.8 ps) | +35.3 ps, +7.0 ps | part_signoff_15 |
-| partition power on the workload | 1.3 goal: at most 29.83 mW | 29.72 mW | part_signoff_15 |
-| partition static drop | 0.6% | 0.542% | part_signoff_15 |
-| partition routing, DRC, LVS, equivalence, rtl, crossings, gate-level bench | pass | pass | part_signoff_15 |
-| partition coverage, lines and branches (own bench) | 90% | 96.7%, 95.7% | part_signoff_15 |
-| top setup and hold, all modes and corners | 0 ps (1.3 goal: at least +25 and +5 ps) | +63.0 ps (SS), +4.98 ps (FF) (hold misses the 1.3 goal, `tb/pending`) | top_signoff_18 |
-| flat setup and hold across the hierarchy | 0 ps (1.3 goal: at least +20 and +4 ps) | +33.9 ps, +5.0 ps | own checks |
-| top hold buffers (`scripts/top_tree.py`) | 1.3 goal: at most 1.2's 2,669 | 893 | `make tree-report` |
-| top cell area | 1.3 goal: at most 4,986.2 um2 | 4,953.9 um2 | top_signoff_18 |
-| top power at TT on the workload | 1.3 goal: at most 243.87 mW | 244.19 mW (missed, `tb/pending`) | top_signoff_18 |
-| skew of `clk` over all flops at SS (`doc/reports/clock_trees.txt`) | 1.3 goal: at most 40.1 ps | 43.8 ps (missed, `tb/pending`) | `make clock-trees` |
-| top static drop | 1.8% | 1.47% | top_signoff_18 |
+| die area | 68,413 um2 | 6,640.7 um2 partition, 68,403 um2 top | top_signoff_20 |
+| partition setup and hold, all modes and corners | 0 ps (1.3 goal: at least +25 and +4.8 ps) | +35.3 ps, +7.0 ps | part_signoff_16 |
+| partition power on the workload | 1.3 goal: at most 29.83 mW | 29.72 mW | part_signoff_16 |
+| partition static drop | 0.6% | 0.542% | part_signoff_16 |
+| partition routing, DRC, LVS, equivalence, rtl, crossings, gate-level bench | pass | pass | part_signoff_16 |
+| partition coverage, lines and branches (own bench) | 90% | 96.7%, 95.7% | part_signoff_16 |
+| top setup and hold, all modes and corners | 0 ps (1.3 goal: at least +25 and +5 ps) | +66.0 ps (SS), +7.14 ps (FF) | top_signoff_20 |
+| flat setup and hold across the hierarchy | 0 ps (1.3 goal: at least +20 and +4 ps) | +33.9 ps, +7.0 ps | own checks |
+| top hold buffers (`scripts/top_tree.py`) | 1.3 goal: at most 1.2's 2,669 | 1,022 | `make tree-report` |
+| top cell area | 1.3 goal: at most 4,986.2 um2 | 4,947.5 um2 | top_signoff_20 |
+| top power at TT on the workload | 1.3 goal: at most 243.87 mW | 244.10 mW (missed, `tb/pending`) | top_signoff_20 |
+| skew of `clk` over all flops at SS (`doc/reports/clock_trees.txt`) | 1.3 goal: at most 40.1 ps | 44.8 ps (missed, `tb/pending`) | `make clock-trees` |
+| top static drop | 1.8% | 1.47% | top_signoff_20 |
 | combined drop at 1.25 times the load | 3% | 2.37% VDD, 2.48% VSS | own checks |
-| top routing check, DRC (sampled windows), LVS, crossings | pass | pass | top_signoff_18 |
-| RTL coverage of the top bench, lines and branches | 90% | 99.8%, 98.0% | top_signoff_18 |
-| metal-only ECO of the partition, signed off in full | pass, every slack within 2 ps of the release | pass | eco_part_5 |
+| top routing check, DRC (sampled windows), LVS, crossings | pass | pass | top_signoff_20 |
+| RTL coverage of the top bench, lines and branches | 90% | 99.8%, 98.0% | top_signoff_20 |
+| metal-only ECO of the partition, signed off in full | pass, every slack within 2 ps of the release | pass | eco_part_6 |
 
-Four 1.3 goals are missed, each listed in `tb/pending` with its figure: the
-top's hold slack, by 0.02 ps, its SLVT share, by 0.01 points, its power and
-the skew of `clk`. No attempt was made on them for release 1.6. None of them
-is a sign-off check.
+Two 1.3 goals are missed, each listed in `tb/pending` with its figure: the
+top's power and the skew of `clk`. No attempt was made on them for release
+1.7. Neither is a sign-off check.
 
 ### Speed grade, 1.125 GHz
 
@@ -121,8 +120,8 @@ and the floorplan and scan check. It ends with a line `N passed, N failed`.
 partition, the top and the partition's metal-only ECO, writes the chip top's
 views into `build/handoff/`, compares both levels' pins and the top's scan
 chain table with `doc/pins/`, runs the project's own checks and ends with the
-top's tree report, which fails above 1.2's 2,669 hold buffers. It took 61
-minutes at 8 threads (release_8).
+top's tree report, which fails above 1.2's 2,669 hold buffers. It took 73
+minutes at 8 threads (release_9).
 
 `make GRADE=1125 signoff` builds the 1.125 GHz grade of the same RTL, outline
 and pins into `build/g1125/`, signs off both levels with
