@@ -158,10 +158,10 @@ rst_n         Core state to reset values: sequencer, contexts, queue occupancy
               the bank that was the shadow bank when the core performed it,
               and the other bank keeps its element, as the channel memory is
               kept: where the core performed it before the top's registers
-              reset, the shadow bank before the reset, else bank 1. It is
-              in that bank where its cfg_ack rose before rst_n fell (the
-              shadow bank before the reset) or its cfg_req rose after the
-              top's registers reset (bank 1); in between, either. A read held
+              reset, the shadow bank before the reset, else bank 1. So it is
+              in the shadow bank before the reset if its cfg_ack rose before
+              rst_n fell, in bank 1 if its cfg_req rose after the top's
+              registers reset, and in either one otherwise. A read held
               across the reset returns its register's value from before the
               reset or from after it.
 cfg_rst_n     Register port's cfg_clk half: cfg_ack and cfg_rdata are low from
