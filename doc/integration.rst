@@ -9,7 +9,7 @@ single block, feeds it from bumps over its area, and connects its stream,
 register, TAP and scan ports.
 
 Every figure below names the file or run that gave it. They come from the
-files of release 1.6's whole sign-off runs, part_signoff_15 and top_signoff_18
+files of release 1.7's whole sign-off runs, part_signoff_16 and top_signoff_20
 (``build/signoff/LEVEL/``), and from our own scripts run on those files, unless
 a figure names another run.
 
@@ -85,12 +85,12 @@ the grid's shapes.
 =======  =====================================================  ====================================
 figure   value                                                  source
 =======  =====================================================  ====================================
-power    244.2 mW at TT on the workload test, of which 8 x      top_signoff_18 and part_signoff_15,
+power    244.1 mW at TT on the workload test, of which 8 x      top_signoff_20 and part_signoff_16,
          29.72 mW in the partitions                             power checks
-current  about 349 mA in each rail at 0.70 V (244.2 mW /        derived from the power figure
+current  about 349 mA in each rail at 0.70 V (244.1 mW /        derived from the power figure
          0.70 V), about 25 mA a bump if shared evenly
-drop     1.36% on VDD and 1.47% on VSS in the top, against      top_signoff_18, drop check
-         its 1.8% share; 0.542% and 0.512% in a partition,      part_signoff_15, drop check
+drop     1.36% on VDD and 1.47% on VSS in the top, against      top_signoff_20, drop check
+         its 1.8% share; 0.542% and 0.512% in a partition,      part_signoff_16, drop check
          against 0.6%
 chip     1.25 x (0.542 + 1.356)% = 2.37% on VDD and 1.25 x      ``checks/ir_combined.py`` on both
 share    (0.512 + 1.473)% = 2.48% on VSS at 1.25 times the      runs
@@ -122,17 +122,17 @@ ps. Skew is the spread between the earliest and latest flop of the group.
 ============  ======  ===================  ===================  ===================
 clock         flops   SS mean (skew)       TT mean (skew)       FF mean (skew)
 ============  ======  ===================  ===================  ===================
-clk, all      37,099  367.7 (43.8)         279.6 (38.1)         229.9 (35.9)
-clk, top      4,811   365.4 (26.3)         276.1 (20.5)         225.3 (18.5)
-clk, stream   210     361.3 (9.3)          273.3 (6.6)          223.2 (6.9)
-cfg_clk       83      98.8 (2.8)           77.1 (2.6)           64.5 (2.7)
-tck           48      103.4 (1.0)          81.5 (1.2)           68.6 (1.4)
+clk, all      37,109  379.5 (44.8)         290.1 (39.3)         239.0 (37.2)
+clk, top      4,821   379.2 (21.8)         287.4 (19.3)         234.5 (17.6)
+clk, stream   210     374.5 (5.9)          284.4 (3.9)          232.6 (4.8)
+cfg_clk       83      97.2 (2.8)           75.6 (2.9)           63.1 (3.1)
+tck           48      88.8 (0.9)           69.4 (1.0)           58.2 (1.1)
 ============  ======  ===================  ===================  ===================
 
 The stream flops are those that the stream ports reach through buffers,
 inverters and at most four other gates. Sign-off reports a mean clock arrival
-of 379.8 ps on ``clk`` at SS for the top's port registers, and a port skew of
-12.5 ps (top_signoff_18, clocks check). Its figure counts the driving cell that
+of 398.2 ps on ``clk`` at SS for the top's port registers, and a port skew of
+9.3 ps (top_signoff_20, clocks check). Its figure counts the driving cell that
 it puts on the clock pin, which the figures above leave out.
 
 The partition alone has a tree of 169.8 ps mean and 30.3 ps skew at SS, from its
@@ -211,7 +211,11 @@ trst_n     TAP to Test-Logic-Reset, instruction register to IDCODE, BIST run
 
 The chip top holds each reset low with its clock running for at least the two
 edges above. After a BIST run the core must be reset again
-before functional use. In ``test_mode`` the reset synchronizers are bypassed,
+before functional use. The channel memory holds no defined contents at power-up,
+and the release of the first core reset may write one element of it, since the
+flops that keep a CHANNEL write's column copy through a core reset have no
+reset. Every element of both banks must be written through CHANNEL after
+power-up before functional use. In ``test_mode`` the reset synchronizers are bypassed,
 so the tester controls the resets from their pins.
 
 Our four-state simulation of the final netlists, with all three resets held for
@@ -240,9 +244,9 @@ flops       chains    top flops  partition flops
 Every chain has a lockup latch before its partition and one wherever it passes
 between clock trees (1 to 3 a chain). Each scan flop gives its chain's next
 stage its inverted output, so a chain of an odd number of flops inverts from
-input to output: the 100 chains of 291 flops invert and the 28 of 290 do not.
+input to output: the 110 chains of 291 flops invert and the 18 of 290 do not.
 The chain outputs end on a buffer, not a latch. The table and these figures are
-those of the final netlists of top_signoff_18 and part_signoff_15, and ``make
+those of the final netlists of top_signoff_20 and part_signoff_16, and ``make
 signoff`` fails where the table differs from the netlists it has signed off
 (``scripts/scan_chains.py --compare``).
 
@@ -292,7 +296,7 @@ A BIST run tests all 24 macros with March C-:
 
 A run takes at least 3,200 and under 3,300 ``clk`` cycles from the run bit's
 crossing, against 20,000 allowed. The RTL bench measured 3,355 cycles
-(top_signoff_18 bench). On release 1.6's final netlist ``done`` was first read 3,340
+(top_signoff_20 bench). On release 1.7's final netlist ``done`` was first read 3,340
 ``clk`` cycles after Update-DR and still 0 at 3,213, with polls about 128
 cycles apart (``checks/mbist_march.py``). At 0.941 ns that is 3.14 us, or
 about 157 ``tck`` cycles. The same check set exactly the one fail bit of a
@@ -420,7 +424,7 @@ A spare flop has no reset and no true output, and it is in no scan chain.
   QN drives what that flop's QN drove in the chain.
   The chain grows by one flop, which keeps the chains within two flops of each
   other only where that chain was one of the shorter ones (the top's 128 chains
-  hold 290 and 291 flops in top_signoff_18), and its polarity at the output
+  hold 290 and 291 flops in top_signoff_20), and its polarity at the output
   turns over, so the chain table and the patterns must be written again.
 
 The spare keeps its own name in the netlist (``spare_c08_sdfhx1_0`` for the
@@ -457,15 +461,15 @@ timing views, parasitics and GDS.
 views                       ``build/handoff/``     ``build/g1125/handoff/``
 sign-off configurations     ``slp_top``,           ``slp_top_1125``,
                             ``slp_part``           ``slp_part_1125``
-top power at TT (workload)  244.19 mW              258.97 mW
-top setup, hold             +63.0, +5.0 ps         +64.3, +6.1 ps
-flat setup, hold            +33.9, +5.0 ps         +30.5, +4.0 ps
-skew of ``clk``, all flops  43.8 ps                36.4 ps
+top power at TT (workload)  244.10 mW              258.97 mW
+top setup, hold             +66.0, +7.1 ps         +89.8, +9.7 ps
+flat setup, hold            +33.9, +7.0 ps         +30.5, +7.7 ps
+skew of ``clk``, all flops  44.8 ps                41.6 ps
 combined drop at 1.25x      2.37% VDD, 2.48% VSS   2.49% VDD, 2.60% VSS
 ==========================  =====================  =====================
 
-The base grade's figures are release 1.6's (top_signoff_18 and its own checks),
-and the 1.125 GHz grade's are those of top_1125_signoff_5 and part_1125_signoff_3
+The base grade's figures are release 1.7's (top_signoff_20 and its own checks),
+and the 1.125 GHz grade's are those of top_1125_signoff_7 and part_1125_signoff_3
 with the checks run on their files in the working build, from the same RTL.
 The grade has not been built from a clean checkout. Take every view of the
 block from one grade's folder: a top is signed off only with the partition
@@ -482,11 +486,12 @@ Not measured
   written.
 - Production scan patterns and their fault coverage.
 
-Both levels are signed off as release 1.6 (part_signoff_15 and top_signoff_18
-from a clean checkout, ``runs/release_8.rst``). The hand-off files above are
-those of these runs, made at commit bd02eb9. Pins, pin order, the partition's
+Both levels are signed off as release 1.7 (part_signoff_16 and top_signoff_20
+from a clean checkout, ``runs/release_9.rst``). The hand-off files above are
+those of these runs, made at commit d3c0bfd. Pins, pin order, the partition's
 outline and the top's die are those of release 1.1 (commit eb6f982), and the
-partition's layout is release 1.4's. Release 1.6 changed the top's RTL, so
-that a register write held across a core reset is performed after it, and
-laid the top out again. Release 1.0 (commit 74708b6) had no spare cells; its pins and outline
+partition's layout is release 1.4's. Releases 1.6 and 1.7 changed the top's
+RTL, so that a register write held across a core reset is performed after it
+and a CHANNEL write split by one lands whole in one bank, and laid the top out
+again. Release 1.0 (commit 74708b6) had no spare cells; its pins and outline
 are those of 1.1.

@@ -87,3 +87,9 @@ part_signoff_15,2026-12-25,slp_part,signoff from a clean checkout of bd02eb9 (pa
 top_signoff_18,2026-12-25,slp_top,signoff from a clean checkout of bd02eb9 (pass),63.0,0,5.0,0,0 (DRC sample),4954
 eco_part_5,2026-12-25,slp_part,metal-only ECO signoff from a clean checkout of bd02eb9 (pass),35.3,0,7.0,0,0 (DRC sample),3644
 top_1125_signoff_5,2026-12-25,slp_top,signoff at 888.9 ps of release 1.6's RTL (pass),64.3,0,6.1,0,0 (DRC sample),5078
+top_signoff_19,2026-12-25,slp_top,signoff of the new top layout with the due column copy (fail: record only; run without --record),66.0,0,7.1,0,0 (DRC sample),4947
+top_1125_signoff_6,2026-12-25,slp_top,signoff at 888.9 ps of the new RTL (fail: electrical, scan_in[80] without a port buffer; record; run without --record),90.6,0,9.5,0,0 (DRC sample),4995
+part_signoff_16,2026-12-25,slp_part,signoff from a clean checkout of d3c0bfd (pass),35.3,0,7.0,0,0 (DRC sample),3644
+top_signoff_20,2026-12-25,slp_top,signoff from a clean checkout of d3c0bfd (pass),66.0,0,7.1,0,0 (DRC sample),4947
+eco_part_6,2026-12-25,slp_part,metal-only ECO signoff from a clean checkout of d3c0bfd (pass),35.3,0,7.0,0,0 (DRC sample),3644
+top_1125_signoff_7,2026-12-25,slp_top,signoff at 888.9 ps of release 1.7's RTL with the port buffers restored after route repair (pass),89.8,0,9.7,0,0 (DRC sample),4995

@@ -57,19 +57,19 @@ slp_top,wire_length_um,695713
 slp_top_1125,bench_interval_cycles,128
 slp_top_1125,bench_latency_cycles,300
 slp_top_1125,bench_mbist_cycles,3288
-slp_top_1125,cell_area_um2,5078.16
+slp_top_1125,cell_area_um2,4995.05
 slp_top_1125,core_area_um2,67805
 slp_top_1125,die_area_um2,68403
-slp_top_1125,excepted_endpoints,6328
+slp_top_1125,excepted_endpoints,6460
 slp_top_1125,exceptions,22
-slp_top_1125,hold_slack_ns,0.00609
+slp_top_1125,hold_slack_ns,0.009665
 slp_top_1125,max_delays_ns,18.8889
 slp_top_1125,period_ns,0.888889
 slp_top_1125,power_mw,258.966
-slp_top_1125,setup_slack_ns,0.064283
-slp_top_1125,synth_cells,14482
-slp_top_1125,timed_endpoints,74904
-slp_top_1125,wire_length_um,707585
+slp_top_1125,setup_slack_ns,0.08978
+slp_top_1125,synth_cells,14516
+slp_top_1125,timed_endpoints,74988
+slp_top_1125,wire_length_um,701397
 slp_top_eco,bench_interval_cycles,128
 slp_top_eco,bench_latency_cycles,300
 slp_top_eco,bench_mbist_cycles,3355

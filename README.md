@@ -75,29 +75,29 @@ top's power and the skew of `clk`. No attempt was made on them for release
 
 ### Speed grade, 1.125 GHz
 
-The grade is release 1.6's RTL, outline and pins at a core period of 888.889
-ps, built by `make GRADE=1125` (`runs/grade_1.rst` to `runs/grade_3.rst`). Its
-figures are those of the whole runs part_1125_signoff_3 and top_1125_signoff_5
+The grade is release 1.7's RTL, outline and pins at a core period of 888.889
+ps, built by `make GRADE=1125` (`runs/grade_1.rst` to `runs/grade_4.rst`). Its
+figures are those of the whole runs part_1125_signoff_3 and top_1125_signoff_7
 in the working build, with the project's own checks and the reports run on
 their files. The partition's files are those of part_1125_signoff_3, whose
-RTL release 1.6 did not change, and the top was laid out from release 1.6's
+RTL release 1.7 did not change, and the top was laid out from release 1.7's
 RTL. No clean build of the grade has run, so the grade is not released.
 
-| target | limit | 1.6 (1.0625 GHz) | grade (1.125 GHz) | run |
+| target | limit | 1.7 (1.0625 GHz) | grade (1.125 GHz) | run |
 |---|---|---|---|---|
-| sign-off, both levels | SIGNOFF PASS under the grade's limits | pass | pass | part_1125_signoff_3, top_1125_signoff_5 |
+| sign-off, both levels | SIGNOFF PASS under the grade's limits | pass | pass | part_1125_signoff_3, top_1125_signoff_7 |
 | partition setup, hold | 0 ps | +35.3, +7.0 ps | +30.5, +7.7 ps | part_1125_signoff_3 |
-| top setup, hold | 0 ps | +63.0, +4.98 ps | +64.3, +6.1 ps | top_1125_signoff_5 |
-| flat setup (SS), hold (FF), every mode | 0 ps | +33.9, +5.0 ps | +30.5, +4.0 ps | own checks |
-| SLVT share | 32% at each level | 17.4% part, 28.11% top | 17.38% part, 29.76% top | own checks |
+| top setup, hold | 0 ps | +66.0, +7.14 ps | +89.8, +9.67 ps | top_1125_signoff_7 |
+| flat setup (SS), hold (FF), every mode | 0 ps | +33.9, +7.0 ps | +30.5, +7.7 ps | own checks |
+| SLVT share | 32% at each level | 17.4% part, 27.42% top | 17.38% part, 29.86% top | own checks |
 | scan chains, flushed through the final netlists | 300 flops, balanced within 2 | 252 to 253, 290 to 291 | 252 to 253, 290 to 291 | own checks |
 | March C- on 24 macros, final netlist | 20,000 cycles | 3,340 | 3,340 | own checks |
 | combined drop at 1.25 times the grade's power | 3% a rail | 2.37% VDD, 2.48% VSS | 2.49% VDD, 2.60% VSS | own checks |
 | pins and pin order | those of 1.0 | as in 1.0 | as in 1.0 | `scripts/pin_order.py --compare` |
 | partition power, cells, cell area | report | 29.72 mW, 17,146, 3,643.9 um2 | 31.50 mW, 17,430, 3,678.8 um2 | part_1125_signoff_3 |
 | partition skew of `clk` at SS, static drop | report | 30.3 ps, 0.542% | 29.1 ps, 0.557% | `make clock-trees`, part_1125_signoff_3 |
-| top power, cells, cell area | report | 244.19 mW, 14,450, 4,953.9 um2 | 258.97 mW, 14,482, 5,078.2 um2 | top_1125_signoff_5 |
-| top hold buffers, skew of `clk` over all flops at SS | report | 893, 43.8 ps | 1,310, 36.4 ps | `make tree-report`, `make clock-trees` |
+| top power, cells, cell area | report | 244.10 mW, 14,543, 4,947.5 um2 | 258.97 mW, 14,516, 4,995.0 um2 | top_1125_signoff_7 |
+| top hold buffers, skew of `clk` over all flops at SS | report | 1,022, 44.8 ps | 1,009, 41.6 ps | `make tree-report`, `make clock-trees` |
 | partition starting utilization | 54% within 1 point | 54.4% | 55.05% (missed, `tb/pending`) | own checks |
 
 The grade's partition netlist is 1.1% larger than the base grade's in the same
