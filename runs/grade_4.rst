@@ -7,8 +7,9 @@ again because the checkout was new. Their DEF equals the one that
 part_1125_signoff_3 signed off, so that run stands for the partition. The top
 was synthesized and laid out again.
 
-The first whole run of the top, top_1125_signoff_6, ran without ``--record``
-and with the bench of commit d2ec5f7. It failed two checks (excerpt
+The first whole run of the top, top_1125_signoff_6, ran without ``--record``,
+before the bench's second CHANNEL sweep (commit 414a988), and its mutant draw
+left survivor 101 as top_signoff_19's did. It failed two checks (excerpt
 ``top_1125_signoff_6.txt``):
 
 - electrical: ``port_buffers: 1 ports meet logic with no buffer or pad
